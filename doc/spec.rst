@@ -1,0 +1,565 @@
+=====================================================
+srs_tracker: cross-link SRS timing and Doppler tracker
+=====================================================
+
+``srs_tracker`` follows the sounding reference signals (SRS) of nearby
+handsets so that modem firmware can report cross-link interference. It
+captures one OFDM symbol of resource elements (REs) for two antennas, runs one
+correlation pass for each occasion command, and updates a delay loop and a
+Doppler loop for the commanded aggressor and antenna from the four delay taps
+of that pass. Every command ends in exactly one result record.
+
+The block is one flat ASAP7 hard macro, closed at 1.0625 GHz at the slow
+corner (SS, 0.63 V, 100 C). It holds about 50,000 standard cells and nine
+SRAM macros. The ports, registers, command word and records are in
+:doc:`interface`. This document gives the function, the arithmetic to the
+bit, the pipeline, the floorplan and the clock and power plans.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Operation
+=========
+
+The demodulator streams four REs per beat on the ingress port. The layer-1
+sequencer sends one occasion command for each aggressor and antenna that
+sounds in a symbol, and it must send the command before the first beat of
+that symbol. The block captures a symbol only when a queued command names it.
+Beats of other symbols are accepted and dropped.
+
+Once both antennas of the symbol have been captured, the block issues one pass
+for each command of the batch, back to back. A pass reads the REs of the
+commanded comb from the RE buffer, ``LANES`` REs per cycle, derotates each by
+the conjugate base sequence and the tracked delay, sums the lanes and
+accumulates the sum into four delay taps. At the end of a pass the taps go to
+the loop update, which reads the aggressor's context from the context RAM,
+runs the loops and writes the context back 17 cycles after the read. The
+update also writes a two-beat result record to the result stream.
+
+Commands, passes, updates and records all keep the command order. A command
+that cannot be served (bad fields, a symbol that has already started, a
+symbol of the wrong length) still takes its place in that order, as an error
+record.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period in the SDC
+     - Uncertainty (setup, hold)
+   * - core
+     - ``clk``
+     - 1.0625 GHz
+     - 941 ps
+     - 28 ps, 8 ps
+   * - fabric (AHB-Lite)
+     - ``hclk``
+     - 400 MHz, asynchronous to ``clk``
+     - 2500 ps
+     - 75 ps, 8 ps
+   * - scan shift, both ports
+     - ``clk``, ``hclk``
+     - 100 MHz
+     - 10000 ps
+     - as above
+
+The SDC is in ps and fF, as the ASAP7 libraries are. There are two timing
+modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1
+and both clocks run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) domain and ``hresetn`` resets the AHB-Lite
+(``hclk``) domain. Both are active low.
+
+``rst_n`` is asynchronous to ``clk``. It is taken through a two-flop
+synchronizer for both its falling and its rising edge, so every core register
+sees the reset as an ordinary synchronous input, timed like any other path.
+The core is in reset from the second rising edge of ``clk`` after ``rst_n``
+falls until the second rising edge after it rises. The ready and valid
+outputs of the core ports (``s_axis_re_tready``, ``cmd_ready``,
+``m_axis_res_tvalid``) are registered and forced low by the synchronized
+reset, so they change only on clock edges. A beat or command accepted in the
+two cycles before the core reset takes effect is part of the block's state and
+is cleared with it.
+
+``hresetn`` must be asserted and released synchronously to ``hclk`` by the
+system's reset controller, as AHB-Lite systems usually provide it. It is timed
+to the ``hclk`` registers with the AHB-Lite input delay of 1.1 ns, and every
+``hclk`` register uses it as a synchronous reset.
+
+In ``scan_mode`` the synchronizer is bypassed and the core reset follows
+``rst_n`` directly. The synchronizer flops are not in a scan chain.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Cleared
+     - Kept
+   * - ``rst_n`` alone
+     - 8 cycles of ``clk``
+     - core state: queue, capture, passes, taps, update pipeline, result
+       FIFO, in-flight marks, context valid and mark flags, delay copies,
+       counters, gains and smoothing shifts (to their reset values), the
+       core side of the register handshake
+     - the RE buffer and context RAM contents (unused until written again),
+       the low-PAPR table, the whole ``hclk`` domain
+   * - ``hresetn`` alone
+     - 4 cycles of ``hclk``
+     - the AHB-Lite interface and the ``hclk`` side of the register
+       handshake; a transfer in its data phase is abandoned
+     - the whole core, including configuration and a context operation in
+       progress
+   * - both
+     - both of the above
+     - everything above
+     - memory contents and the low-PAPR table
+
+The minimum length of ``rst_n`` covers two cycles of synchronizer, one cycle
+for the synchronous clear, and the four-phase register handshake, which needs
+the request and acknowledge to pass both synchronizers (four ``clk`` cycles)
+before a new request may start. While the core is in reset, the AHB-Lite side
+answers every access to a core register with an ERROR response (see
+:doc:`interface`), so no transfer is accepted by logic in reset. An access
+that was already handed to the core when ``rst_n`` fell completes after the
+core leaves reset.
+
+Number formats
+==============
+
+All arithmetic is two's complement. ``x >>> s`` is an arithmetic shift right,
+so it rounds toward minus infinity. ``wrap16(x)`` is ``x`` modulo 2^16 read as
+a signed 16-bit value. ``satN(x)`` clamps ``x`` to the range of an N-bit signed
+value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - RE
+     - I and Q, 16-bit signed each
+   * - phase
+     - 16-bit unsigned fraction of a turn (65536 = one turn)
+   * - sine, cosine
+     - 12-bit signed, amplitude 2047
+   * - lane product
+     - 18-bit signed, rounded half to even, saturated
+   * - lane sum
+     - 21-bit signed
+   * - tap accumulator
+     - 28-bit signed, wraps modulo 2^28
+   * - delay
+     - 20-bit signed, in 1/1024 sample (one sample is 1/4096 of the symbol)
+   * - Doppler
+     - 16-bit signed, phase advance per occasion in 1/65536 turn
+
+Sine and cosine table
+---------------------
+
+The quarter-wave table has 257 entries,
+``Q(j) = floor(2047 * sin(2 * pi * j / 1024) + 0.5)`` for ``j`` from 0 to 256.
+A phase ``p`` selects index ``i = ((p + 32) >> 6) mod 1024``. With
+``h = i >> 8`` and ``j = i mod 256``, the sine ``S(i)`` is ``Q(j)``,
+``Q(256 - j)``, ``-Q(j)`` or ``-Q(256 - j)`` for ``h`` of 0, 1, 2 or 3, and the
+cosine is ``C(i) = S((i + 256) mod 1024)``. The rounding of the phase to 1024
+steps costs at most 0.18 degrees.
+
+Passes
+======
+
+A command names the comb ``K`` (2, 4 or 8), comb offset ``o``, first resource
+block ``b0`` and number of resource blocks ``B``. The pass covers
+``M = 12 * B / K`` REs. RE ``n`` (0 to ``M - 1``) lies on subcarrier
+``k(n) = 12 * b0 + o + K * n``, from 0 to 3275.
+
+Lane ``j`` (0 to ``LANES - 1``) takes RE ``n = c * LANES + j`` in issue cycle
+``c``. A pass lasts ``max(2, ceil(M / LANES))`` issue cycles. In the last
+cycle lanes whose ``n`` reaches ``M`` are inactive and contribute zero. At four
+lanes, a comb-2 pass over 272 resource blocks is 1,632 REs in 408 cycles.
+
+Derotation phase
+----------------
+
+Each RE is multiplied by ``exp(j * 2 * pi * phi(n) / 65536)``, where the 16-bit
+phase is ``phi(n) = (beta(n) + gamma(n) + rho(n)) mod 65536``. The three terms
+undo the base sequence, undo the cyclic shift and add the tracked delay ramp.
+The base sequence ``r(n) = exp(j * alpha * n) * rbar(n)`` is the one of TS 38.211,
+section 5.2.2, so ``beta`` and ``gamma`` are phases of its conjugate.
+
+**Base sequence, lengths 6, 12, 18 and 24.** TS 38.211 section 5.2.2.2
+defines ``rbar(n) = exp(j * pi * varphi(n) / 4)`` with ``varphi`` in
+{-3, -1, 1, 3} from a table for each group ``u``. The block holds these tables
+in its low-PAPR table, written by firmware, as 2-bit codes
+``c = (varphi + 3) / 2`` (see :doc:`interface`). Then
+``beta(n) = (-(2 * c(n) - 3) * 8192) mod 65536``.
+
+**Base sequence, length 30 and lengths of 36 and more.** Both are carried as
+an exact integer residue ``e(n) = q * m * (m + 1) mod 2N``, with
+``rbar(n) = exp(-j * pi * e(n) / N)``.
+
+* Length 30: ``N = 31``, ``q = u + 1`` and ``m = n + 1``, which is the formula
+  of TS 38.211 section 5.2.2.2 for this length.
+* Length 36 and more: ``N`` is the largest prime below ``M`` and ``m = n``. The
+  Zadoff-Chu root is ``q = floor((2 * N * (u + 1) + 31) / 62) + v * s``, where
+  ``s`` is +1 when ``floor(2 * N * (u + 1) / 31)`` is even and -1 when it is odd.
+  This is ``floor(qbar + 1/2) + v * (-1)^floor(2 * qbar)`` with
+  ``qbar = N * (u + 1) / 31``.
+
+Because ``N`` is odd, ``q * m * (m + 1)`` modulo ``2N`` has period ``N`` in
+``m``, so the cyclic extension of the Zadoff-Chu sequence needs no special
+case. The phase is formed with one multiplication by a reciprocal,
+``R = floor((2^32 + N) / (2 * N))``, as
+``beta(n) = ((e(n) * R + 32768) >> 16) mod 65536``.
+
+A lane steps its residue without multiplying. With ``D = q * (2 * m * L + L^2 + L)``
+and ``E = 2 * q * L^2``, all modulo ``2N``, a step of ``m`` by ``L = LANES`` is
+``e += D`` and ``D += E``, each followed by one conditional subtraction of ``2N``.
+Stepping a 16-bit phase instead would drift by up to half a turn over 1,632
+REs, which loses up to 6.5 dB of correlation.
+
+**Cyclic shift.** ``n_cs_max`` is 8, 12 or 6 for comb 2, 4 or 8. The shift is
+carried exactly as ``a(n) = n_cs * n mod n_cs_max``, and
+``gamma(n) = (-floor((2 * a(n) * 65536 + n_cs_max) / (2 * n_cs_max))) mod 65536``.
+
+**Delay ramp.** With the tracked delay ``tau`` (20-bit signed, 1/1024 sample)
+and a 4096-point symbol, the ramp is ``k * tau / 2^22`` turns, so
+``rho(n) = ((k(n) * tau + 32) >>> 6) mod 65536``. The product ``k * tau`` is
+exact; a lane steps it by ``K * L * tau``.
+
+Lane product
+------------
+
+With ``I`` and ``Q`` the RE, ``C`` and ``S`` the cosine and sine of ``phi(n)``:
+
+* ``zr = I * C - Q * S`` and ``zi = I * S + Q * C``, exact (29 bits);
+* each is rounded half to even by 9 bits: ``t = x >>> 9``, ``r = x mod 512``,
+  and ``t`` is incremented when ``r > 256``, or when ``r = 256`` and ``t`` is odd;
+* each is then saturated to 18 bits, [-131072, 131071].
+
+A full-scale RE reaches the rail, since ``2^15 * sqrt(2) * 2047 / 512`` is
+about 2^17.5.
+
+Lane sum and taps
+-----------------
+
+The lane sum of a cycle is the sum of the active lanes' products, 21 bits
+signed for up to six lanes.
+
+The four taps lie at ``d_t = (2t - 3) / 8`` sample around the tracked delay,
+that is -3/8, -1/8, +1/8 and +3/8 for ``t`` from 0 to 3. A tap rotates the lane
+sum by the phase of its offset at the centre subcarrier of the cycle.
+With ``K2 = 2 * k(c * L) + K * (L - 1)``, twice that centre, the tap phase is
+``psi_t = (K2 * (2t - 3)) mod 65536``. With ``C`` and ``S`` from the table for
+``psi_t`` and the lane sum ``(sr, si)``:
+
+* ``ar = sr * C - si * S`` and ``ai = sr * S + si * C``, exact;
+* each is rounded by 13 bits, ``(x + 4096) >>> 13``, that is by the sine's own
+  scaling and 2 bits more;
+* the tap adds them to its accumulator, modulo 2^28.
+
+Accumulators start from zero with each pass. A coherent full-scale comb-2
+pass at four lanes reaches about 408 * 2^17.5, or 2^26.2, inside the 28-bit
+range. An RE ``y(k) = h * r(n) * exp(-j * 2 * pi * k * tau_true / 4096)``
+produces its peak in the tap whose ``d_t`` is nearest ``tau_true - tau``.
+
+Loop update
+===========
+
+The update takes the four taps ``T_t`` of a pass, the command and the delay
+``tau0`` that the lanes used. The context RAM holds one 256-bit word for each
+context, and the context index is ``2 * aggressor + antenna``.
+
+Before the context read
+-----------------------
+
+1. Normalization. ``s`` is the smallest value from 0 to 12 for which every one
+   of the eight components ``T_t >>> s`` lies in [-32768, 32767]. Then
+   ``a_t = re(T_t) >>> s`` and ``b_t = im(T_t) >>> s``.
+2. Powers. ``p_t = a_t^2 + b_t^2``. Early power is ``E = p0 + p1`` and late
+   power ``L = p2 + p3``.
+3. Early-late discriminator. With ``num = L - E`` and ``den = L + E``,
+   ``delta`` is 0 when ``den = 0``. Otherwise
+   ``qd = min(32767, floor(|num| * 32768 / den))`` and ``delta`` is ``qd`` with
+   the sign of ``num``. A positive ``delta`` means the signal is later than the
+   tracked delay.
+4. Prompt. ``P = (a1 + a2, b1 + b2)``, 17 bits signed each, and its angle
+   ``ang`` from the CORDIC below.
+5. RSRP sample. ``rx = ((Pr^2 + Pi^2) << 2s) >> 10``, 48 bits unsigned.
+6. Window sample. With ``pm = max(p_t)`` and ``w`` the bit length of ``pm``,
+   ``w_t = (p_t << 8) >> w`` (0 to 255), or 0 for every tap when ``pm = 0``.
+
+**CORDIC.** If ``P = (0, 0)``, ``ang = 0``. Otherwise, if ``Pr < 0`` then
+``X = -Pr``, ``Y = -Pi`` and ``z = 32768``, else ``X = Pr``, ``Y = Pi`` and
+``z = 0``. Then ``X`` and ``Y`` are shifted left by 2 (22 bits signed) and
+fourteen iterations run, ``i`` from 0 to 13: when ``Y >= 0``,
+``X, Y, z = X + (Y >>> i), Y - (X >>> i), z + A_i``, otherwise
+``X, Y, z = X - (Y >>> i), Y + (X >>> i), z - A_i``, all from the old values.
+``A_i = floor(65536 * atan(2^-i) / (2 * pi) + 0.5)``, and
+``ang = z mod 65536``.
+
+After the context read
+----------------------
+
+A context is fresh when the command has its restart flag set, or when the
+context has not been written since ``rst_n`` (its valid flag is clear). A
+fresh context counts as all zeros. The gains ``KP``, ``KI``, ``KF`` and the
+smoothing shifts ``aw``, ``ar`` come from registers.
+
+* Delay loop, second order:
+  ``I' = sat28(I + ((delta * KI) >>> 8))`` and
+  ``tau' = sat20(tau0 + ((delta * KP) >>> 16) + (I' >>> 10))``.
+  The integrator ``I`` is in 2^-20 sample.
+* Frequency loop, first order: ``dphi = wrap16(ang - last_angle)`` and
+  ``ef = wrap16(dphi - f)``. When the context is fresh ``f' = 0``. When the
+  context's mark is set, or the command has its irregular flag, ``f' = f``.
+  Otherwise ``f' = sat16(f + ((ef * KF) >>> 8))``.
+* Window: ``W_t' = W_t + (((w_t << 4) - W_t) >>> aw)``, or ``w_t << 4`` when fresh.
+* RSRP: ``S' = S + ((rx - S) >>> ar)``, or ``rx`` when fresh.
+* ``count' = count + 1`` modulo 2^16, or 1 when fresh; the last prompt becomes
+  ``P`` and ``ang``; the valid flag is set and the mark cleared.
+
+The mark of a context is set by every error record that names it, because a
+rejected occasion leaves a gap that the phase discriminator cannot see. The
+irregular flag does the same for a gap that firmware knows of, for example an
+occasion removed by dynamic TDD. A marked update keeps its Doppler and stores
+its prompt, so the next update measures one true interval again.
+
+Context word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - delay ``tau``
+   * - 35:20
+     - Doppler ``f``
+   * - 63:36
+     - delay integrator ``I``
+   * - 80:64
+     - last prompt, I
+   * - 97:81
+     - last prompt, Q
+   * - 113:98
+     - last prompt angle
+   * - 161:114
+     - window ``W_0`` to ``W_3``, 12 bits each, ``W_0`` lowest
+   * - 209:162
+     - RSRP ``S``
+   * - 225:210
+     - update count
+   * - 255:226
+     - zero
+
+The valid and mark flags of the 64 contexts, and a copy of each context's
+delay, are held in registers beside the RAM. They are cleared by ``rst_n``,
+while the RAM is not.
+
+Context pipeline
+----------------
+
+The single-port context RAM alternates between a read slot (even cycles) and
+a write slot (odd cycles). An update reads its context in a read slot and
+writes it back in the write slot 17 cycles later, with no stall in between.
+The latency is fixed, so the 20-cycle limit holds with 3 cycles to spare.
+The 17 cycles hold the RAM access and output register, the multiplications by
+the gains, the saturating sums and the record formatting.
+
+A context is in flight from the cycle its pass is issued, when the pass takes
+its delay from the delay copy, until its write-back. A pass for a context in
+flight is not issued until the write-back, so a pass never starts from a
+delay that an earlier update is about to change. Without this rule, two
+passes on one context in consecutive symbols would both correct the same
+error, doubling the loop gain.
+
+Firmware reads and writes whole contexts through the registers. A context
+read or write is an operation in a read slot, under the same in-flight rule,
+and it also marks its context in flight until it completes. A read copies the
+word into a snapshot register and a write commits a staging register in one
+write slot, so neither tears against an update. When a context operation and
+a pass name the same context, one completes before the other starts, and
+either order may occur.
+
+Capture and the command queue
+=============================
+
+The queue holds 32 commands. Each command is checked when it is accepted:
+
+* bad fields give an error record with code 2 (see :doc:`interface`);
+* a command whose symbol has already started gives an error record with code 1.
+
+Symbols are compared by their number in an eight-slot window,
+``sn = 14 * slot + symbol`` (0 to 111). With ``now`` the latest symbol whose
+first beat has been accepted, a command's symbol is in the future when
+``(sn_cmd - sn_now) mod 112`` lies from 1 to 55, that is less than four slots
+ahead. Any other value, including 0, means the symbol has started or is too
+far away to tell from a late command, and the command is rejected. A command
+accepted in the same cycle as the first beat of its symbol is late. Before the
+first beat after ``rst_n``, every command with good fields is in the future.
+
+The capture target is the symbol named by the oldest queued command that is
+not rejected and names a symbol other than the one in the buffer. At the first
+beat of the target (either antenna), capture starts if the buffer is free.
+Otherwise ``s_axis_re_tready`` stays low until the last pass has read its last
+word, and each such cycle is counted. The buffer is free when no queued
+command names the captured symbol and no pass is reading.
+
+Each antenna's symbol begins at the beat after that antenna's ``tlast``. Beat
+``w`` (0 to 818) of antenna ``a`` holds subcarriers ``4w`` to ``4w + 3`` and is
+written to bank ``(w + floor(w / 8)) mod 8``, row ``128 * a + floor(w / 8)``.
+The capture ends when both antennas have ended the target symbol. The symbol
+is bad if either antenna ends it with ``tlast`` on a beat other than 818, has
+no ``tlast`` on beat 818 (later beats are dropped until ``tlast``), or starts
+another symbol first. Every command of a bad symbol's batch gets an error
+record with code 3 in place of its pass, and each bad symbol is counted once.
+
+After ``rst_n`` the block cannot know where the symbol in flight began. Each
+antenna therefore drops its beats until its first ``tlast``, and the symbol of
+the first beat seen becomes ``now``, so commands for it are rejected as late.
+
+Bank mapping
+------------
+
+The skewed mapping puts any ``L <= 6`` REs of one cycle, at comb 2, 4 or 8 and
+any offset, in different words of different banks, or in the same word. A
+cycle reads each bank at most once. The L REs of a cycle span at most
+``5 * 8 + 1 = 41`` subcarriers, eleven consecutive words. Two words of one bank
+within eleven consecutive words would need ``w2 - w1 + floor(w2 / 8) - floor(w1 / 8)``
+to be a multiple of 8 with ``1 <= w2 - w1 <= 10``, and the model checks every
+start subcarrier, comb, offset and lane count from 3 to 6 by enumeration
+(``bank_map_check`` in the model). A plain ``w mod 8`` mapping fails at comb 8 with
+five or six lanes, where REs 8 subcarriers apart in words ``w`` and ``w + 8`` fall
+into one bank.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - bank address register
+     - 1
+   * - SRAM read into the register at the bank's pins
+     - 1
+   * - transport of the 1,024-bit read bus to the centre
+     - 1
+   * - gather: bank select, then RE select
+     - 2
+   * - lane: sine and cosine, Booth partial products, carry-save sum,
+       final adder, rounding and saturation
+     - 6
+   * - lane sum, carry-save then final adder
+     - 2
+   * - tap fan-out register
+     - 1
+   * - tap rotation and accumulation
+     - 3
+   * - hand-off, normalization, powers, divider and CORDIC
+     - about 22
+   * - context read to write-back
+     - 17
+
+The next pass is set up while the current one runs, so passes issue back to
+back. A pass occupies at least two issue cycles, so taps reach the update at
+most every second cycle, which is the rate of the read slots. A pass or error
+is issued only with a free record slot in the result FIFO (eight records), so
+output back-pressure never stalls the update pipeline.
+
+At four lanes, 16 comb-2 passes over 272 resource blocks take 6,528 cycles
+plus about 60 cycles of pipeline and update, within the 9,000 cycles allowed
+after the symbol's last RE. At three lanes the same load takes 8,704 cycles,
+so fewer than about 230 idle cycles may fall between passes in a symbol.
+
+Multipliers use radix-4 Booth recoding and carry-save reduction of the
+partial products, with one register between the reduction tree and the final
+adder, as in the reference document on Booth-recoded multiply-accumulate with
+double carry-save multioperand addition (section II, "Hybrid MAC
+architecture") and the reference document on a 32-bit MAC with a Dadda
+multiplier and carry-save adder (section V, "System implementation").
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instances
+     - Size
+     - Macro
+     - Footprint (um)
+   * - RE buffer
+     - 8
+     - 256 x 128
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+   * - context
+     - 1
+     - 64 x 256
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+
+Both macros read in 218 ps, have one port and put every signal pin on one long
+edge, on M4. The project has its own simulation models of both in
+``models/``, because the kit ships only a stub for ``fakeram7_64x256`` and its
+``fakeram_256x128`` model ORs each write into the old word. In these models a
+write replaces the word, the output is X after a cycle without ``ce_in`` or
+after a write, and an X on the address or write enable corrupts the whole
+array. Read data is used only in the cycle after a read.
+
+Floorplan
+=========
+
+The die is exactly 1.4 times as wide as it is high. Utilization is the
+synthesized cell area with scan flops plus the macro area, over the core area,
+and is 46%. The outline is fixed at RTL freeze from the frozen netlist.
+
+Every bank stands upright (R0 or MY), because its M4 pin stubs run along its
+long edge and M4 is horizontal. Two columns of two stacked banks stand against
+each of the west and east edges, with a channel of at least 10 um at each
+column's pin edge for the address, data and output registers and the SRAM
+inputs' hold buffers. The context RAM sits east of the centre with its pins
+facing west and a 15 um channel. The gather network and lanes are in the
+centre, the tap rotators east of them, the update and result stream by the
+context RAM, the ingress by the west columns, and the AHB-Lite registers and
+the command queue at the north. Ingress pins are on the west edge, results on
+the east, AHB-Lite, commands, clocks and resets on the north and scan on the
+south. The west and east pins lie on M6 over the banks, which block M1 to M4
+only. The alternative, all eight banks in four columns at the west edge, is
+compared at placement on read-bus wire length, congestion and slack.
+
+Clock, power and test
+=====================
+
+The clock enters at the north centre. The SRAM clock pins hang on the
+register tree, not on a separate macro tree. Insertion delay is at most
+350 ps and skew at most 80 ps for every sink, SRAM pins included, in each mode
+at SS and FF. Port budgets count from the mean clock arrival at the block's
+registers, and the port registers are ungated, so they stay within 30 ps of
+that mean.
+
+The grid has rails on M1 and M2 and straps on M5, M6 and M7, with its supply
+pins on M7. M8 and M9 belong to the chip grid, and signal routing ends at M7.
+The static IR drop is at most 3% on each rail, with 4 mW for each
+``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256``.
+
+Flops are LVT, and SLVT cells are at most 32% of the routed netlist's standard
+cells. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``, at the bank output registers, each lane, each tap
+and the update pipeline. Flops are swapped to scan flops after the floorplan
+and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
+reset synchronizer stays out of the chains.
