@@ -330,12 +330,12 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - ``COUNT_LATE``
      - RO, write clears
      - 0
-     - commands rejected as late
+     - commands rejected as late, counted when their error record is issued
    * - 0x024
      - ``COUNT_FIELD``
      - RO, write clears
      - 0
-     - commands rejected for bad fields
+     - commands rejected for bad fields, counted when their error record is issued
    * - 0x028
      - ``COUNT_SYMBOL``
      - RO, write clears
@@ -384,7 +384,9 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - low-PAPR phase codes, word ``4u + i`` for group ``u``
 
 Counters are 32 bits and wrap. A write to ``CONTEXT_COMMAND`` while
-``CONTEXT_STATUS`` shows busy is dropped. A read operation of a context whose
+``CONTEXT_STATUS`` shows busy is dropped. A write to ``CONTEXT_DATA`` while a
+context operation is busy is held with wait states until the operation
+completes, so the staging word cannot change under it. A read operation of a context whose
 valid flag is clear returns zeros. A write operation sets the context's valid
 flag, clears its mark and loads its delay copy from bits 19:0 of the staging
 word.

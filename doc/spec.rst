@@ -409,12 +409,19 @@ far away to tell from a late command, and the command is rejected. A command
 accepted in the same cycle as the first beat of its symbol is late. Before the
 first beat after ``rst_n``, every command with good fields is in the future.
 
-The capture target is the symbol named by the oldest queued command that is
-not rejected and names a symbol other than the one in the buffer. At the first
-beat of the target (either antenna), capture starts if the buffer is free.
-Otherwise ``s_axis_re_tready`` stays low until the last pass has read its last
-word, and each such cycle is counted. The buffer is free when no queued
-command names the captured symbol and no pass is reading.
+When a capture starts, every queued command that names the captured symbol
+and has not been rejected is tied to it. The capture target is the symbol
+named by the oldest queued command that is neither rejected nor tied. At the
+first beat of the target (either antenna), capture starts if the buffer is
+free. Otherwise ``s_axis_re_tready`` stays low until the last pass has read its
+last word, and each such cycle is counted. The buffer is free when no queued
+command is tied to it and no pass is reading.
+
+A queued command that is not tied becomes late as soon as the first beat of a
+symbol passes against which its own symbol is no longer in the future, for
+example when its symbol goes by while an older command is the target. It is
+then rejected like a command that arrived late, so it is never captured eight
+slots later. The sequencer must therefore send commands in symbol order.
 
 Each antenna's symbol begins at the beat after that antenna's ``tlast``. Beat
 ``w`` (0 to 818) of antenna ``a`` holds subcarriers ``4w`` to ``4w + 3`` and is

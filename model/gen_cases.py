@@ -365,6 +365,8 @@ def errors(lanes):
     case.command(start + 150, number=11, aggressor=1, antenna=0, comb_code=0, rb_count=8, group=2)
     early = case.command(start + 200, number=14, aggressor=21, antenna=0, comb_code=2, rb_count=24,
                          group=5, cyclic_shift=5, restart=1, restart_delay=delay_units(-0.5))
+    # a command queued behind the target for symbol 14 whose own symbol goes by
+    case.command(number=12, aggressor=23, antenna=1, comb_code=0, rb_count=8, group=2)
     case.symbol(12)
     case.symbol(13)
 
@@ -378,7 +380,7 @@ def errors(lanes):
     def expect(tracker):
         found = codes(tracker)
         assert found.count(("error", model.ERROR_FIELD)) == len(bad_fields) + 1
-        assert found.count(("error", model.ERROR_LATE)) == 6
+        assert found.count(("error", model.ERROR_LATE)) == 7
         assert found.count(("error", model.ERROR_SYMBOL)) == 5
         assert tracker.counters["symbol"] == 3
         updates = [entry for entry in tracker.entries if entry.state == "ready" and entry.command.context == 2]
@@ -611,7 +613,7 @@ def build_cases(lanes, names=None):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=4, choices=range(3, 7))
+    parser.add_argument("--lanes", type=int, default=3, choices=range(3, 7))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("cases", nargs="*", help="case names, all when none are given")
     arguments = parser.parse_args()

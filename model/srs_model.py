@@ -566,6 +566,7 @@ class Entry:
     def __init__(self, command):
         self.command = command
         self.state = "pending"
+        self.tied = False
         self.code = 0
         self.res = None
         self.result = None
@@ -677,7 +678,7 @@ class Tracker:
 
     def target(self):
         for entry in self.entries[self.issued:]:
-            if entry.state == "pending" and entry.command.number != self.buffer_symbol:
+            if entry.state == "pending" and not entry.tied:
                 return entry.command.number
         return None
 
@@ -751,13 +752,19 @@ class Tracker:
                 else:
                     capture.bad = True
                     capture.status[antenna] = "abandoned"
-            elif number == self.target():
-                raise ModelError("symbol %d is a capture target but starts on antenna %d while "
-                                 "symbol %d is still being captured" % (number, antenna, capture.target))
-            return
-        if number == self.target():
+        elif number == self.target():
             self.capture = Capture(number, antenna, self.buffer)
             self.buffer_symbol = number
+            for entry in self.entries[self.issued:]:
+                if entry.state == "pending" and entry.command.number == number:
+                    entry.tied = True
+        # A waiting command whose symbol goes by uncaptured is late from now on.
+        for entry in self.entries[self.issued:]:
+            if entry.state == "pending" and not entry.tied:
+                if not 1 <= (entry.command.number - number) % SYMBOL_NUMBERS <= FUTURE_LIMIT:
+                    entry.state, entry.code = "error", ERROR_LATE
+                    self.counters["late"] += 1
+        self.issue()
 
     def finish_capture(self):
         capture = self.capture
@@ -768,7 +775,7 @@ class Tracker:
         if capture.bad:
             self.counters["symbol"] += 1
         for entry in self.entries[self.issued:]:
-            if entry.state == "pending" and entry.command.number == capture.target:
+            if entry.state == "pending" and entry.tied:
                 if capture.bad:
                     entry.state, entry.code = "error", ERROR_SYMBOL
                 else:

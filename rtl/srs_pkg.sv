@@ -2,7 +2,7 @@
 package srs_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int TAPS = 4;
   localparam int BANKS = 8;
   localparam int CONTEXTS = 64;
