@@ -10,8 +10,10 @@ Doppler loop for the commanded aggressor and antenna from the four delay taps
 of that pass. Every command ends in exactly one result record.
 
 The block is one flat ASAP7 hard macro, closed at 1.0625 GHz at the slow
-corner (SS, 0.63 V, 100 C). It holds about 50,000 standard cells and nine
-SRAM macros. The ports, registers, command word and records are in
+corner (SS, 0.63 V, 100 C), with nine SRAM macros. The plan sized it at about
+50,000 standard cells. The RTL synthesizes to 105,601 logic cells at three
+lanes, the lane count nearest that size (see the trial synthesis record in
+runs/). The ports, registers, command word and records are in
 :doc:`interface`. This document gives the function, the arithmetic to the
 bit, the pipeline, the floorplan and the clock and power plans.
 
@@ -184,8 +186,9 @@ block ``b0`` and number of resource blocks ``B``. The pass covers
 
 Lane ``j`` (0 to ``LANES - 1``) takes RE ``n = c * LANES + j`` in issue cycle
 ``c``. A pass lasts ``max(2, ceil(M / LANES))`` issue cycles. In the last
-cycle lanes whose ``n`` reaches ``M`` are inactive and contribute zero. At four
-lanes, a comb-2 pass over 272 resource blocks is 1,632 REs in 408 cycles.
+cycle lanes whose ``n`` reaches ``M`` are inactive and contribute zero.
+``LANES`` is 3, so a comb-2 pass over 272 resource blocks is 1,632 REs in 544
+cycles (408 at four lanes).
 
 Derotation phase
 ----------------
@@ -268,8 +271,10 @@ With ``K2 = 2 * k(c * L) + K * (L - 1)``, twice that centre, the tap phase is
 * the tap adds them to its accumulator, modulo 2^28.
 
 Accumulators start from zero with each pass. A coherent full-scale comb-2
-pass at four lanes reaches about 408 * 2^17.5, or 2^26.2, inside the 28-bit
-range. An RE ``y(k) = h * r(n) * exp(-j * 2 * pi * k * tau_true / 4096)``
+pass adds 1,632 products of up to 2^17 * sqrt(2) each, divided by 4, about
+2^26.2 whatever the lane count, inside the 28-bit range. Because I and Q
+saturate separately, one component reaches at most about 0.43 of the range
+(the model's full-scale check). An RE ``y(k) = h * r(n) * exp(-j * 2 * pi * k * tau_true / 4096)``
 produces its peak in the tap whose ``d_t`` is nearest ``tau_true - tau``.
 
 Loop update
@@ -435,6 +440,8 @@ record with code 3 in place of its pass, and each bad symbol is counted once.
 After ``rst_n`` the block cannot know where the symbol in flight began. Each
 antenna therefore drops its beats until its first ``tlast``, and the symbol of
 the first beat seen becomes ``now``, so commands for it are rejected as late.
+A command for that symbol accepted before its first beat (held valid through
+the reset, say) becomes late at the first beat of the next symbol.
 
 Bank mapping
 ------------
@@ -486,10 +493,12 @@ most every second cycle, which is the rate of the read slots. A pass or error
 is issued only with a free record slot in the result FIFO (eight records), so
 output back-pressure never stalls the update pipeline.
 
-At four lanes, 16 comb-2 passes over 272 resource blocks take 6,528 cycles
-plus about 60 cycles of pipeline and update, within the 9,000 cycles allowed
-after the symbol's last RE. At three lanes the same load takes 8,704 cycles,
-so fewer than about 230 idle cycles may fall between passes in a symbol.
+At three lanes, 16 comb-2 passes over 272 resource blocks take 8,704 issue
+cycles plus the pipeline and update, so fewer than about 230 idle cycles may
+fall between passes in a symbol. Long passes issue back to back, and the
+sustained workload measures 8,767 cycles from the symbol's last RE to its
+last record, within the 9,000 allowed. At four lanes the same load would take
+6,528 cycles.
 
 Multipliers use radix-4 Booth recoding and carry-save reduction of the
 partial products, with one register between the reduction tree and the final

@@ -1,0 +1,278 @@
+# srs_tracker: synthesis, layout, hand-off views and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/srs_tracker.toml
+
+# Slow-corner Liberty of every threshold voltage, and of the SRAM macros
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+    $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeram7_64x256.lib
+
+include tools/tools.mk
+
+# Sources, in the order of design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_MODELS := models/fakeram_256x128.v models/fakeram7_64x256.v models/ICGx1_ASAP7_75t_L.v
+
+.PHONY: all synth place route final views test signoff model sim clean FORCE
+.PHONY: flow-check equiv early bench layout-check
+all: final
+
+# Content stamps
+# A stamp is rewritten only when the content of its inputs or the tool version
+# changes, so a stage reruns after an edit and never after a mere touch.
+STAMPS := $(BUILD)/stamps
+
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/srs_tracker.v
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call refresh_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	if grep -E '$(SYNTH_LOG_FAULTS)' $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Layout
+# The stock flow runs in its own work folder on the synthesized netlist. When
+# the netlist, the constraints or the flow's scripts change, the work folder
+# is cleared and the flow starts again from the floorplan.
+FLOW_WORK := $(abspath $(BUILD))/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
+LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
+
+# DFFHQx4 has no scan twin, so it joins the platform's barred cells. The list is
+# given on the command line because the platform sets its own.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+    $(FLOW_TOOLS) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(CURDIR)/constraints/func.sdc \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+$(STAMPS)/layout.sha256: $(SYNTH_NETLIST) FORCE
+	$(call refresh_stamp,$(LAYOUT_INPUTS),$(PNR_VERSION); echo '$(FLOW_DONT_USE)')
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(STAMPS)/layout.sha256
+	rm -rf $(FLOW_WORK)/{results,logs,reports,objects}/asap7/srs_tracker/base
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $@
+	cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+
+place: $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/3_place.odb.v
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
+	$(FLOW_MAKE) place
+
+$(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/3_place.odb.v &: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) 3_place.odb.def 3_place.odb.v
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) route
+
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) finish
+
+# Placed layout check
+# A session on the placed database fails on an illegal cell or macro, a supply
+# pin or grid that is not connected, an SDC name that matches nothing, and a
+# port or endpoint that neither a clock nor a delay bound reaches. The timer
+# lists rst_n and the reset synchronizer's first stage as unconstrained although
+# the bound on rst_n times them, so each listed object is looked up once more.
+FLOW_CHECK_DIR := $(BUILD)/flow_check
+FLOW_CHECK_DB ?= $(FLOW_RESULTS)/3_place.odb
+FLOW_CHECK_SDC ?= $(CURDIR)/constraints/func.sdc
+
+define FLOW_CHECK_TCL
+foreach library {$(SLOW_LIBS)} { read_liberty $$library }
+read_db $(FLOW_CHECK_DB)
+read_sdc $(FLOW_CHECK_SDC)
+set faults 0
+
+if {[catch {check_placement -verbose} result] || ($$result ne "" && $$result != 0)} {
+    puts "placement is not legal: $$result"; incr faults
+}
+
+set block [ord::get_db_block]
+set core [$$block getCoreArea]
+set macros {}
+foreach inst [$$block getInsts] {
+    if {![[$$inst getMaster] isBlock]} continue
+    set box [$$inst getBBox]
+    set name [$$inst getName]
+    if {[$$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+        puts "macro $$name is not placed"; incr faults
+    }
+    if {[$$inst getOrient] ni {R0 MY}} {
+        puts "macro $$name stands [$$inst getOrient], not R0 or MY"; incr faults
+    }
+    if {[$$box xMin] < [$$core xMin] || [$$box yMin] < [$$core yMin]
+        || [$$box xMax] > [$$core xMax] || [$$box yMax] > [$$core yMax]} {
+        puts "macro $$name lies outside the core"; incr faults
+    }
+    foreach other $$macros {
+        set other_box [$$other getBBox]
+        if {[$$box xMin] < [$$other_box xMax] && [$$other_box xMin] < [$$box xMax]
+            && [$$box yMin] < [$$other_box yMax] && [$$other_box yMin] < [$$box yMax]} {
+            puts "macros $$name and [$$other getName] overlap"; incr faults
+        }
+    }
+    lappend macros $$inst
+}
+puts "macros checked: [llength $$macros]"
+if {[llength $$macros] != 9} { puts "expected 9 macros"; incr faults }
+
+set supplies 0
+foreach net [$$block getNets] {
+    if {[$$net getSigType] ni {POWER GROUND}} continue
+    if {[catch {check_power_grid -net [$$net getName]} result]} {
+        puts "supply [$$net getName] is not one connected grid: $$result"; incr faults
+    }
+    incr supplies
+}
+if {$$supplies != 2} { puts "expected 2 supply nets, found $$supplies"; incr faults }
+set loose 0
+foreach inst [$$block getInsts] {
+    foreach iterm [$$inst getITerms] {
+        if {[[$$iterm getMTerm] getSigType] in {POWER GROUND} && [$$iterm getNet] eq "NULL"} {
+            if {$$loose < 10} { puts "supply pin [$$inst getName]/[[$$iterm getMTerm] getName] is not connected" }
+            incr loose
+        }
+    }
+}
+if {$$loose} { puts "$$loose supply pins are not connected"; incr faults }
+
+sta::with_output_to_variable listing {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay
+}
+foreach line [split $$listing \n] {
+    set name [string trim $$line]
+    if {$$name eq "" || [string match Warning* $$name]} continue
+    set port [get_ports -quiet $$name]
+    if {$$port ne "" && [get_property $$port direction] eq "input"} {
+        sta::with_output_to_variable path [list report_checks -from $$port -format end]
+    } else {
+        sta::with_output_to_variable path [list report_checks -to $$name -format end]
+    }
+    if {![regexp {\((MET|VIOLATED)\)} $$path]} {
+        puts "unconstrained: $$name"; incr faults
+    }
+}
+
+puts "placed layout check: $$faults faults"
+if {$$faults} { exit 1 }
+endef
+
+flow-check: $(FLOW_CHECK_DB)
+	mkdir -p $(FLOW_CHECK_DIR)
+	$(shell mkdir -p $(FLOW_CHECK_DIR))$(file > $(FLOW_CHECK_DIR)/check.tcl,$(FLOW_CHECK_TCL))
+	$(PNR_RUN) $(FLOW_CHECK_DIR)/check.tcl 2>&1 | tee $(FLOW_CHECK_DIR)/check.log
+	grep -q '^placed layout check: 0 faults' $(FLOW_CHECK_DIR)/check.log
+	if grep -E '$(FLOW_LOG_FAULTS)' $(FLOW_CHECK_DIR)/check.log $(FLOW_LOGS)/*.log; then exit 1; fi
+
+# Equivalence of the placed netlist, scan stitched, with the RTL
+EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
+
+equiv: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
+	$(call equiv_job,$(EQUIV_DIR),$(FLOW_RESULTS)/3_place.odb.v,$(abspath $(SYNTH_DIR))/stages)
+
+# Sign-off's early checks on the placed layout
+early: $(FLOW_RESULTS)/3_place.odb.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, from the final SDC
+# without its drivers: a driver on the clock port would add its delay to every
+# arc and hide hold at the top level.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/views
+
+views: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(VIEWS) $(VIEW_RESULTS)
+	mkdir -p $(VIEWS) $(VIEW_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(FLOW_MAKE) FLOW_VARIANT=views CORNERS=$$corner \
+	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract; \
+	done
+	cp $(VIEW_RESULTS)/srs_tracker.lef $(VIEWS)/srs_tracker.lef
+	cp $(VIEW_RESULTS)/srs_tracker_slow.lib $(VIEWS)/srs_tracker_ss.lib
+	cp $(VIEW_RESULTS)/srs_tracker_typical.lib $(VIEWS)/srs_tracker_tt.lib
+	cp $(VIEW_RESULTS)/srs_tracker_fast.lib $(VIEWS)/srs_tracker_ff.lib
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/srs_tracker.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/srs_tracker.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/srs_tracker.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
+	cp constraints/func.sdc $(VIEWS)/srs_tracker_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
+	ls -l $(VIEWS)
+
+# Model checks
+model:
+	python3 model/check_model.py
+
+# Testbench in the simulator, one run for each plusargs entry of design.json
+sim:
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	while read -r plusargs; do \
+	    $(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=0.941; \
+	done
+
+# CI steps
+# Every step runs even when an earlier one failed, so that the count is whole.
+TEST_STEPS := bench place flow-check equiv early model layout-check
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+layout-check: $(FLOW_RESULTS)/3_place.odb.def
+	python3 scripts/check_layout.py $(FLOW_RESULTS)/3_place.odb.def --netlist $(SYNTH_NETLIST)
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Full sign-off from a clean checkout
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)

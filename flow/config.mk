@@ -1,0 +1,100 @@
+# srs_tracker, flat ASAP7 hard macro
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = srs_tracker
+export DESIGN_NICKNAME = srs_tracker
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/srs_tracker.v
+export VERILOG_FILES ?= $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/func.sdc
+
+# Libraries and corners
+# The first threshold voltage named gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SRAM macros
+export BANK_MACRO = fakeram_256x128
+export CONTEXT_MACRO = fakeram7_64x256
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef \
+                         $(PLATFORM_DIR)/lef/$(CONTEXT_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib \
+                         $(PLATFORM_DIR)/lib/NLDM/$(CONTEXT_MACRO).lib
+
+# Outline
+# The die is exactly 1.4 times as wide as it is high. Core area is the
+# synthesized cell area, with every flop counted as its scan twin, plus the
+# macro area, over 46%. The margin of 2.16 um is 8 rows and 40 sites, so the
+# core stays on the site grid and the die ratio is exact. Until the RTL is
+# frozen, outline.tcl works the outline out from the current netlist.
+export OUTLINE_UTILIZATION = 46
+export OUTLINE_ASPECT_RATIO = 1.4
+export OUTLINE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+
+# Scan swap
+export SCAN_EXCLUDE = u_reset_sync.*
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Macro placement
+# split: banks 0-3 at the west edge and 4-7 at the east edge.
+# west: all eight banks in four columns at the west edge.
+# Channels are whole sites wide, just over 10 and 15 um.
+export BANK_ARRANGEMENT ?= split
+export BANK_CHANNEL = 10.8
+export CONTEXT_CHANNEL = 15.12
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Pins
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk hclk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# The tree is built of SLVT buffers, because an LVT tree of this size came out
+# above the 350 ps of insertion delay allowed at SS. A BUFx24 drives the trunk
+# from the north pin. Skew is held to 50 ps so that routing and the SRAM pins
+# stay within the 80 ps allowed. Leaf slew may rise to 45 ps, so that leaves
+# take more registers and the tree has fewer levels. A leaf cluster spans at
+# most 20 um, which keeps the leaves beside the bank columns short.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL \
+                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -max_skew 50 -max_slew 45 -max_sink_slew 60 -sink_clustering_max_diameter 20 \
+                  -apply_ndr root_only
+
+# Repair after the tree
+# The port delays count from the mean arrival, so the constraints are read
+# again once the tree stands, with the shift mode beside func.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export FUNC_SDC_FILE = $(SDC_FILE)
+export SHIFT_SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/shift.sdc)
+
+# Hold is repaired to 15 ps, because detailed routing takes about 6 ps of it at FF.
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

@@ -1,0 +1,169 @@
+# Clock tree completion and repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# Returns the clock port behind a buffer when only buffers lie between them.
+proc buffered_port {inst} {
+  while 1 {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} { return "" }
+    set input [input_iterm $inst]
+    if {$input eq "" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set inst $driver
+  }
+}
+
+# ungated leaf buffers
+# A leaf drives register clock pins, and reaches its port through buffers alone.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$registers == 0} continue
+  set port [buffered_port $inst]
+  if {$port ne ""} { dict lappend leaves $port $inst }
+}
+
+# channel leaves
+# The tree builder keeps its cells out of the channel regions, so a leaf of
+# channel registers could stand across a bank from them, and their clock slew
+# then broke 60 ps. A leaf whose registers all lie in one region joins it and
+# moves to their centre.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst getRegion] ne "NULL"} continue
+  set net [output_net $inst]
+  if {$net eq "NULL"} continue
+  set regions {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+      set regions {}
+      break
+    }
+    lappend regions [$sink getRegion]
+    lassign [$sink getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set regions [lsort -unique $regions]
+  if {[llength $regions] != 1 || [lindex $regions 0] eq "NULL"} continue
+  [lindex $regions 0] addInst $inst
+  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  incr moved
+}
+puts "Leaf buffers moved into channel regions: $moved"
+
+# SRAM clock pins on the register tree
+# Each pin gets a buffer of its own in its channel, driven from the input net of
+# the nearest ungated leaf. The buffer is the same cell as the one that drives
+# that net, which carries a load like the SRAM's 25 fF, so the pin sees about
+# the leaf's arrival and no register is slowed by it.
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name port
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  if {![dict exists $leaves $port]} {
+    utl::error FLW 942 "No ungated leaf of the $port tree for $inst_name."
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best_distance inf
+  foreach leaf [dict get $leaves $port] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+  set leaf_input [[input_iterm $nearest] getNet]
+  set master [$nearest getMaster]
+  foreach other [$leaf_input getITerms] {
+    if {[$other isOutputSignal]} { set master [[$other getInst] getMaster] }
+  }
+
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [input_iterm $buffer] connect $leaf_input
+  foreach output [$buffer getITerms] {
+    if {[$output isOutputSignal]} { $output connect $net }
+  }
+  $iterm connect $net
+  lassign [dict get $::sram_channels $macro] region side
+  $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $region addInst $buffer
+  puts [format "SRAM clock pin %s/%s: %s on the input of %s, %.1f um away" $inst_name $pin_name \
+    [$master getName] [$nearest getName] [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+
+# root nets at double spacing
+# Double width is no legal width on ASAP7 (the M4 width table goes 24, 120, 216 nm),
+# and the router draws such wires at the least width and without the rule's spacing.
+# The root nets therefore keep the least width at twice the spacing.
+create_ndr -name clock_root -spacing *2
+set root_rule [$block findNonDefaultRule clock_root]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || $rule eq $root_rule} continue
+  $net setNonDefaultRule $root_rule
+  puts "Clock root net [$net getName]: rule clock_root"
+}
+
+detailed_placement
+
+# constraints again, in both modes
+source [file join [file dirname [info script]] shift_mode.tcl]
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

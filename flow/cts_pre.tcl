@@ -1,0 +1,72 @@
+# Clock tree set-up
+
+# The platform prices clock wires at 51 ohm/um, and the tree will run on M5.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder gives macros a tree of their own, clocked well ahead of the
+# registers. We take the SRAM clock pins off their net here, and cts_post.tcl
+# hangs them on the register tree once it is built.
+set block [ord::get_db_block]
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
+    if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_clock]} continue
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+if {[llength $::sram_clock_pins] != 9} {
+  utl::error FLW 941 "Expected 9 SRAM clock pins, found [llength $::sram_clock_pins]."
+}
+foreach entry $::sram_clock_pins {
+  puts "SRAM clock pin taken off the tree: [join $entry { }]"
+}
+
+# SRAM pin cells into the channels
+# The placer keeps cells that are not members of a channel region out of it, so
+# an inverter between a channel register and its SRAM pin could stand across a
+# bank, with a route of over 100 um that broke the slew limit. Every cell on an
+# SRAM signal net joins that SRAM's channel region and moves beside the pin.
+set ::sram_channels {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set macro_box [$inst getBBox]
+      if {[$box yMin] == [$macro_box yMin] && [$box yMax] == [$macro_box yMax]
+          && ([$box xMin] == [$macro_box xMax] || [$box xMax] == [$macro_box xMin])} {
+        dict set ::sram_channels $inst [list $region [expr {[$box xMin] == [$macro_box xMax] ? 1 : -1}]]
+      }
+    }
+  }
+}
+if {[dict size $::sram_channels] != 9} {
+  utl::error FLW 943 "Expected a channel region beside each of 9 macros, found [dict size $::sram_channels]."
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set joined 0
+dict for {macro channel} $::sram_channels {
+  lassign $channel region side
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} continue
+      $region addInst $inst
+      $inst setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+      incr joined
+    }
+  }
+}
+puts "Cells on SRAM signal nets moved into the channels: $joined"
+
+detailed_placement
