@@ -5,7 +5,7 @@ LAYPNR := /usr/local/bin/laypnr
 POPPY := poppy
 EQCHECK := eqcheck
 
-THREADS ?= 4
+THREADS ?= 8
 
 # Synthesis
 SYNTH_RUN = $(GATESYN) tools/synth.tcl
