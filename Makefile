@@ -23,7 +23,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SIM_MODELS := models/fakeram_256x128.v models/fakeram7_64x256.v models/ICGx1_ASAP7_75t_L.v
 
 .PHONY: all synth place route final views test signoff model sim clean FORCE
-.PHONY: flow-check equiv early bench layout-check
+.PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift
 all: final
 
 # Content stamps
@@ -271,8 +271,32 @@ test:
 	test $$failed -eq 0
 
 # Full sign-off from a clean checkout
+# Own checks of what sign-off does not measure
+clock-report: $(FLOW_RESULTS)/6_final.gds
+	CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CLOCK_REPORT_DIR=$(abspath $(BUILD))/clock_report $(PNR_RUN) scripts/clock_report.tcl
+
+slvt-share: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/slvt_share.py $(FLOW_RESULTS)/6_final.v
+
+layout-final-check: $(FLOW_RESULTS)/6_final.gds
+	python3 scripts/check_layout.py $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)
+
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+scan-shift: $(FLOW_RESULTS)/6_final.gds
+	tools/scan_shift.sh $(SCAN_NETLIST)
+
+OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift
+
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) || true
+	@failed=0; for step in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
+	done; \
+	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/srs_tracker/report.json")).get("verdict") not in ("PASS",))' \
+	    || failed=1; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)

@@ -17,6 +17,8 @@ COLOURS = {"die": 0x000000, "macro": 0x404040, "cell": 0x9bb7e0, "flop": 0x20a04
 def kind_of(name, master):
     if master["class"] == "BLOCK":
         return "macro"
+    if name.startswith(("FILLER", "DECAP")):
+        return None
     if name.startswith("TAPCELL"):
         return "tap"
     if check.SCAN_FLOP.match(name) or check.PLAIN_FLOP.match(name):
@@ -46,6 +48,8 @@ def main():
             continue
         master = masters[component["master"]]
         kind = kind_of(component["master"], master)
+        if kind is None:
+            continue
         top.shapes(layers[kind]).insert(db.DBox(*check.box_of(component, masters)))
     for pin in placed["pins"].values():
         if pin["location"] and not pin["special"]:

@@ -56,6 +56,12 @@ from = ["u_ahb.request_word*", "u_ahb.request_write", "u_ahb.request_data*", "u_
 reason = "address, write flag, write data and read data are held from before the request until after the acknowledge"
 
 # Scan chains
+# AHB-Lite inputs that the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hsize", "ahb_hprot", "ahb_htrans[0]"]
+reason = "word accesses only: every size acts as a 32-bit access, bursts are taken as single transfers, protection is ignored and BUSY counts as IDLE"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
