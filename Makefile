@@ -20,7 +20,7 @@ include tools/tools.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_MODELS := models/fakeram_256x128.v models/fakeram7_64x256.v models/ICGx1_ASAP7_75t_L.v
+SIM_MODELS := $(wildcard models/*.v)
 
 .PHONY: all synth place route final views test signoff model sim clean FORCE
 .PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift

@@ -28,19 +28,21 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib \
                          $(PLATFORM_DIR)/lib/NLDM/$(CONTEXT_MACRO).lib
 
-# Outline
-# The die is exactly 1.4 times as wide as it is high. Core area is the
-# synthesized cell area, with every flop counted as its scan twin, plus the
-# macro area, over 46%. The margin of 2.16 um is 8 rows and 40 sites, so the
-# core stays on the site grid and the die ratio is exact. Until the RTL is
-# frozen, outline.tcl works the outline out from the current netlist.
+# Outline, fixed at RTL freeze
+# The die is exactly 1.4 times as wide as it is high. The frozen netlist has
+# 17,562.2 um2 of cells with every flop counted as its scan twin, and the
+# macros take 12,791.9 um2, so 46% asks for 65,987 um2 of core. A margin of
+# 2.16 um (8 rows, 40 sites) keeps the core on the site grid, and the die of
+# 5,726 sites by 818 rows gives a core of 304.884 x 216.540 um (45.98%). The
+# layout check holds the placed design to the three targets below.
 export OUTLINE_UTILIZATION = 46
 export OUTLINE_ASPECT_RATIO = 1.4
 export OUTLINE_MARGIN = 2.16
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export DIE_AREA = 0 0 309.204 220.860
+export CORE_AREA = 2.16 2.16 307.044 218.700
+export SCAN_EXCLUDE = u_reset_sync.*
 
 # Scan swap
-export SCAN_EXCLUDE = u_reset_sync.*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macro placement

@@ -1,3 +1,26 @@
+# Port buffers
+# Port buffering before placement leaves rst_n, which only a delay bound
+# times, driving the synchronizer and the scan bypass directly. Every input
+# that still meets logic other than a buffer or inverter gets one here. The clock ports
+# are left to the tree.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk hclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+    -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+  set buffers [get_cells port_[$bterm getName]*]
+  set_dont_touch $buffers
+  puts "Port buffer on [$bterm getName]: [get_full_name $buffers]"
+}
+
 # Clock tree set-up
 
 # The platform prices clock wires at 51 ohm/um, and the tree will run on M5.

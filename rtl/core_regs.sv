@@ -244,7 +244,14 @@ module core_regs (
     if (!rst_n) begin
       host_data <= '0;
     end else if (execute_write & select_context_data) begin
-      host_data[32*data_index +: 32] <= data;
+      // Each word is written under its own index compare, not through a
+      // variable part-select, which the mutation front end's netlist
+      // simulates as a write to word 0 only.
+      for (int i = 0; i < 8; i++) begin
+        if (data_index == 3'(i)) begin
+          host_data[32*i +: 32] <= data;
+        end
+      end
     end
   end
 

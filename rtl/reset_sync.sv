@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   // Assertion is synchronized too, so the reset never reaches a data input
   // or a port's ready or valid between clock edges.
@@ -17,6 +18,20 @@ module reset_sync (
   end
 
   // scan mode hands the reset to the tester
-  assign rst_n_sync = scan_mode ? rst_n : stage2;
+  // The select is built from kit cells, because a mapped multiplexer may keep
+  // a consensus term from rst_n that the scan_mode = 0 case analysis cannot
+  // block, which leaves the raw reset timed into the whole core.
+  INVx1_ASAP7_75t_L u_select_invert (
+    .A(scan_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_select (
+    .A1(stage2),
+    .A2(functional),
+    .B1(rst_n),
+    .B2(scan_mode),
+    .Y(rst_n_sync)
+  );
 
 endmodule

@@ -1,0 +1,85 @@
+====
+Runs
+====
+
+One line for each layout run that reached a stage worth recording. Timing is
+at SS in ``func`` (setup) and at FF (hold), from the layout tool's own timer
+unless the line says sign-off. Overflow is global-route gcell edges over the
+adjusted capacity. Area is standard-cell area. The records beside this file
+give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - split floorplan
+     - global placement
+     - -44.4 ps (ideal clocks)
+     - -2.07 ns
+     - +14.1 ps (ideal)
+     - 86
+     -
+     - 17,530 with scan
+     - floorplan-comparison
+   * - west floorplan
+     - global placement
+     - -49.1 ps (ideal clocks)
+     - -0.73 ns
+     - +17.2 ps (ideal)
+     - 578
+     -
+     - 17,530 with scan
+     - floorplan-comparison
+   * - route 1, LVT tree
+     - clock tree
+     - -56.4 ps
+     - -138.3 ns
+     - +5.2 ps
+     -
+     -
+     -
+     - first-route
+   * - route 2, SLVT tree
+     - global route
+     - +50.9 ps
+     - 0
+     - +10.0 ps
+     - 260
+     -
+     - 19,250
+     - first-route
+   * - route 4, channel leaves
+     - GDS
+     - +23.5 ps
+     - 0
+     - +7.1 ps
+     - 214
+     - 4
+     - 19,196
+     - first-route
+   * - route 6, SRAM net cells in channels
+     - GDS
+     - +21.1 ps
+     - 0
+     - +8.9 ps
+     - 85
+     - 4
+     - 19,196
+     - first-route
+   * - route 9, both modes in repair
+     - GDS
+     - +13.5 ps
+     - 0
+     - +8.0 ps
+     - 69
+     - 4
+     - 19,460
+     - first-route
