@@ -323,7 +323,12 @@ Not checked
   to reach.
 * ``CONTEXT_DATA`` after ``rst_n`` alone, since the specification does not
   say whether the snapshot is cleared.
-* The scan ports are tied off. Scan shift has its own simulation.
+* The scan ports. The bench holds ``scan_en``, ``scan_mode`` and ``scan_in``
+  at 0 and does not look at ``scan_out``, which is low in the RTL and carries
+  the ends of the stitched chains in a routed netlist. The scan ports are
+  checked by the scan shift simulation of the routed netlist
+  (``tools/scan_shift.sh`` with ``scripts/scan_chains.py``), not by this
+  bench.
 * The ``hresetn`` sweep covers twelve cycles of one access. The phase of
   ``hclk`` against ``clk`` is not swept beyond its natural drift.
 * The bench's own passes use zero REs only. Tap-dependent arithmetic is
