@@ -102,7 +102,7 @@ from ``check_model.py`` at four lanes on the committed vectors.
      - largest component 57,457,915, which is 0.428 of 2^27, no wrap. With
        11-bit rounding before the accumulator (bad input) it wraps
    * - each case read back from its files and run again
-     - all seven match. One flipped RE bit in the rows case is detected
+     - all eight match. One flipped RE bit in the rows case is detected
 
 The full-scale pass cannot come closer to the range than 0.43, because I and
 Q of a lane product saturate separately. The tap magnitude reaches 2^25.8.
@@ -154,7 +154,9 @@ each antenna, ending with ``tlast``, which the block drops.
 
 The records alone hide low-order errors in the lanes. Normalization shifts
 the taps of a long pass right by about 8 bits, so an error of a few LSB in
-one lane product seldom reaches a record. ``taps.txt`` closes that gap.
+one lane product seldom reaches a record. ``taps.txt`` closes that gap for
+a testbench that reads the taps. The ``small`` case closes it at the ports,
+because its taps need no shift beyond 1.
 
 Cases
 =====
@@ -215,13 +217,24 @@ Cases
      - three symbols of updates with changed gains and smoothing, two contexts
        written by firmware (one then updated), an error-only context, and
        the read-back of every context touched and of one never touched
+   * - small
+     - 3,318
+     - 22
+     - two symbols of REs with noise of 40 LSB and aggressors of 6 to 12 LSB,
+       with 11 passes each at comb 2, 4 and 8, short (18 and 24 REs) and long
+       (96 to 1,632 REs). The taps stay small enough that the normalization
+       shift is 0 or 1, so every tap bit reaches the window, RSRP,
+       discriminator and delay. Context 0 starts without a restart, from the
+       delay copy that ``rst_n`` clears. The second symbol updates every
+       context without a restart
 
 Low-PAPR rows
 =============
 
 No row of TS 38.211 Tables 5.2.2.2-1 to 5.2.2.2-4 is typed in. The lengths
-case loads groups 0, 4, 9, 17, 23 and 29 with seeded random codes, and no
-other case uses a length of 24 or less. The comparison against the RTL does
+case loads groups 0, 4, 9, 17, 23 and 29 with seeded random codes, and the
+small case loads groups 3, 8, 14 and 27. No other case uses a length of 24 or
+less. The comparison against the RTL does
 not depend on the codes being the standard's. Firmware must load the
 standard's tables.
 

@@ -127,7 +127,11 @@ a seed draw all their random choices from it, so a run repeats exactly.
      - Capture and the command queue
      - 4, R2, R5
    * - ``+test=fullscale``
-     - A coherent full-scale comb-2 pass and saturating lane products.
+     - A coherent full-scale comb-2 pass and saturating lane products. Then
+       ``rst_n`` and the ``small`` case, whose taps are small enough that
+       every tap bit reaches the records. Its first pass on context 0 has no
+       restart and must start from delay 0, although the fullscale case left
+       that context's delay copy at 15.
      - Lane product, Lane sum and taps
      - 8
    * - ``+test=rows``
@@ -296,6 +300,93 @@ comparison or on the case described.
    * - R6, ``rst_n`` in mid-symbol
      - ``reset_core``: the held command for the symbol in flight must get a
        late record
+
+Surviving mutants
+=================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic. The table lists the survivors of the draw on the current RTL.
+The mutant check was run again with the ``small`` case in the ``fullscale``
+run, and it left the same ten survivors (25 of 30 caught, 83.3% where 85% is
+needed). For most of them we found no port-level behaviour that they change,
+for the reason given. That reasoning was not proved, and the sign-off proof
+did not decide them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 0
+     - Booth negate term inverted in tap 3's product of the real lane sum
+       and the sine (``booth_multiplier``), for digit 1 only
+     - Still a survivor. The fault moves the product by 4 (out of the 8,192
+       that the 13-bit rounding drops) whenever bits 3 to 1 of the sine
+       select a negative digit, so it changes a rounded term in about one
+       cycle in 2,000, and normally not in a whole pass. The ``small`` case
+       was written for a fault in every Booth digit. In the model, a fault
+       that negates every digit wrongly changes 1 to 20 of its 22 records
+       for each of the 16 products of the four taps. With digit 1 alone the
+       model changes 1 or 2 records for five of the 16 products, and none for
+       tap 3's product of the real sum and the sine, which agrees with the
+       mutant check. A case whose REs are
+       chosen so that tap 3's imaginary sum lands within 4 of a rounding
+       step in most cycles of a pass would be needed.
+   * - 105 (control)
+     - Reset of one delay copy lost (``pass_sequencer``, context 47)
+     - Still a survivor. The ``small`` case checks the cleared copy of
+       context 0 only. Context 47 (aggressor 23, antenna 1) would need a
+       pass before ``rst_n`` and a pass without restart after it.
+   * - 18
+     - Bit 2 of tap 3's ``busy`` stuck at 1 (``tap_rotator``)
+     - None. ``busy`` never reaches 0, so the tap's clock gate stays open.
+       The registers behind it then shift zero flags and sum idle inputs, but
+       the accumulator restarts on the first flag of a pass and the tap
+       register loads only on the last, so the taps are unchanged.
+   * - 92 (control)
+     - ``busy != 0`` stuck at 1 in tap 0's gate enable (``tap_rotator``)
+     - None, for the reason given for mutant 18.
+   * - 27
+     - Test enable of the loop update's ``clk_every`` gate stuck at 1
+     - None. The gate stays open. The registers on ``clk_every`` (square
+       inputs, tap powers, divider, CORDIC and gain stages) form a pipeline
+       with no state kept between operations, and the gate is already open
+       while any operation is in flight.
+   * - 23
+     - ``write_select`` stuck at 0 in bank 7's ``read_done``
+     - None found. Bank 7's output register also loads in the cycle after
+       each write, with the macro's output of a write cycle. We expect the pass
+       to take each word in the cycle after it lands, so that such a load
+       replaces a word that nothing reads again. We did not trace the read
+       timing to confirm it.
+   * - 30
+     - ``capture_start & entry_valid[i]`` stuck at 1 in ``entry_bound``
+       (``command_queue``)
+     - None found. One entry is bound whenever its status is good and its
+       symbol equals ``capture_symbol``, without a capture start. For an
+       invalid entry the bit is cleared when the entry is written, and every
+       use of ``entry_bound`` is gated by ``entry_valid``. For a valid good
+       entry we expect ``capture_symbol`` to match only from its own capture
+       start on, but we did not trace ``capture_symbol`` between captures.
+   * - 91 (control)
+     - ``request_write`` stuck at 0 in ``table_read`` (``core_regs``)
+     - None found. A write to ``PAPR_TABLE`` also borrows the row
+       multiplexer for one cycle and loads ``table_read_data``, which only a
+       read returns. The pass setup waits that cycle, so this is a timing
+       change of one cycle while the table is written.
+   * - 96 (control)
+     - ``issue`` stuck at 1 for lane 2's ``ramp`` (``srs_lane``)
+     - None found. The ramp then also steps on cycles when the lane's gated
+       clock runs without an issue. We did not trace when that gate opens
+       without an issue, so this one rests on the sign-off result alone.
+   * - 102 (control)
+     - ``top != '0`` stuck at 0 in one copy of the ``fits`` loop
+       (``tap_normalize``)
+     - None added. The copy is one pair of a tap component and a shift, so
+       the fault shows only when that component alone decides the shift at
+       that value.
 
 Choices where the documents are silent
 ======================================

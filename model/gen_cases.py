@@ -564,7 +564,59 @@ def context(lanes):
     return case, expect
 
 
-CASES = (workload, lengths, errors, fullscale, rows, loop, context)
+def small(lanes):
+    case = Case("small", "low-amplitude REs at every comb, short and long passes, so that every tap "
+                "bit reaches the records", lanes, seed=808)
+    rng = case.rng
+    short_groups = (3, 8, 14, 27)
+    case.load_papr_rows(short_groups)
+
+    def spec(aggressor, antenna, comb_code, comb_offset, rb_start, rb_count, group, cyclic_shift,
+             sequence=0, restart=1, delay=None):
+        if delay is None:
+            delay = rng.uniform(-3.0, 3.0)
+        entry = dict(aggressor=aggressor, antenna=antenna, comb_code=comb_code, comb_offset=comb_offset,
+                     rb_start=rb_start, rb_count=rb_count, group=group, sequence=sequence,
+                     cyclic_shift=cyclic_shift, gain=case.random_gain(rng.uniform(6.0, 12.0)), delay=delay)
+        if restart:
+            entry.update(restart=1, restart_delay=delay_units(delay + rng.uniform(-0.3, 0.3)))
+        return entry
+
+    # Taps of a long pass must stay near 16 bits, so the noise is about 40 LSB
+    # per RE and the aggressors are weaker still.
+    case.partial(30, 21)
+    layout = [
+        (0, 0, 0, 0, 0, 272, 6, 3, 1),
+        (1, 1, 0, 1, 1, 272, 21, 5, 0),
+        (2, 0, 1, 2, 0, 272, 11, 9, 1),
+        (3, 1, 1, 3, 100, 120, 16, 2, 0),
+        (4, 0, 2, 5, 1, 272, 24, 4, 0),
+        (5, 1, 2, 6, 30, 200, 2, 1, 1),
+        (6, 0, 0, 1, 200, 4, 3, 6, 0),
+        (7, 1, 1, 1, 50, 8, 8, 10, 0),
+        (8, 0, 2, 3, 150, 12, 14, 5, 0),
+        (9, 1, 2, 4, 7, 16, 27, 2, 0),
+        (10, 0, 1, 0, 240, 32, 19, 7, 0),
+    ]
+    for occasion, number in enumerate((31, 32)):
+        specs = [spec(*fields, restart=int(occasion == 0), delay=None if occasion == 0 else 0.0)
+                 for fields in layout]
+        if occasion == 0:
+            # Context 0 starts without a restart, from the delay copy that rst_n clears.
+            specs[0].pop("restart")
+            specs[0].pop("restart_delay")
+        case.occasion(number, specs, noise=40.0, chunk=0 if occasion else 1)
+
+    def expect(tracker):
+        assert all(state == "ready" for state, _ in codes(tracker))
+        assert all(entry.measurement.shift <= 1 for entry in tracker.entries)
+        assert tracker.entries[0].command.context == 0 and not tracker.entries[0].command.restart
+        combs = {(entry.command.comb, entry.command.length > 36) for entry in tracker.entries}
+        assert combs == {(comb, long) for comb in (2, 4, 8) for long in (False, True)}, combs
+    return case, expect
+
+
+CASES = (workload, lengths, errors, fullscale, rows, loop, context, small)
 
 
 # files
