@@ -23,7 +23,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SIM_MODELS := $(wildcard models/*.v)
 
 .PHONY: all synth place route final views test signoff model sim clean FORCE
-.PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift
+.PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift xcheck
 all: final
 
 # Content stamps
@@ -249,10 +249,10 @@ sim:
 
 # CI steps
 # Every step runs even when an earlier one failed, so that the count is whole.
-TEST_STEPS := bench place flow-check equiv early model layout-check
+TEST_STEPS := bench xcheck place flow-check equiv early model layout-check
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
 	python3 scripts/check_layout.py $(FLOW_RESULTS)/3_place.odb.def --netlist $(SYNTH_NETLIST)
@@ -287,7 +287,11 @@ SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 scan-shift: $(FLOW_RESULTS)/6_final.gds
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
-OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift
+# four-state run: no control output unknown after reset
+xcheck:
+	tools/xcheck.sh
+
+OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck
 
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) || true

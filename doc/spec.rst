@@ -544,6 +544,30 @@ The die is exactly 1.4 times as wide as it is high. Utilization is the
 synthesized cell area with scan flops plus the macro area, over the core area,
 and is 46%. The outline is fixed at RTL freeze from the frozen netlist.
 
+The RTL was frozen at commit ``dfaf0bb``. Its netlist has 17,562.2 um2 of
+cells with every flop counted as its scan twin, and the macros take
+12,791.9 um2, so 46% asks for 65,987 um2 of core. The core margin is 2.16 um
+(8 rows, 40 sites), and the die is 5,726 sites by 818 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 309.204
+     - 220.860
+     - 68,290.8
+   * - core
+     - 304.884
+     - 216.540
+     - 66,019.6
+
+The core holds 45.98% of its area in cells and macros at freeze. After freeze
+an RTL change needs a reason from a report, a review or a failing test.
+
 Every bank stands upright (R0 or MY), because its M4 pin stubs run along its
 long edge and M4 is horizontal. Two columns of two stacked banks stand against
 each of the west and east edges, with a channel of at least 10 um at each

@@ -161,6 +161,14 @@ report_tns
 
 repair_timing_helper
 
+# slew after rebuffering
+# Timing repair strings inverters behind weak drivers, and sign-off's
+# extraction put ten of them 9% over the slew limit although the flow's own
+# report showed none, so the limits are repaired again here with a third in hand.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+repair_design_helper
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
