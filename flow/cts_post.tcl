@@ -169,6 +169,34 @@ set ::env(SLEW_MARGIN) 30
 set ::env(CAP_MARGIN) 20
 repair_design_helper
 
+# scan enable tree
+# Both modes hold scan_en constant, so the repairs see no slew on its tree,
+# which sign-off still holds to the limit: an INVx1 behind the port drove ten
+# inverters at 0.35 ns against 0.32. Every inverter and buffer of the tree is
+# given at least three times the least drive.
+set stronger {INVx1 INVx3 INVx2 INVx3 BUFx2 BUFx3}
+set db [ord::get_db]
+set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+set sized 0
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)(x[0-9p]+)_ASAP7_75t_(\w+)$} $master -> kind size vt]} continue
+    if {[dict exists $stronger $kind$size] && ![$inst isDoNotTouch]} {
+      $inst swapMaster [$db findMaster [dict get $stronger $kind$size]_ASAP7_75t_$vt]
+      incr sized
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+    }
+  }
+}
+puts "Scan enable tree: $sized inverters and buffers made stronger"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

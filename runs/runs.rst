@@ -83,3 +83,30 @@ give the cause and fix of each run that decided something.
      - 4
      - 19,460
      - first-route
+   * - relayout at RTL freeze
+     - GDS, whole sign-off run
+     - +53.8 ps
+     - 0
+     - 0 violations
+     - 190, all with free tracks
+     - 0 (sign-off drc passes)
+     - 19,625
+     - second-signoff
+   * - slew margins 30% in the repairs
+     - GDS, sign-off electrical only
+     - +39.2 ps
+     - 0
+     - 0 violations
+     - 52, all with free tracks
+     - 0
+     - 19,640
+     - second-signoff
+   * - ``scan_en`` tree at three times the least drive
+     - GDS, sign-off electrical only
+     - +41.4 ps
+     - 0
+     - 0 violations
+     - 70, all with free tracks
+     - 0
+     - 19,646
+     - second-signoff

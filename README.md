@@ -15,10 +15,10 @@ dark grey SRAMs, red pins), drawn by `scripts/layout_picture.py` from the
 routed DEF.
 
 **Status: not signed off.** The RTL is frozen at `dfaf0bb`. The second whole
-sign-off run, on the layout of that RTL, passed every check but three, which
-stand in `signoff/pending`: electrical (11 pins over the slew limit),
-mutants (25 of 30 caught against 26) and the run record. Details are in
-`runs/`.
+sign-off run, on the layout of that RTL, passed 26 checks and failed three,
+which stand in `signoff/pending`: electrical (11 pins over the slew limit),
+mutants (25 of 30 caught against 26) and the run record, which has not been
+written. Details are in `runs/second-signoff.rst`.
 
 ## Targets and results
 
@@ -29,23 +29,25 @@ project's scripts on that layout.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| setup, hold, recovery, removal, pulse width, both modes, SS and FF | no negative slack | all 36 items pass | sign-off slack |
+| setup slack, `func`, SS | at least 0 | +61.3 ps | sign-off slack |
+| hold slack, both modes | at least 0 | +6.4 ps at FF | sign-off slack |
+| recovery, removal, gating, pulse width, both modes, SS, TT and FF | no negative slack | all 36 items pass | sign-off slack |
 | clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 pass | sign-off clocks |
 | clock insertion delay, `clk`, func and shift | at most 350 ps | SS 232.7 to 310.9 ps, FF 154.6 to 198.3 ps | own, `make clock-report` |
-| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 78.2 ps, FF 43.7 ps | own, `make clock-report` |
+| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 78.2 ps, FF 43.7 ps (sign-off: 73.0 ps) | own, `make clock-report` |
 | port registers from their mean arrival | at most 30 ps | SS 17.1 ps, FF 12.6 ps | own, `make clock-report` |
 | pass lane cycles (comb 2, 272 RBs) | at most 1,637 | 1,632 (544 cycles at 3 lanes) | bench |
 | all 16 passes after a symbol's last RE | at most 9,000 cycles | 8,767 | bench |
 | context read to write-back | at most 20 cycles | 17 | bench |
-| static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.29% | sign-off ir (estimate: SRAM power from the limits) |
+| static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.29% at 114.8 mW | sign-off power and ir (estimate: SRAM power from the limits) |
 | slew, capacitance, fanout | Liberty and SDC limits | 11 pins up to 0.350 ns against 0.32 ns at SS | sign-off electrical, open |
 | die aspect ratio | 1.4:1 | 309.204 x 220.860 um | floorplan |
 | utilization, synthesized area with scan flops plus macros | 46% | 45.98% | floorplan |
 | signal routing | M1 to M7 | M1 to M7, no router violation, no open or short | sign-off routing, own layout check |
-| DRC, LVS | no marker | LVS 7 of 7; DRC see `runs/second-signoff.rst` | sign-off |
+| DRC, LVS | no marker beyond a stock block's | DRC 0 violations (66,633 stock markers), LVS 7 of 7 | sign-off drc and lvs |
 | SLVT share of routed cells | at most 32% | 7.27% | own, `make slvt-share` |
 | scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,543 to 3,544 flops on `clk`, 85 on `hclk`, shift passes | own, `make scan-shift` |
-| line and branch coverage | at least 90% | 99.5% lines, 97.3% branches | sign-off coverage |
+| line and branch coverage | at least 90% | 99.5% lines, 97.5% branches | sign-off coverage |
 | mutants caught | 26 of 30, and 14 of 20 in control | 25 of 30, 15 of 20 | sign-off mutants, open |
 | standard cells | about 50,000 planned | 105,601 logic cells | synthesis, `runs/trial-synthesis.rst` |
 
