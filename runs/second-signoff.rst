@@ -56,3 +56,9 @@ with a third of the slew limit in hand in the repairs still had 23 such pins
 (worst 0.340 ns, ``--only electrical`` on that layout), which confirmed the
 cause. The clock-tree hook now gives every inverter and buffer of the
 ``scan_en`` tree at least three times the least drive.
+
+The relayout with the stronger ``scan_en`` tree (635 inverters and buffers
+made stronger) passed sign-off's electrical check, run on its own: 13 of 13
+items, with the layout tool reporting +41.4 ps of setup slack, no hold, slew
+or capacitance violation and no router DRC marker. A whole run on it has not
+been made.

@@ -40,7 +40,7 @@ project's scripts on that layout.
 | all 16 passes after a symbol's last RE | at most 9,000 cycles | 8,767 | bench |
 | context read to write-back | at most 20 cycles | 17 | bench |
 | static IR drop | at most 3% per rail | VDD 1.52%, VSS 1.29% at 114.8 mW | sign-off power and ir (estimate: SRAM power from the limits) |
-| slew, capacitance, fanout | Liberty and SDC limits | 11 pins up to 0.350 ns against 0.32 ns at SS | sign-off electrical, open |
+| slew, capacitance, fanout | Liberty and SDC limits | 11 pins up to 0.350 ns against 0.32 ns at SS; the relayout passes 13 of 13 | sign-off electrical (relayout: `--only electrical`), open |
 | die aspect ratio | 1.4:1 | 309.204 x 220.860 um | floorplan |
 | utilization, synthesized area with scan flops plus macros | 46% | 45.98% | floorplan |
 | signal routing | M1 to M7 | M1 to M7, no router violation, no open or short | sign-off routing, own layout check |
@@ -63,11 +63,12 @@ netlists with each other and with the RTL, and the clock-domain crossings.
 
 Open, each with its figure in `signoff/pending`:
 
-- Eleven pins of one inverter tree exceed the 0.32 ns slew limit at SS by up
-  to 30 ps under sign-off's extraction, although the layout tool's own
-  report shows none. The layout scripts now repair slew with a third of the
-  limit in hand after timing repair and after global routing; the relayout
-  with them has not been through a whole sign-off run yet.
+- Eleven pins of the `scan_en` tree exceeded the 0.32 ns slew limit at SS by
+  up to 30 ps in the second whole run. Both modes hold `scan_en` constant, so
+  the layout repairs did not see them. The tree is now sized up in the clock
+  tree hook, and the relayout passes sign-off's electrical check on its own
+  (13 of 13, setup +41.4 ps in the layout tool's report), but it has not had
+  a whole sign-off run yet.
 - The mutant check catches 25 of 30 drawn mutants against 26. The survivors
   and what was tried are in `doc/verification.rst`.
 - The design is about twice its planned size (105,601 logic cells against
