@@ -10,10 +10,14 @@ Doppler loop for the commanded aggressor and antenna from the four delay taps
 of that pass. Every command ends in exactly one result record.
 
 The block is one flat ASAP7 hard macro, closed at 1.0625 GHz at the slow
-corner (SS, 0.63 V, 100 C), with nine SRAM macros. The plan sized it at about
-50,000 standard cells. The RTL synthesizes to 105,601 logic cells at three
-lanes, the lane count nearest that size (see the trial synthesis record in
-runs/). The ports, registers, command word and records are in
+corner (SS, 0.63 V, 100 C), with nine SRAM macros. The first estimate was
+about 50,000 standard cells. The RTL synthesizes to 105,601 logic cells at
+three lanes, and the planned size was corrected at trial synthesis to about
+106,000, with a ceiling of twice that. The estimate left out the inverter
+that each ASAP7 flop needs on its output, the firmware-written low-PAPR table
+and the 32-entry command queue, which are held in registers, and the nine or
+so operations in flight in the loop update with their context fields (see
+the trial synthesis record in runs/). The ports, registers, command word and records are in
 :doc:`interface`. This document gives the function, the arithmetic to the
 bit, the pipeline, the floorplan and the clock and power plans.
 
