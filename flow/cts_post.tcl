@@ -135,6 +135,36 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 
+# gated roots beside their gates
+# The tree builder sets the root buffer of a gated branch at the centre of its
+# sinks, which put bank 7's root 63 um from its ICGx1. The gate's weak output
+# then made that branch 35 ps later than any other, most of the skew. Each
+# root further than 5 um from its gate moves beside it, into the gate's region.
+set moved 0
+foreach gate [$block getInsts] {
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  lassign [$gate getLocation] gate_x gate_y
+  set gate_region [$gate getRegion]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set root [$iterm getInst]
+    if {![regexp {^BUF} [[$root getMaster] getName]]} continue
+    lassign [$root getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance <= 5 * $dbu} continue
+    if {[$root getRegion] ne $gate_region} {
+      if {[$root getRegion] ne "NULL"} { [$root getRegion] removeInst $root }
+      if {$gate_region ne "NULL"} { $gate_region addInst $root }
+    }
+    $root setLocation $gate_x $gate_y
+    puts [format "Gated root %s moved %.1f um to %s" [$root getName] [expr {$distance / double($dbu)}] [$gate getName]]
+    incr moved
+  }
+}
+puts "Gated roots moved beside their gates: $moved"
+
 # root nets at double spacing
 # Double width is no legal width on ASAP7 (the M4 width table goes 24, 120, 216 nm),
 # and the router draws such wires at the least width and without the rule's spacing.
@@ -159,43 +189,35 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# electrical repair with scan_en free
+# Both modes hold scan_en constant, and a net under case analysis has no slew,
+# so the repairs never saw its tree, which sign-off still holds to the limits
+# (an INVx1 behind the port drove ten inverters at 0.35 ns against 0.32). The
+# electrical repair runs with scan_en free, and timing repair with it held again.
+# Timing repair strings inverters behind weak drivers, and sign-off's extraction
+# put ten of them 9% over the slew limit although the flow's own report showed
+# none, so the limits are repaired with a third in hand.
+set ::env(SLEW_MARGIN) 30
+set ::env(CAP_MARGIN) 20
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design_helper
+
+read_sdc -mode func $::env(FUNC_SDC_FILE)
+read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+set_mode func
+set_propagated_clock [all_clocks]
+set_mode shift
+set_propagated_clock [all_clocks]
+set_mode func
+estimate_parasitics -placement
 repair_timing_helper
 
 # slew after rebuffering
-# Timing repair strings inverters behind weak drivers, and sign-off's
-# extraction put ten of them 9% over the slew limit although the flow's own
-# report showed none, so the limits are repaired again here with a third in hand.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 20
 repair_design_helper
-
-# scan enable tree
-# Both modes hold scan_en constant, so the repairs see no slew on its tree,
-# which sign-off still holds to the limit: an INVx1 behind the port drove ten
-# inverters at 0.35 ns against 0.32. Every inverter and buffer of the tree is
-# given at least three times the least drive.
-set stronger {INVx1 INVx3 INVx2 INVx3 BUFx2 BUFx3}
-set db [ord::get_db]
-set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-set sized 0
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(INV|BUF)(x[0-9p]+)_ASAP7_75t_(\w+)$} $master -> kind size vt]} continue
-    if {[dict exists $stronger $kind$size] && ![$inst isDoNotTouch]} {
-      $inst swapMaster [$db findMaster [dict get $stronger $kind$size]_ASAP7_75t_$vt]
-      incr sized
-    }
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
-    }
-  }
-}
-puts "Scan enable tree: $sized inverters and buffers made stronger"
 
 detailed_placement
 check_placement -verbose

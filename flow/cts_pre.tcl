@@ -1,8 +1,9 @@
 # Port buffers
 # Port buffering before placement leaves rst_n, which only a delay bound
 # times, driving the synchronizer and the scan bypass directly. Every input
-# that still meets logic other than a buffer or inverter gets one here. The clock ports
-# are left to the tree.
+# that still meets logic other than a buffer or inverter gets one here, and
+# the buffers of the others are kept, because timing repair removed the one on
+# m_axis_res_tready. The clock ports are left to the tree.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -13,12 +14,30 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
   }
-  if {!$bare} continue
+  if {!$bare} {
+    foreach iterm [$net getITerms] { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+    continue
+  }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
     -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
   set buffers [get_cells port_[$bterm getName]*]
   set_dont_touch $buffers
   puts "Port buffer on [$bterm getName]: [get_full_name $buffers]"
+}
+
+# Output buffers
+# Timing repair removes buffers that it finds slow, the port buffers too once
+# electrical repair has added others beside them, so every buffer between logic
+# and a port is kept as it is.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+  }
 }
 
 # Clock tree set-up

@@ -40,6 +40,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   # caps
   set faults 0
   set summary {}
+  set group_lines {}
   set sram_lines {}
   set port_lines {}
   foreach mode $modes {
@@ -55,6 +56,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
       close $handle
       set sinks {}
       set ports {}
+      set groups {}
       set macros_expected -1
       set complete 0
       foreach line $lines {
@@ -63,6 +65,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
           sink { dict lappend sinks [lindex $line 1] [lrange $line 2 end] }
           port { dict lappend ports [lindex $line 1] [lrange $line 2 end] }
           macros { set macros_expected [lindex $line 1] }
+          group { dict set groups [lindex $line 1] [lindex $line 2] }
           unclocked {
             puts "MISSING $mode $corner: sink [lindex $line 1] has no clock arrival"
             incr faults
@@ -102,6 +105,26 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
           set late_min [expr {min($late_min, $late)}]
         }
         set skew [expr {$late_max - $late_min}]
+        set by_group {}
+        foreach sink [dict get $sinks $clock] {
+          lassign $sink pin kind early late
+          if {![dict exists $groups $pin]} {
+            puts "MISSING $mode $corner: sink $pin has no group"
+            incr faults
+            continue
+          }
+          set group [dict get $groups $pin]
+          if {[dict exists $by_group $group]} {
+            lassign [dict get $by_group $group] count low high
+            dict set by_group $group [list [incr count] [expr {min($low, $late)}] [expr {max($high, $late)}]]
+          } else {
+            dict set by_group $group [list 1 $late $late]
+          }
+        }
+        foreach group [lsort [dict keys $by_group]] {
+          lassign [dict get $by_group $group] count low high
+          lappend group_lines [format "%-6s %-3s %-5s %-8s %7d %10.1f %10.1f" $mode $corner $clock $group $count $low $high]
+        }
         set verdict ok
         if {$late_max > $insertion_limit || $skew > $skew_limit} {
           set verdict BROKEN
@@ -141,6 +164,10 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   puts "Clock sinks, late arrival in ps (insertion at most $insertion_limit, skew at most $skew_limit)"
   puts [format "%-6s %-3s %-5s %7s %10s %10s %8s  %-6s %s" mode cor clock sinks earliest latest skew verdict "latest sink"]
   foreach line $summary { puts $line }
+  puts ""
+  puts "Sink groups, late arrival in ps"
+  puts [format "%-6s %-3s %-5s %-8s %7s %10s %10s" mode cor clock group sinks earliest latest]
+  foreach line $group_lines { puts $line }
   puts ""
   puts "SRAM clock pins, late arrival in ps"
   puts [format "%-6s %-3s %-5s %10s %10s" mode cor clock earliest latest]
@@ -204,6 +231,7 @@ set macros 0
 set macro_masters {}
 set mean {}
 set sink_clock {}
+set sink_pin {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr macros
@@ -225,6 +253,7 @@ foreach clock {clk hclk} {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     set kind [expr {[dict exists $macro_masters $master] ? "macro" : "register"}]
     dict set sink_clock $name $clock
+    dict set sink_pin $name [list [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]]
     puts $table [list sink $clock $name $kind [format %.2f $early] [format %.2f $late]]
     if {$kind eq "register"} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
@@ -292,6 +321,44 @@ foreach name [lsort [dict keys $port_registers]] {
   set arrival [expr {($early + $late) / 2.0}]
   puts $table [list port $clock $name [format %.2f $arrival] \
     [format %.2f [expr {$arrival - [dict get $mean $clock]}]]]
+}
+# sink groups
+# Each sink is put in one group, so that a change of skew can be traced to the
+# part of the tree that moved: SRAM clock pins, port registers, registers
+# behind a clock gate, registers on a leaf in an SRAM channel, and the rest.
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+foreach {name clock} $sink_clock {
+  lassign [dict get $sink_pin $name] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {[[$inst getMaster] isBlock]} {
+    set group sram
+  } elseif {[dict exists $port_registers [$inst getName]]} {
+    set group port
+  } else {
+    set group tree
+    set leaf [clock_driver [$inst findITerm $pin_name]]
+    if {$leaf ne "" && [$leaf getRegion] ne "NULL"} { set group channel }
+    set stage $leaf
+    while {$stage ne ""} {
+      set master [[$stage getMaster] getName]
+      if {[regexp {^ICG} $master]} { set group gated; break }
+      if {![regexp {^(BUF|INV)} $master]} break
+      set input ""
+      foreach iterm [$stage getITerms] {
+        if {[$iterm isInputSignal]} { set input $iterm }
+      }
+      if {$input eq ""} break
+      set stage [clock_driver $input]
+    }
+  }
+  puts $table [list group $name $group]
 }
 puts $table end
 close $table
