@@ -61,7 +61,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
-LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
 
 # DFFHQx4 has no scan twin, so it joins the platform's barred cells. The list is
 # given on the command line because the platform sets its own.
@@ -90,15 +90,39 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v
 $(FLOW_RESULTS)/3_place.odb.def $(FLOW_RESULTS)/3_place.odb.v &: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) 3_place.odb.def 3_place.odb.v
 
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) route
+
+# Post-route ECO
+# The ECO reads the routed database and writes 5_4_eco.odb, which then takes
+# the place of 5_route.odb as the input of the finish stage. 5_3_fillcell.odb
+# is left as it is, so that the ECO can run again. Its scripts lie below
+# flow/eco, out of LAYOUT_INPUTS, so that an edit to them reruns the ECO and
+# the finish stage only.
+ECO_INPUTS = $(wildcard flow/eco/*.tcl) constraints/shift.sdc $(STAMPS)/layout.sha256
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/5_4_eco.odb
+
+$(STAMPS)/eco.sha256: $(STAMPS)/layout.sha256 FORCE
+	$(call refresh_stamp,$(ECO_INPUTS),$(PNR_VERSION))
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha256
+	rm -f $@
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q 'FLW-0960' $(FLOW_LOGS)/5_4_eco.log
+	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 final: $(FLOW_RESULTS)/6_final.gds
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(FLOW_MAKE) finish
+# The stock finish target would remake the earlier stages from the dates of
+# their files, copy 5_3_fillcell.odb over the result of the ECO and so drop it
+# without a word. The content stamps above decide what reruns, so the finish
+# steps and the GDS are run here without those date checks.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_4_eco.odb
+	$(FLOW_MAKE) do-finish do-gds
 
 # Placed layout check
 # A session on the placed database fails on an illegal cell or macro, a supply
@@ -293,13 +317,19 @@ xcheck:
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck
 
+# A whole run takes over an hour and up to 36 GB at four jobs, so only one
+# runs at a time. SIGNOFF_ARGS adds --release for a release run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?= --record
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker
+
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) || true
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
-	python3 -c 'import json, sys; sys.exit(json.load(open("build/signoff/srs_tracker/report.json")).get("verdict") not in ("PASS",))' \
-	    || failed=1; \
+	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	    $(SIGNOFF_OUT)/report.json || { failed=1; echo "=== sign-off verdict is not PASS"; }; \
 	test $$failed -eq 0
 
 clean:
