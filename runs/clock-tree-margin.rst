@@ -73,10 +73,10 @@ roots: bank 7's by 62.9 um and the two in the loop update.
 Results
 -------
 
-Run ``build/v5`` (``flow/cts_post.tcl`` with the gated roots moved and the
-``scan_en`` repair described in :doc:`runs`), clock report on the routed
-layout with its extracted parasitics. The figures are the same in func and
-shift mode.
+Run ``build/v5`` has the gated roots moved and the ``scan_en`` repair of
+:doc:`post-route-eco`, and the final layout adds the post-route ECO. The
+clock report reads each routed layout with its extracted parasitics. The
+figures are the same in func and shift mode.
 
 .. list-table:: ``clk`` tree, routed layout
    :header-rows: 1
@@ -106,7 +106,13 @@ shift mode.
      - 45.6
      - 153.1 to 191.2
      - 38.0
+   * - final layout (``build/v6``, with the ECO)
+     - 232.9 to 275.3
+     - 42.5
+     - 153.7 to 189.1
+     - 35.4
 
 The gated group now ends at 266.7 ps at SS. The latest sink is bank 7's SRAM
 clock pin at 276.9 ps, whose buffer hangs on the input of the nearest leaf.
-That leaves 34.4 ps of the skew cap and 73.1 ps of the insertion cap at SS.
+On the final layout that leaves 37.5 ps of the skew cap and 74.7 ps of the
+insertion cap at SS. Sign-off's own skew figure for it is 31.1 ps.
