@@ -4,7 +4,7 @@ set insertion_limit 350.0
 set skew_limit 80.0
 set port_limit 30.0
 set modes {func shift}
-set corners {ss ff}
+set corners {ss tt ff}
 
 # The shell passes no arguments to a script, so the layout comes from
 # CLOCK_REPORT_DEF, its parasitics from CLOCK_REPORT_SPEF and the output folder
@@ -194,7 +194,7 @@ foreach vt {L R SL} {
 }
 read_lef [file join $platform lef fakeram_256x128.lef]
 read_lef [file join $platform lef fakeram7_64x256.lef]
-set corner_tag [dict get {ss SS ff FF} $corner]
+set corner_tag [dict get {ss SS tt TT ff FF} $corner]
 foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
   foreach vt {LVT RVT SLVT} {
     set files [glob -nocomplain [file join $platform lib NLDM asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$date.lib*]]
