@@ -23,7 +23,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SIM_MODELS := $(wildcard models/*.v)
 
 .PHONY: all synth place route final views test signoff model sim clean FORCE
-.PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift xcheck
+.PHONY: flow-check equiv early bench layout-check clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check
 all: final
 
 # Content stamps
@@ -260,6 +260,37 @@ views: $(FLOW_RESULTS)/6_final.gds
 	cp constraints/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
 	ls -l $(VIEWS)
 
+# Checks of the hand-off views
+# The LEF abstract is held to the routed DEF. Each corner's Liberty view is
+# held to flat timing of the routed layout at the same corner, in a session of
+# its own, with the functional SDC and its drivers and loads.
+LIBERTY_CHECK_DIR ?= $(BUILD)/liberty_check
+VIEW_CHECK_CORNERS := ss tt ff
+ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: lef-check liberty-check
+
+lef-check: $(VIEWS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_lef.py $(VIEWS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def \
+	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,--cell-lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    --cell-lef $(ASAP7_LEFS)/fakeram_256x128.lef --cell-lef $(ASAP7_LEFS)/fakeram7_64x256.lef
+
+liberty-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/srs_tracker_$(corner).lib) \
+    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+	rm -rf $(LIBERTY_CHECK_DIR)
+	mkdir -p $(LIBERTY_CHECK_DIR)
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	    PORT_TIMING_CORNER=$$corner PORT_TIMING_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
+	    PORT_TIMING_DB=$(FLOW_RESULTS)/6_final.odb PORT_TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    PORT_TIMING_SDC=$(CURDIR)/constraints/func.sdc PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK_DIR))/ports_$$corner.txt \
+	        $(PNR_RUN) scripts/port_timing.tcl > $(LIBERTY_CHECK_DIR)/ports_$$corner.log 2>&1 \
+	        || { tail -20 $(LIBERTY_CHECK_DIR)/ports_$$corner.log; exit 1; }; \
+	    if grep -E '$(FLOW_LOG_FAULTS)' $(LIBERTY_CHECK_DIR)/ports_$$corner.log; then exit 1; fi; \
+	done
+	python3 scripts/compare_liberty.py --sdc constraints/func.sdc --detail $(LIBERTY_CHECK_DIR)/arcs.txt \
+	    $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) $(LIBERTY_CHECK_DIR)/ports_$(corner).txt $(VIEWS)/srs_tracker_$(corner).lib)
+
 # Model checks
 model:
 	python3 model/check_model.py
@@ -315,7 +346,7 @@ scan-shift: $(FLOW_RESULTS)/6_final.gds
 xcheck:
 	tools/xcheck.sh
 
-OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck
+OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time. SIGNOFF_ARGS adds --release for a release run.
