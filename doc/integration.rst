@@ -2,9 +2,19 @@
 Integration notes
 =================
 
-``srs_tracker`` is handed over as a flat ASAP7 hard macro. ``make views``
-builds the views below from the routed database into ``build/views``. They
-are not committed.
+``srs_tracker`` is handed over as a flat ASAP7 hard macro of 309.204 x
+220.860 um with nine SRAM macros inside. It runs ``clk`` at 1.0625 GHz
+(0.941 ns) and ``hclk`` at 400 MHz (2.5 ns). This page gives what the chip
+integration needs: the views, pins, supplies, clock latencies, port timing,
+power, resets and scan. Unless a figure names another run, it comes from the
+final layout (see the README for the commit and the sign-off run) and from
+``make clock-report`` and ``make liberty-check`` on that layout.
+
+Views
+=====
+
+``make views`` builds the views from the final database into
+``build/views``. They are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -25,72 +35,331 @@ are not committed.
      - ``srs_tracker_func.sdc``, ``srs_tracker_shift.sdc``
 
 Each Liberty view is written in a session of its own corner, from the final
-SDC without its driving-cell lines, because a view written with several
-corners loaded takes the slow clock-to-output, and a driving cell on the
-clock port is counted into every arc.
+SDC without its driving-cell lines. With several corners loaded a view takes
+the slow clock-to-output, and a driving cell on the clock port is counted
+into every arc.
 
-Outline and pins
-================
+``make lef-check`` holds the abstract to the layout: the size is the die's,
+every pin stands on the layer, edge and shape of the DEF, M1 to M7 are
+covered by obstructions or pins, and nothing lies on M8 or M9. The
+obstructions on M5, M6 and M7 also lie over the pin shapes of those layers
+(181, 206 and 58 shapes). We have not tried whether a router at the chip
+level reaches such a pin.
 
-The die is 309.204 x 220.860 um. RE ingress pins are on the west edge and
-results on the east, both on M6 over the RAM columns. AHB-Lite, commands,
-clocks and resets are on the north edge, with ``clk`` and ``hclk`` at its
-centre, and scan is on the south edge. Signal routing uses M1 to M7 only.
+``make liberty-check`` times the routed layout flat at each corner and
+compares every port arc with the view of that corner. All 1,478 arcs of each
+corner agree within 4.4 ps at SS, 3.8 ps at TT and 2.8 ps at FF. The view
+takes an ideal edge at the pin, while flat timing has the SDC's driver drive
+the wire from the pin to the first cell, so the ports whose first cell
+stands far inside differ most: ``ahb_hwrite`` (first cell 78 um from the
+pin) needs 3.9 ps more hold flat than its view states at SS, and the RE
+ingress controls (``s_axis_re_tvalid``, ``s_axis_re_tlast``,
+``s_axis_re_tuser``, about 90 um across the west bank column) up to 3.3 ps
+less setup. Keep at least 5 ps of hold margin on those ports at the chip
+level, or time them with the netlist and SPEF. The views' setup and hold
+tables include the block's derates, and their clock-to-output tables do not,
+so a chip-level timer applies its own cell derate to those. An output pin's
+capacitance in a view is the block's own wire to that pin (up to 25.5 fF on
+``ahb_hrdata``), which the chip-level timer adds to the load.
+
+Pins
+====
+
+Signal routing uses M1 to M7, and M8 and M9 are left to the chip grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north
+     - M5
+     - 163
+     - AHB-Lite, commands, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+   * - west
+     - M6
+     - 139
+     - RE ingress, y = 176.8 to 194.4 um
+   * - east
+     - M6
+     - 67
+     - results, y = 26.3 to 194.4 um
+   * - south
+     - M5
+     - 18
+     - scan, x = 22.4 to 248.3 um
+
+Pins on one edge stand at least 0.096 um apart (M5) or 0.128 um (M6), on the
+routing tracks. ``clk`` and ``hclk`` are near the middle of the north edge.
 
 Supplies
 ========
 
-VDD and VSS pins are the M7 straps, vertical at a pitch of 10.8 um. M8 and M9
-belong to the chip grid. The block's static IR drop was computed with the
-chip grid modelled as ideal sources where M8 straps, 40 um apart for each
-net (VDD at y = 20 + 40j um, VSS at y = 40 + 40j um), cross the block's M7
-straps: 1.52% on VDD and 1.29% on VSS at the sustained workload's power, with
-4 mW for each ``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256``. The
-chip's own drop down to M7 adds to these, so the 3% budget of a rail is
-shared between the chip grid and the block.
+VDD and VSS are the M7 straps, vertical, 0.544 um wide at a pitch of 10.8 um
+(29 of each, VDD at x = 3.832 + 10.8 k um and VSS at x = 3.16 + 10.8 k um).
+The chip's M8 straps should cross them. Sign-off's static drop analysis
+feeds the grid at the crossings with M8 straps 40 um apart for each net
+(VDD at y = 20 + 40 j um, VSS at y = 40 + 40 j um, five of each), the points
+that ``scripts/power_sources.py`` writes from the final DEF.
+
+At the sustained workload the block drops 1.51% on VDD (10.6 mV) and 1.29%
+on VSS (9.0 mV), so it uses about half of each rail's 3% budget, and the chip
+grid down to M7 has the other half. The drop rests on the SRAM power below,
+which is an estimate.
+
+Power
+=====
+
+Sign-off's power check gives 114.4 mW at TT in the ``func`` mode, over the
+``+test=workload`` run (30.2 us, 3,450 nJ), with activity from the RTL
+simulation without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - SRAM macros, from their Liberty views and the requirements' 4 mW for each ``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256`` (estimate)
+     - 62.0
+   * - sequential cells
+     - 27.5
+   * - combinational cells
+     - 13.3
+   * - clock tree
+     - 11.6
+   * - leakage, included above
+     - 1.3
+
+Leakage at SS is about seven times that at TT.
 
 Clocks
 ======
 
-The port budgets count from the mean clock arrival at the block's registers.
-The chip clock tree should deliver the neighbours' clocks to match these
-arrivals, which the second whole sign-off run measured on the routed layout
-with its extracted parasitics. The insertion ranges are the late arrivals of
-every sink, SRAM clock pins included, from the project's clock report on the
-same layout.
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip clock tree should deliver the neighbours' clocks to match these
+arrivals. The mean arrival is sign-off's, over every register. The insertion
+range and skew are the late arrivals of every sink, SRAM clock pins
+included, from the clock report. The figures are the same in ``func`` and
+``shift``, which share one tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Mean arrival at SS
-     - Mean arrival at TT
-     - Mean arrival at FF
-     - Insertion range at SS
-     - Insertion range at FF
+     - Corner
+     - Mean arrival
+     - Insertion range
+     - Skew
    * - ``clk``
-     - 232.3 ps
-     - 182.2 ps
-     - 155.8 ps
-     - 232.7 to 310.9 ps
-     - 154.6 to 198.3 ps
+     - SS
+     - 232.5 ps
+     - 232.9 to 275.3 ps
+     - 42.5 ps
+   * - ``clk``
+     - TT
+     - 182.3 ps
+     - 183.3 to 218.6 ps
+     - 35.2 ps
+   * - ``clk``
+     - FF
+     - 155.9 ps
+     - 153.7 to 189.1 ps
+     - 35.4 ps
    * - ``hclk``
-     - 111.4 ps
-     - 91.0 ps
-     - 80.0 ps
-     - 115.7 to 116.8 ps
-     - 81.8 to 82.8 ps
+     - SS
+     - 107.5 ps
+     - 113.6 to 114.8 ps
+     - 1.2 ps
+   * - ``hclk``
+     - TT
+     - 87.6 ps
+     - 91.9 to 93.2 ps
+     - 1.3 ps
+   * - ``hclk``
+     - FF
+     - 76.7 ps
+     - 80.1 to 81.6 ps
+     - 1.5 ps
 
-The figures are the same in ``func`` and ``shift``.
+The port registers lie within 17.0 ps (SS), 14.0 ps (TT) and 12.6 ps (FF) of
+the mean of ``clk``.
+
+Port timing
+===========
+
+The table gives, for each port group in the ``func`` mode, the worst setup
+and hold that an input needs at the pin, and the latest and earliest clock to
+output, all measured from the edge at the block's clock port, flat, with the
+SDC's driver (``BUFx2``) and load (10 fF). The views agree with these within
+the differences given above. A negative hold means that data may change that
+long before the clock edge at the port. The scan ports are timed in ``shift``
+at 100 MHz; their ``func`` figures are given for completeness.
+
+.. list-table:: SS
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output, max / min (ps)
+   * - ``s_axis_re_tdata``
+     - ``clk``
+     - -19.8
+     - 156.6
+     -
+   * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
+     - ``clk``
+     - 0.3
+     - 133.8
+     -
+   * - ``s_axis_re_tready``
+     - ``clk``
+     -
+     -
+     - 592.8 / 365.8
+   * - ``cmd_data``, ``cmd_valid``
+     - ``clk``
+     - -6.7
+     - 138.0
+     -
+   * - ``cmd_ready``
+     - ``clk``
+     -
+     -
+     - 549.8 / 336.7
+   * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
+     - ``clk``
+     -
+     -
+     - 538.2 / 336.4
+   * - ``m_axis_res_tready``
+     - ``clk``
+     - 61.2
+     - 136.3
+     -
+   * - ``rst_n``
+     - ``clk``
+     - -42.3
+     - none (asynchronous)
+     -
+   * - ``ahb_haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hready``
+     - ``hclk``
+     - 515.9
+     - -23.3
+     -
+   * - ``ahb_hwdata``
+     - ``hclk``
+     - 135.0
+     - 13.4
+     -
+   * - ``hresetn``
+     - ``hclk``
+     - 401.8
+     - -146.7
+     -
+   * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
+     -
+     - 576.8 / 270.4
+
+.. list-table:: TT and FF
+   :header-rows: 1
+
+   * - Group
+     - Setup TT / FF (ps)
+     - Hold TT / FF (ps)
+     - Clock to output max TT / FF, min TT / FF (ps)
+   * - ``s_axis_re_tdata``
+     - -41.2 / -51.8
+     - 136.9 / 127.6
+     -
+   * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
+     - -24.2 / -38.3
+     - 116.7 / 110.0
+     -
+   * - ``s_axis_re_tready``
+     -
+     -
+     - 447.3 / 368.5, 277.6 / 227.6
+   * - ``cmd_data``, ``cmd_valid``
+     - -34.2 / -47.9
+     - 125.3 / 118.6
+     -
+   * - ``cmd_ready``
+     -
+     -
+     - 408.3 / 331.8, 253.1 / 207.3
+   * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
+     -
+     -
+     - 400.3 / 322.1, 255.5 / 210.8
+   * - ``m_axis_res_tready``
+     - 29.0 / 12.5
+     - 116.4 / 106.5
+     -
+   * - AHB-Lite address phase
+     - 342.7 / 246.5
+     - -4.7 / 8.8
+     -
+   * - ``ahb_hwdata``
+     - 75.8 / 45.6
+     - 20.7 / 27.9
+     -
+   * - ``hresetn``
+     - 259.1 / 179.6
+     - -81.8 / -42.2
+     -
+   * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
+     -
+     -
+     - 392.7 / 290.3, 203.1 / 166.0
+
+The core's inputs need about 130 ps of hold at SS because ``clk`` reaches
+the registers 232 ps after the port. A chip tree that delivers the
+neighbours' clock at the mean arrival above turns that into the usual few
+ps. ``cmd_ready``, ``s_axis_re_tready`` and ``m_axis_res_tvalid`` leave
+their registers through the core reset's gate (the valid and ready outputs
+are 0 while the core is in reset), so their clock to output includes two
+gates after the register.
 
 Resets and test
 ===============
 
-``rst_n`` may be asserted and released at any time; the block synchronizes
-both edges. ``hresetn`` must be asserted and released on ``hclk``, as an
-AHB-Lite reset controller provides it. ``scan_en`` and ``scan_mode`` are 0 in
-functional use. In test, ``scan_mode`` = 1 hands the core reset to ``rst_n``
-directly, and ``scan_en`` = 1 shifts eight chains: chains 0 to 6 on ``clk``
-(3,543 or 3,544 flops) and chain 7 on ``hclk`` (85 flops), from ``scan_in[i]``
-to ``scan_out[i]``. Every chain inverts at each flop, and the shift
-simulation gives each chain's parity.
+``rst_n`` may be asserted and released at any time. The block synchronizes
+both edges and needs it low for at least 8 ``clk`` cycles. ``hresetn`` must
+be asserted and released on ``hclk``, as an AHB-Lite reset controller
+provides it, for at least 4 ``hclk`` cycles. Each clears its own domain
+only, as the specification's reset table gives.
+
+``scan_en`` and ``scan_mode`` are 0 in functional use. In test, ``scan_mode``
+= 1 hands the core reset to ``rst_n`` directly, and ``scan_en`` = 1 shifts
+eight chains at up to 100 MHz (the ``shift`` mode): chains 0 to 6 on ``clk``
+with 3,543 or 3,544 flops each and chain 7 on ``hclk`` with 85 flops, from
+``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted
+output, so every chain inverts at each flop, and a pattern comes out
+inverted when its chain has an odd length (``make scan-shift`` gives each
+chain's parity). The reset synchronizer's two flops are not in a chain.
+
+Processing latency
+==================
+
+A pass at three lanes takes 544 ``clk`` cycles for a comb-2 pass over 272
+resource blocks, and its record leaves 17 cycles of update and the result
+FIFO after the pass ends. The sustained workload (16 such passes per symbol)
+takes 8,767 cycles, 8.25 us, from a symbol's last RE to its last record,
+within the 9,000 allowed (``+test=workload``).
+
+SRAM models
+===========
+
+The nine SRAMs are the platform's ``fakeram_256x128`` (eight RE banks) and
+``fakeram7_64x256`` (context RAM). Their Liberty views are typical only, so
+every path that touches them is an estimate at SS and FF. The constraints
+derate their cells by 10% either way, twice the logic's derate. Their power
+is the figure that the requirements give, not a model's, so power and IR
+drop are estimates too. Their layouts are abstracts: sign-off's DRC and LVS
+take them as their LEF pins.

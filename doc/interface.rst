@@ -8,10 +8,13 @@ it is in :doc:`spec`.
 Ports
 =====
 
-Every input is registered at the port, and every output comes from a
-register, with one exception: ``m_axis_res_tready`` drives the load enable of
-the result output register directly, because a registered ready cannot
-complete an AXI4-Stream handshake in the cycle it sees.
+Every input is registered at the port, with one exception:
+``m_axis_res_tready`` drives the load enable of the result output register
+directly, because a registered ready cannot complete an AXI4-Stream handshake
+in the cycle it sees. Every output comes from a register. The three ready and
+valid outputs (``s_axis_re_tready``, ``cmd_ready``, ``m_axis_res_tvalid``)
+also pass the core reset's gate after their register, so that they are 0
+while the core is in reset.
 
 .. list-table::
    :header-rows: 1
