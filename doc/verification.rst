@@ -89,7 +89,9 @@ After each case the bench also checks the counters. ``COUNT_LATE``,
 ``COUNT_FIELD`` and ``COUNT_PASSES`` must equal the number of records of each
 kind, ``COUNT_SYMBOL`` the number of distinct symbols named by bad-symbol
 records, and ``COUNT_DROPPED`` the accepted beats less 1,638 for each captured
-symbol (only in cases without a bad symbol, where the count is exact).
+symbol (only in cases without a bad symbol, where the count is exact). The
+number of captures comes from the case's ``info.txt``, because the ``repeat``
+case captures one symbol number twice.
 ``COUNT_STALL`` must not exceed the cycles in which ``s_axis_re_tready`` was
 low, and must be above 0 where a capture had to wait. ``UPDATE_LATENCY`` must
 lie from 1 to 20.
@@ -131,11 +133,14 @@ a seed draw all their random choices from it, so a run repeats exactly.
        ``rst_n`` and the ``small`` case, whose taps are small enough that
        every tap bit reaches the records. Its first pass on context 0 has no
        restart and must start from delay 0, although the fullscale case left
-       that context's delay copy at 15.
+       that context's delay copy at 15. Last, the ``rounding`` case (see
+       `Tap rounding`_).
      - Lane product, Lane sum and taps
      - 8
    * - ``+test=rows``
      - Two different symbols captured into the same rows, both bit-exact.
+       Then the ``repeat`` case, one symbol number captured again eight
+       slots later (see `Repeated symbol number`_).
      - Memories
      - 1
    * - ``+test=loop``
@@ -172,13 +177,17 @@ a seed draw all their random choices from it, so a run repeats exactly.
      - Context pipeline, Where requests meet
      - 5
    * - ``+test=reset_core``
-     - Bench traffic until a pass is running, a symbol is arriving and a
-       record is half sent, with the command queue full of commands for the
-       arriving symbol, then ``rst_n`` alone for exactly 8 cycles. In the first
-       cycle after the reset the held command, a beat of its symbol and a
-       register write are offered. The command must be rejected as late, and
-       a write answered ERROR must have been dropped. The ``rows`` case is
-       then played in full.
+     - The ``before_reset`` case, which leaves every delay copy away from
+       zero. Then bench traffic until a pass is running, a symbol is arriving
+       and a record is half sent, with the command queue full of commands for
+       the arriving symbol, then ``rst_n`` alone for exactly 8 cycles. In the
+       first cycle after the reset the held command, a beat of its symbol and
+       a register write are offered. The command must be rejected as late,
+       and a write answered ERROR must have been dropped. The ``after_reset``
+       case then gives every context its first pass without restart (see
+       `Delay copies across rst_n`_), and the ``rows`` case is played in
+       full. Last, ``rst_n`` is swept over a register access (see `rst_n
+       over a register access`_).
      - Resets
      - 3, R4, R6
    * - ``+test=reset_fabric``
@@ -234,7 +243,155 @@ The ``workload`` run prints four figures, which sign-off takes as
      - 17
 
 The last column comes from the ``workload`` run in Verilator 5.046 on the RTL
-with ``LANES`` set to 3. All twelve runs took about 2 s together in that build.
+with ``LANES`` set to 3. In the bench check of the mutant run named under
+`Surviving mutants`_, the twelve runs took 1.7 s together and simulated
+238 us, against 213 us before the `Targeted cases`_ and the `rst_n over a
+register access`_ sweep were added.
+
+Targeted cases
+==============
+
+Four cases were added for faults that the other cases could not show. The
+generator builds them from the model like every other case, and the model
+checks in ``model/check_model.py`` (``make model``) show what they catch.
+
+Tap rounding
+------------
+
+A tap rounds each rotated lane sum by 13 bits, so a fault that moves a
+product by a few LSB changes a tap only in cycles where the sum lies next to
+a rounding step. A fault in digit 1 of a radix-4 Booth product (the negate
+term of the digit recoded from multiplier bits 3 to 1) moves the product by 4
+in about half the cycles, and in random data that changes a rounded term in
+about one cycle in 4,000 (4 of the 8,192 residues, in half the cycles).
+
+The ``rounding`` case puts the sums next to a step on purpose. It has eight
+comb-4 passes over 272 resource blocks, 272 cycles each at three lanes, and
+each pass serves one tap part, real or imaginary. For every cycle the
+generator searches the RE of lane 0, with small random REs on the other
+lanes, for a lane sum whose rotated part lies 0 to 3 LSB above a rounding
+step, where a fault that lowers a product by 4 moves it. The real part
+subtracts the product of the imaginary sum and the sine, so a cycle that
+serves that product puts the part 1 to 4 LSB below a step instead, and no
+cycle is placed where one product's fault would move the part back. Among
+the REs that qualify the generator takes the one closest to a lane sum
+planned by least squares, which steers each pass to taps where the served
+part alone lies outside 16 bits (35,000 to 42,000 against at most 29,000 for
+the other seven), so the normalization shift is 1 and that part decides it.
+The served part lies next to a step in 250 to 262 of the 272 cycles of each
+pass. The case sets ``GAIN_DELAY_P`` to 65535, so that every step of the
+discriminator reaches the delay in the record.
+
+The model check ``tap faults`` replays the case files with each of the 16
+digit-1 faults (four taps, four products each) and with each of the eight tap
+parts left out of the fit test for shift 0. Each of the 24 faults changes at
+least one of the eight records. The table gives, for each digit-1 fault, the
+cycles in which it moves a rounded term and the records it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - real sum x cosine
+     - imaginary sum x sine
+     - real sum x sine
+     - imaginary sum x cosine
+   * - 0
+     - 69 cycles, 1 record
+     - 56 cycles, 1 record
+     - 94 cycles, 2 records
+     - 96 cycles, 1 record
+   * - 1
+     - 66 cycles, 1 record
+     - 57 cycles, 1 record
+     - 91 cycles, 1 record
+     - 100 cycles, 1 record
+   * - 2
+     - 75 cycles, 2 records
+     - 50 cycles, 1 record
+     - 96 cycles, 1 record
+     - 101 cycles, 1 record
+   * - 3
+     - 61 cycles, 1 record
+     - 63 cycles, 1 record
+     - 97 cycles, 2 records
+     - 98 cycles, 1 record
+
+On the ``small`` case the same faults leave 19 of the 24 undetected, and the
+check requires that, so it still shows that it can fail. It failed as a whole
+when the ``small`` case was put in place of ``rounding``.
+
+Delay copies across rst_n
+-------------------------
+
+``rst_n`` must clear the delay copies of all 64 contexts. The
+``before_reset`` case gives every context a restart pass with its own delay,
+100 to 20,000 in 1/1024 sample of either sign, in two symbols of 32 commands,
+so that every copy is away from zero. After ``rst_n`` the ``after_reset``
+case gives every context its first pass without restart, in shuffled order,
+and each must start from delay 0 with its fresh flag set. In ``reset_core``
+the bench traffic between the two restarts eight of the contexts 20 to 35
+with delays of its own, which are not zero either.
+
+The model check ``delay copies`` replays ``after_reset`` with the copies that
+``before_reset`` leaves, and the record of each of the 64 contexts changes.
+The check failed when the commands of ``after_reset`` carried the restart
+flag.
+
+Repeated symbol number
+----------------------
+
+A command may name the symbol number that the block captured last, eight
+slots later, with no capture in between, for example for an aggressor that
+sounds every eight slots while nothing else is commanded. The ``repeat`` case
+captures symbol 101 for four commands, then sends one beat of symbol 49 on
+each antenna, so that 101 lies 52 symbols ahead of ``now``. It then sends 32
+commands for 101, which occupy every entry of the queue whatever its pointer,
+and symbol 101 again with new REs. Every pass restarts its context, because
+the run plays the case after ``rows``. All 32 records must come from the
+second capture.
+
+rst_n over a register access
+============================
+
+The specification asks for each reset at its minimum length in each cycle of
+a transfer between the clocks. ``reset_fabric`` sweeps ``hresetn``, and
+``reset_core`` ends with the same sweep of ``rst_n`` alone. The bench first
+times a read of ``GAIN_DELAY_I`` alone, 24 ``clk`` cycles from the start of
+its address phase to its end, and a second read right behind it, which also
+waits for the first one's acknowledge to fall (24 more). For k from 0 to 48
+it then starts one access, a write to a spare ``PAPR_TABLE`` word for even k
+and a read of ``GAIN_DELAY_I`` for odd k, and lowers ``rst_n`` for exactly 8
+cycles, 0.3 of a period after the (k + 1)th ``clk`` edge that follows the
+start. The next access, a write to ``GAIN_DELAY_P``, starts in the first
+``hclk`` cycle after ``rst_n`` rises, or as soon as the swept access ends if
+that is later. The last column of the table is from the ``reset_core`` run in
+Verilator 5.046 on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome the documents allow
+     - Outcome in the run
+   * - swept access
+     - completes with OKAY, or with ERROR only if its address phase ended
+       after ``rst_n`` fell
+     - 49 of 49 OKAY
+   * - swept read
+     - the value before the reset (0x777) or the reset value (32)
+     - 19 of 24 the value before, 5 the reset value
+   * - swept table write
+     - taken when answered OKAY, because ``rst_n`` keeps the table
+     - 25 of 25 taken
+   * - following write
+     - OKAY and taken, or ERROR and dropped (``GAIN_DELAY_P`` reads 256)
+     - 11 of 49 OKAY and taken, 38 ERROR and dropped
+
+With the reset of ``acknowledge`` removed from a copy of ``core_regs`` the
+sweep failed, because the access after one of the resets never completed,
+while the ``registers`` run, with its single access across ``rst_n``, still
+passed.
 
 Four-state run
 ==============
@@ -305,88 +462,126 @@ Surviving mutants
 =================
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
-control logic. The table lists the survivors of the draw on the current RTL.
-The mutant check was run again with the ``small`` case in the ``fullscale``
-run, and it left the same ten survivors (25 of 30 caught, 83.3% where 85% is
-needed). For most of them we found no port-level behaviour that they change,
-for the reason given. That reasoning was not proved, and the sign-off proof
-did not decide them.
+control logic. On the current RTL the draw left ten survivors before the
+cases above were added, with 25 of 30 and 15 of 20 caught. A mutant check
+with the new cases (``signoff run --only bench,coverage,mutants``, the same
+draw, on the RTL and bench of this release) caught 27 of 30 (90%, where 85%
+is needed) and 17 of 20 (85%, where 70% is needed), and every mutant caught
+before was caught again. The whole sign-off run recorded in the README
+repeats the check. The table gives each of the ten survivors, what it
+changes and where it stands, with the run that catches it.
+
+For the six that still survive, the state below rests on tracing the RTL
+by reading it, as each entry says. That reasoning was not proved, the
+sign-off proof did not decide these mutants, and no simulation compared the
+ports of a mutated netlist with the unmutated one.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 32 60
+   :widths: 8 30 62
 
    * - Mutant
      - Change
-     - Answer
+     - State
    * - 0
      - Booth negate term inverted in tap 3's product of the real lane sum
        and the sine (``booth_multiplier``), for digit 1 only
-     - Still a survivor. The fault moves the product by 4 (out of the 8,192
-       that the 13-bit rounding drops) whenever bits 3 to 1 of the sine
-       select a negative digit, so it changes a rounded term in about one
-       cycle in 2,000, and normally not in a whole pass. The ``small`` case
-       was written for a fault in every Booth digit. In the model, a fault
-       that negates every digit wrongly changes 1 to 20 of its 22 records
-       for each of the 16 products of the four taps. With digit 1 alone the
-       model changes 1 or 2 records for five of the 16 products, and none for
-       tap 3's product of the real sum and the sine, which agrees with the
-       mutant check. A case whose REs are
-       chosen so that tap 3's imaginary sum lands within 4 of a rounding
-       step in most cycles of a pass would be needed.
+     - Caught by ``fullscale``, in the ``rounding`` case, whose model check
+       shows the same fault caught in all 16 products (see `Tap
+       rounding`_).
    * - 105 (control)
      - Reset of one delay copy lost (``pass_sequencer``, context 47)
-     - Still a survivor. The ``small`` case checks the cleared copy of
-       context 0 only. Context 47 (aggressor 23, antenna 1) would need a
-       pass before ``rst_n`` and a pass without restart after it.
-   * - 18
-     - Bit 2 of tap 3's ``busy`` stuck at 1 (``tap_rotator``)
-     - None. ``busy`` never reaches 0, so the tap's clock gate stays open.
-       The registers behind it then shift zero flags and sum idle inputs, but
-       the accumulator restarts on the first flag of a pass and the tap
-       register loads only on the last, so the taps are unchanged.
-   * - 92 (control)
-     - ``busy != 0`` stuck at 1 in tap 0's gate enable (``tap_rotator``)
-     - None, for the reason given for mutant 18.
-   * - 27
-     - Test enable of the loop update's ``clk_every`` gate stuck at 1
-     - None. The gate stays open. The registers on ``clk_every`` (square
-       inputs, tap powers, divider, CORDIC and gain stages) form a pipeline
-       with no state kept between operations, and the gate is already open
-       while any operation is in flight.
-   * - 23
-     - ``write_select`` stuck at 0 in bank 7's ``read_done``
-     - None found. Bank 7's output register also loads in the cycle after
-       each write, with the macro's output of a write cycle. We expect the pass
-       to take each word in the cycle after it lands, so that such a load
-       replaces a word that nothing reads again. We did not trace the read
-       timing to confirm it.
+     - Caught by ``reset_core``, at context 47's record in the
+       ``after_reset`` case, which starts all 64 contexts from their copies
+       after ``rst_n``.
    * - 30
      - ``capture_start & entry_valid[i]`` stuck at 1 in ``entry_bound``
-       (``command_queue``)
-     - None found. One entry is bound whenever its status is good and its
-       symbol equals ``capture_symbol``, without a capture start. For an
-       invalid entry the bit is cleared when the entry is written, and every
-       use of ``entry_bound`` is gated by ``entry_valid``. For a valid good
-       entry we expect ``capture_symbol`` to match only from its own capture
-       start on, but we did not trace ``capture_symbol`` between captures.
-   * - 91 (control)
-     - ``request_write`` stuck at 0 in ``table_read`` (``core_regs``)
-     - None found. A write to ``PAPR_TABLE`` also borrows the row
-       multiplexer for one cycle and loads ``table_read_data``, which only a
-       read returns. The pass setup waits that cycle, so this is a timing
-       change of one cycle while the table is written.
+       (``command_queue``, entry 26)
+     - Caught by ``rows``, in the ``repeat`` case. Entry 26 is then bound
+       whenever its status is good and its symbol equals
+       ``capture_symbol``, which holds the number captured last. A command
+       for that number eight slots later is bound as it is written. Unless
+       it is at the head of the queue, ``any_bound`` then keeps
+       ``buffer_free`` low, the capture of its symbol waits with
+       ``s_axis_re_tready`` low for good, and the run stops at the watchdog.
+       At the head it would issue at once, on the old capture.
+   * - 102 (control)
+     - ``top != '0`` stuck at 0 in the fit test of tap 3's imaginary part
+       at shift 0 (``tap_normalize``)
+     - Caught by ``fullscale``, in the ``rounding`` pass whose tap 3
+       imaginary part alone lies outside 16 bits. The model check shows the
+       same for all eight parts.
+   * - 23
+     - ``write_select`` stuck at 0 in bank 7's ``read_done`` (``re_bank``)
+     - Survivor, no port effect. A read that the pass setup registers at
+       edge E sets ``chip_enable`` at E+1, the macro reads at E+2 and the
+       output register loads the word at E+3. The gather's ``transport``
+       register takes it at E+4, and the lane selects it at E+5 by the bank
+       of its own issue cycle, so each word is used only at the edge after
+       it is loaded. With the mutant the output register also loads at W+3
+       after a write registered at W, with the macro's meaningless output of
+       a write cycle. That load replaces a word that has already been used:
+       it cannot fall on a read's own load edge, because the macro serves
+       one request per cycle. Read and write requests never meet in one
+       cycle, because a capture starts only with ``buffer_free``, which
+       needs ``reading`` low, and the passes of a symbol issue only after
+       its ``capture_done``.
    * - 96 (control)
      - ``issue`` stuck at 1 for lane 2's ``ramp`` (``srs_lane``)
-     - None found. The ramp then also steps on cycles when the lane's gated
-       clock runs without an issue. We did not trace when that gate opens
-       without an issue, so this one rests on the sign-off result alone.
-   * - 102 (control)
-     - ``top != '0`` stuck at 0 in one copy of the ``fits`` loop
-       (``tap_normalize``)
-     - None added. The copy is one pair of a tap component and a shift, so
-       the fault shows only when that component alone decides the shift at
-       that value.
+     - Survivor, no port effect. The ramp then also steps at edges of the
+       lane's gated clock without an issue. The pass setup raises ``load``
+       in the cycle before a pass's first issue, and ``issue`` stays high
+       from the next cycle to the pass's last, so from each load to the
+       last issue every gated edge is a load or an issue edge and the ramp
+       takes the same values. The extra steps fall in the busy cycles (up
+       to eight) after the last issue and end at the next load, which
+       reloads the ramp. The products formed from them leave the lane
+       outside every pass's first to last cycle, and the taps restart at a
+       pass's first cycle and load their outputs at its last.
+   * - 91 (control)
+     - ``request_write`` stuck at 0 in ``table_read`` (``core_regs``)
+     - Survivor. Its only port effect is a delay of one cycle, which the
+       documents leave open. A write to ``PAPR_TABLE`` then also raises
+       ``table_read`` in its DECODE cycle, as a table read does without the
+       mutant, and the table lends its row multiplexer for the next cycle
+       (``row_borrowed``). A load of the pass register that falls in that
+       cycle waits one cycle and loads the same codes, because the table
+       write lands at the end of the cycle after it. The word that the
+       mutant loads into ``table_read_data`` is not returned for a write.
+       The pass's issue, its record, the buffer's release and
+       ``s_axis_re_tready`` can then come one cycle later, as they do for a
+       table read at the same time. The specification gives no cycle-exact
+       timing for these, so no test written from it can fail this mutant.
+       No run writes the table while passes wait.
+   * - 18
+     - Bit 2 of tap 3's ``busy`` stuck at 1 (``tap_rotator``)
+     - Survivor, no port effect. ``busy`` never reaches 0, so the tap's
+       gated clock runs in every cycle instead of from each valid cycle to
+       six cycles after it. Between passes the extra edges shift zeros into
+       ``first_delay`` and ``last_delay`` (the pass setup raises ``first``
+       and ``last`` only in a pass's first and last issue cycles) and add
+       idle sums to the accumulator. The accumulator restarts at an edge
+       where ``first_delay[5]`` is set and the tap output loads only where
+       ``last_delay[5]`` is set, both within a pass, where ``valid`` is high
+       in every cycle and the gate is open with or without the mutant. Six
+       edges after a pass's last valid cycle both flag registers hold only
+       zeros, so no stale flag acts in either version.
+   * - 92 (control)
+     - ``busy != 0`` stuck at 1 in tap 0's gate enable (``tap_rotator``)
+     - Survivor, no port effect, for the reason given for mutant 18, since
+       the gate of tap 0 stays open in every cycle.
+   * - 27
+     - Test enable of the loop update's ``clk_every`` gate stuck at 1
+     - Survivor, no port effect found. The gate then stays open in every
+       cycle instead of while ``busy`` (a hand-off pending, an occupied
+       stage or a register operation pending). The registers on
+       ``clk_every`` (square operands, power sums, divider and CORDIC
+       stages, gain products) load at every edge from the stage before
+       them, or, in the write slot of the divider and the CORDIC, from
+       themselves after a read-slot load from the stage before. Every value
+       an operation uses is then loaded from its own data while it is in
+       flight, when the gate is open in both versions. Not every register of
+       those modules was checked against this reading.
 
 Choices where the documents are silent
 ======================================
@@ -406,6 +601,10 @@ stated in :doc:`interface` and could be read another way.
   :doc:`spec` gives.
 * A context that is not valid, on a command without restart, starts from
   delay 0, because ``rst_n`` clears the delay copies.
+* A register access whose address phase ended before ``rst_n`` fell is
+  answered OKAY. A read that crosses ``rst_n`` may return the value before
+  the reset or the reset value, because the documents only say that the
+  access completes after the reset.
 
 Not checked
 ===========
@@ -422,8 +621,14 @@ Not checked
   bench.
 * The ``hresetn`` sweep covers twelve cycles of one access. The phase of
   ``hclk`` against ``clk`` is not swept beyond its natural drift.
-* The bench's own passes use zero REs only. Tap-dependent arithmetic is
-  covered by the cases.
+* The ``rst_n`` sweep puts one access at each position, a table write at
+  even positions and a read at odd ones, so each kind of access meets only
+  every second ``clk`` cycle of the handshake.
+* The bench's own passes use zero REs only. The tap arithmetic is checked
+  through the cases alone.
+* A delay of one cycle in the pass issue, as mutant 91 causes, cannot be
+  seen, because the documents give no cycle-exact timing for passes and
+  records.
 * The ports the bench drives follow the rules by construction. They are not
   checked.
 

@@ -295,6 +295,105 @@ def check_vectors(directory):
     return ok, lines
 
 
+# faults in the tap arithmetic
+
+PASS_CACHE = {}
+
+
+def records_with_taps(path, adjust):
+    """Records of a case when every pass's taps are replaced by adjust(lane sums, taps)."""
+    case = model.read_case(path)
+    exact = model.pass_taps
+
+    # A pass reads the same REs in every replay, so its sums are kept by command and delay.
+    def pass_taps(res, command, tau, papr_row, lanes, rotation_shift=13):
+        key = (path, command.word, tau, papr_row, lanes)
+        if key not in PASS_CACHE:
+            PASS_CACHE[key] = (exact(res, command, tau, papr_row, lanes, rotation_shift),
+                               gen_cases.lane_sums(res, command, tau, papr_row, lanes))
+        result, sums = PASS_CACHE[key]
+        return model.PassResult(adjust(sums, result.taps), result.wrapped, result.peak, result.saturated,
+                                result.cycles)
+
+    model.pass_taps = pass_taps
+    try:
+        tracker = model.run_stimulus(case["config"], case["beats"], case["commands"], int(case["info"]["lanes"]))
+    finally:
+        model.pass_taps = exact
+    return tracker.records
+
+
+def first_shift_ignored(part):
+    """Taps as the update sees them when component `part` is left out of the fit test at shift 0."""
+    def adjust(sums, taps):
+        components = [value for tap in taps for value in tap]
+        if all(-32768 <= value <= 32767 for index, value in enumerate(components) if index != part):
+            return [(model.wrap(real, 16), model.wrap(imag, 16)) for real, imag in taps]
+        return taps
+    return adjust
+
+
+def tap_faults(path):
+    """Records changed by each digit-1 Booth fault and each shift-0 fit fault, with the moved cycles."""
+    def exact(sums, taps):
+        if gen_cases.taps_from_sums(sums)[0] != taps:
+            raise model.ModelError("lane sums do not give the model's taps")
+        return taps
+
+    base = records_with_taps(path, exact)
+    found = []
+    for tap in range(model.TAPS):
+        for product in gen_cases.TAP_PRODUCTS:
+            moved = [0]
+
+            def faulty(sums, taps, tap=tap, product=product, moved=moved):
+                taps, cycles = gen_cases.taps_from_sums(sums, tap, product)
+                moved[0] += cycles
+                return taps
+
+            records = records_with_taps(path, faulty)
+            found.append(("tap %d %s" % (tap, product), moved[0], sum(a != b for a, b in zip(base, records))))
+    for part in range(2 * model.TAPS):
+        records = records_with_taps(path, first_shift_ignored(part))
+        found.append(("fit of tap %d %s" % (part // 2, ("real", "imag")[part % 2]), None,
+                      sum(a != b for a, b in zip(base, records))))
+    return found
+
+
+def check_tap_faults(directory):
+    lines = []
+    found = tap_faults(os.path.join(directory, "rounding"))
+    for name, moved, changed in found:
+        lines.append("rounding, %-18s %s %d records changed"
+                     % (name, "" if moved is None else "moves %4d roundings," % moved, changed))
+    ok = all(changed for _, _, changed in found)
+    # The small case was not built for these faults and misses most of them, so the check must fail there.
+    missed = [name for name, _, changed in tap_faults(os.path.join(directory, "small")) if not changed]
+    lines.append("small, the same faults: %d of %d change no record (%s)" % (len(missed), len(found), ", ".join(missed)))
+    return ok and bool(missed), lines
+
+
+# delay copies across rst_n
+
+def check_delay_copies(directory):
+    before = model.read_case(os.path.join(directory, "before_reset"))
+    after = model.read_case(os.path.join(directory, "after_reset"))
+    lanes = int(after["info"]["lanes"])
+    stale = model.run_stimulus(before["config"], before["beats"], before["commands"], lanes).delay_copy
+    case = gen_cases.Case("after_reset", "", lanes, 0)
+    case.config, case.beats, case.commands = after["config"], after["beats"], after["commands"]
+    cleared = gen_cases.run_with_copies(case, [0] * model.CONTEXTS)
+    kept = gen_cases.run_with_copies(case, stale)
+    changed = {entry.command.context for entry, other in zip(cleared.entries, kept.entries)
+               if entry.result != other.result}
+    lines = ["before_reset leaves %d of 64 delay copies away from zero" % sum(1 for delay in stale if delay),
+             "after_reset with the copies kept from before_reset: the record changes for %d of 64 contexts"
+             % len(changed)]
+    if set(range(model.CONTEXTS)) - changed:
+        lines.append("unchanged: %s" % sorted(set(range(model.CONTEXTS)) - changed))
+    return changed == set(range(model.CONTEXTS)), lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lanes", type=int, default=4, choices=range(3, 7))
@@ -308,6 +407,8 @@ def main():
         ("lane stepping", check_stepping),
         ("full scale", lambda: check_fullscale(arguments.lanes)),
         ("vector files", lambda: check_vectors(arguments.cases)),
+        ("tap faults", lambda: check_tap_faults(arguments.cases)),
+        ("delay copies", lambda: check_delay_copies(arguments.cases)),
     ]
     failed = 0
     for name, check in checks:

@@ -161,6 +161,79 @@ def codes(tracker):
     return [(entry.state, entry.code) for entry in tracker.entries]
 
 
+# tap rotation with a Booth fault
+
+# the four products of a tap rotation: lane sum real and imaginary parts times cosine and sine
+TAP_PRODUCTS = ("real_cos", "imag_sin", "real_sin", "imag_cos")
+
+
+def digit1_error(multiplier):
+    """Change of a radix-4 Booth product whose digit-1 negate term (multiplier bits 3 to 1) is inverted."""
+    triplet = (multiplier >> 1) & 7
+    if triplet in (4, 5, 6):
+        return -4
+    return 4 if triplet == 7 else 0
+
+
+def lane_sums(res, command, tau, papr_row, lanes):
+    """K2 and the lane sum of each issue cycle of a pass."""
+    length = command.length
+    phases = model.derotation_phases(command, tau, papr_row)
+    sums = []
+    for cycle in range(max(2, -(-length // lanes))):
+        real = imag = 0
+        for n in range(cycle * lanes, min(length, (cycle + 1) * lanes)):
+            product = model.lane_product(*res[command.subcarrier(n)], phases[n])
+            real += product[0]
+            imag += product[1]
+        sums.append((2 * command.subcarrier(cycle * lanes) + command.comb * (lanes - 1), real, imag))
+    return sums
+
+
+def rotated_parts(real, imag, phase, fault=None):
+    """Rounded tap rotation of one lane sum, optionally with a digit-1 fault in one product."""
+    cosine, sine = model.COS_SIN[phase]
+    products = dict(real_cos=real * cosine, imag_sin=imag * sine, real_sin=real * sine, imag_cos=imag * cosine)
+    if fault is not None:
+        products[fault] += digit1_error(cosine if fault.endswith("cos") else sine)
+    return ((products["real_cos"] - products["imag_sin"] + 4096) >> 13,
+            (products["real_sin"] + products["imag_cos"] + 4096) >> 13)
+
+
+def taps_from_sums(sums, fault_tap=None, fault=None):
+    """Taps of a pass, and the number of cycles in which the fault moves a rounded part."""
+    totals = [[0, 0] for _ in range(model.TAPS)]
+    moved = 0
+    for k2, real, imag in sums:
+        for tap in range(model.TAPS):
+            phase = model.tap_phase(k2, tap)
+            parts = rotated_parts(real, imag, phase)
+            if tap == fault_tap:
+                faulty = rotated_parts(real, imag, phase, fault)
+                moved += faulty != parts
+                parts = faulty
+            totals[tap][0] += parts[0]
+            totals[tap][1] += parts[1]
+    return [(model.wrap(real, 28), model.wrap(imag, 28)) for real, imag in totals], moved
+
+
+def run_with_copies(case, copies):
+    """The case's records when the core starts with the given delay copies and no valid context."""
+    tracker = model.Tracker(case.lanes)
+    tracker.delay_copy = list(copies)
+    for address, data in case.config:
+        tracker.register_write(address, data)
+    position = 0
+    for index, beat in enumerate(case.beats):
+        while position < len(case.commands) and case.commands[position][0] <= index:
+            tracker.accept_command(case.commands[position][1])
+            position += 1
+        tracker.accept_beat(*beat)
+    for _, word in case.commands[position:]:
+        tracker.accept_command(word)
+    return tracker
+
+
 # cases
 
 def workload(lanes):
@@ -616,7 +689,221 @@ def small(lanes):
     return case, expect
 
 
-CASES = (workload, lengths, errors, fullscale, rows, loop, context, small)
+def rounding(lanes):
+    case = Case("rounding", "eight comb-4 passes whose lane sums put one tap part next to a rounding step in "
+                "nearly every cycle, with that part alone outside 16 bits", lanes, seed=909)
+    import numpy
+    rng = case.rng
+    # A delay gain of 65535 carries every step of the discriminator into the record's delay.
+    case.write(model.REG_GAIN_DELAY_P, 0xFFFF)
+    res = [[None] * model.SUBCARRIERS for _ in range(2)]
+    case.placed = []
+    case.partial(60, 11)
+    for part in range(2 * model.TAPS):
+        antenna, offset = divmod(part, 4)
+        command = case.command(number=61, aggressor=20 + part, antenna=antenna, comb_code=1, comb_offset=offset,
+                               rb_start=0, rb_count=272, group=(7 * part + 4) % 30, sequence=part % 2,
+                               cyclic_shift=(5 * part) % 12, restart=1, restart_delay=rng.randint(-2000, 2000))
+        case.placed.append(place_rounding_pass(res[antenna], command, part, lanes, rng, numpy))
+    for antenna in range(2):
+        for k in range(model.SUBCARRIERS):
+            if res[antenna][k] is None:
+                res[antenna][k] = (rng.randint(-100, 100), rng.randint(-100, 100))
+    case.symbol(61, grid=res)
+
+    def expect(tracker):
+        assert all(state == "ready" for state, _ in codes(tracker))
+        for part, entry in enumerate(tracker.entries):
+            components = [value for tap in entry.pass_result.taps for value in tap]
+            outside = [index for index, value in enumerate(components) if not -32768 <= value <= 32767]
+            assert entry.measurement.shift == 1 and outside == [part], (part, components)
+            assert case.placed[part] >= 0.8 * entry.pass_result.cycles, (part, case.placed[part])
+    return case, expect
+
+
+def place_rounding_pass(grid, command, part, lanes, rng, np):
+    """Fills the REs of a pass that serves tap part `part` (tap part // 2, imaginary when odd).
+
+    Returns the number of cycles in which the part lies next to a rounding step.
+    """
+    tap, imaginary = divmod(part, 2)
+    phases = model.derotation_phases(command, command.restart_delay, None)
+    cycles = command.length // lanes
+    centres = [2 * command.subcarrier(cycle * lanes) + command.comb * (lanes - 1) for cycle in range(cycles)]
+    trig = []
+    matrix = np.zeros((2 * model.TAPS, 2 * cycles))
+    for cycle, k2 in enumerate(centres):
+        trig.append([model.COS_SIN[model.tap_phase(k2, t)] for t in range(model.TAPS)])
+        for t, (cosine, sine) in enumerate(trig[-1]):
+            matrix[2 * t:2 * t + 2, 2 * cycle:2 * cycle + 2] = [[cosine, -sine], [sine, cosine]]
+    matrix /= 8192
+
+    def plan(columns, wanted):
+        left, values, right = np.linalg.svd(columns, full_matrices=False)
+        keep = min(6, int((values > 1e-3 * values[0]).sum()))
+        return right[:keep].T @ ((left[:, :keep].T @ wanted) / values[:keep])
+
+    # Taps of slowly turning lane sums lie near six dimensions, so the target is drawn there.
+    basis = np.linalg.svd(matrix, full_matrices=False)[0][:, :6]
+    for _ in range(5000):
+        wish = np.array([rng.choice((-1, 1)) * rng.uniform(6000, 24000) for _ in range(2 * model.TAPS)])
+        wish[part] = rng.choice((-1, 1)) * 37000
+        target = np.round(basis @ (basis.T @ wish))
+        others = np.abs(np.delete(target, part))
+        if abs(target[part]) >= 35000 and others.max() <= 29000 and others.min() >= 3000:
+            break
+    else:
+        raise model.ModelError("no reachable tap target for part %d" % part)
+
+    offsets = np.arange(-48, 49)
+    search_i, search_q = (axis.ravel() for axis in np.meshgrid(offsets, offsets, indexing="ij"))
+    totals = np.zeros(2 * model.TAPS, dtype=np.int64)
+    placed = 0
+    for cycle in range(cycles):
+        if cycle % 8 == 0 or cycles - cycle < 16:
+            sums = plan(matrix[:, 2 * cycle:], target - totals)
+            step = 0
+        wanted = sums[2 * step:2 * step + 2]
+        step += 1
+
+        # lane 0 is searched around the RE that completes the planned sum
+        fixed = [0, 0]
+        for n in range(cycle * lanes + 1, (cycle + 1) * lanes):
+            re = (rng.randint(-60, 60), rng.randint(-60, 60))
+            grid[command.subcarrier(n)] = re
+            product = model.lane_product(*re, phases[n])
+            fixed = [fixed[0] + product[0], fixed[1] + product[1]]
+        n = cycle * lanes
+        cosine, sine = model.COS_SIN[phases[n]]
+        scale = 512 / (cosine * cosine + sine * sine)
+        rest = (wanted[0] - fixed[0], wanted[1] - fixed[1])
+        re_i = np.clip(round((rest[0] * cosine + rest[1] * sine) * scale) + search_i, -32768, 32767)
+        re_q = np.clip(round((rest[1] * cosine - rest[0] * sine) * scale) + search_q, -32768, 32767)
+        real = round_half_even_9(re_i * cosine - re_q * sine, np) + fixed[0]
+        imag = round_half_even_9(re_i * sine + re_q * cosine, np) + fixed[1]
+
+        # A product lowered by 4 moves a part lying 0 to 3 above a step (low side), a
+        # raised one a part 1 to 4 below (high side). The real part subtracts imag_sin,
+        # so a cycle serves one of its products, never on a side the other undoes.
+        tap_cos, tap_sin = trig[cycle][tap]
+        cos_error, sin_error = digit1_error(tap_cos), digit1_error(tap_sin)
+        if imaginary:
+            value = real * tap_sin + imag * tap_cos
+            sides = ["low"]
+        else:
+            value = real * tap_cos - imag * tap_sin
+            allowed = [side for side, wrong in (("low", sin_error == 4), ("high", cos_error == 4)) if not wrong]
+            useful = [side for side in allowed if (cos_error if side == "low" else sin_error) == -4]
+            if len(useful) == 2:
+                useful = [useful[cycle % 2]]
+            sides = useful or allowed[:1]
+        residue = (value + 4096) & 8191
+        if sides == ["low"]:
+            near = residue < 4
+        elif sides == ["high"]:
+            near = residue >= 8188
+        else:
+            near = (residue >= 16) & (residue < 8176)
+        candidates = np.flatnonzero(near)
+        if len(candidates) and sides:
+            placed += 1
+        if not len(candidates):
+            candidates = np.arange(len(re_i))
+        best = candidates[np.argmin((real[candidates] - wanted[0]) ** 2 + (imag[candidates] - wanted[1]) ** 2)]
+        grid[command.subcarrier(n)] = (int(re_i[best]), int(re_q[best]))
+        for t in range(model.TAPS):
+            parts = rotated_parts(int(real[best]), int(imag[best]), model.tap_phase(centres[cycle], t))
+            totals[2 * t] += parts[0]
+            totals[2 * t + 1] += parts[1]
+    return placed
+
+
+def round_half_even_9(values, np):
+    truncated = values >> 9
+    remainder = values & 511
+    return truncated + ((remainder > 256) | ((remainder == 256) & (truncated & 1) == 1))
+
+
+def short_pass(rng, aggressor, antenna):
+    """Fields of a pass of 36 to 72 REs, which needs no low-PAPR row."""
+    comb_code, rb_count = rng.choice(((2, 24), (2, 32), (1, 12), (0, 12)))
+    comb = 2 << comb_code
+    return dict(aggressor=aggressor, antenna=antenna, comb_code=comb_code, comb_offset=rng.randrange(comb),
+                rb_start=rng.randrange(273 - rb_count), rb_count=rb_count, group=rng.randrange(30),
+                sequence=int(12 * rb_count // comb >= 72 and rng.random() < 0.5),
+                cyclic_shift=rng.randrange(model.NCS_MAX[comb]))
+
+
+def before_reset(lanes):
+    case = Case("before_reset", "a restart pass on each of the 64 contexts with its own delay, which leaves "
+                "every delay copy away from zero", lanes, seed=1010)
+    rng = case.rng
+    case.partial(38, 7)
+    for number, contexts in ((39, range(32)), (40, range(32, 64))):
+        for context in contexts:
+            delay = rng.choice((-1, 1)) * rng.randint(100, 20000)
+            case.command(number=number, restart=1, restart_delay=delay, **short_pass(rng, *divmod(context, 2)))
+        case.symbol(number, noise=300.0)
+
+    def expect(tracker):
+        assert all(state == "ready" for state, _ in codes(tracker))
+        assert sorted(entry.command.context for entry in tracker.entries) == list(range(64))
+        assert all(tracker.delay_copy), tracker.delay_copy
+    return case, expect
+
+
+def after_reset(lanes):
+    case = Case("after_reset", "the first pass of each of the 64 contexts after rst_n, without restart, so "
+                "each starts from a cleared delay copy", lanes, seed=1111)
+    rng = case.rng
+    order = list(range(64))
+    rng.shuffle(order)
+    case.partial(89, 5)
+    for number, contexts in ((90, order[:32]), (91, order[32:])):
+        for context in contexts:
+            case.command(number=number, **short_pass(rng, *divmod(context, 2)))
+        case.symbol(number, noise=300.0)
+
+    def expect(tracker):
+        assert all(state == "ready" for state, _ in codes(tracker))
+        assert all(entry.tau0 == 0 and (entry.result[0] >> 15) & 1 for entry in tracker.entries)
+        # Every context's record must change when its copy keeps the value before_reset left.
+        earlier, _ = before_reset(lanes)
+        stale = run_with_copies(case, earlier.run().delay_copy)
+        changed = {entry.command.context for entry, moved in zip(tracker.entries, stale.entries)
+                   if entry.result != moved.result}
+        assert changed == set(range(64)), sorted(set(range(64)) - changed)
+    return case, expect
+
+
+def repeat(lanes):
+    case = Case("repeat", "one symbol number captured twice, eight slots apart with no capture between, "
+                "the second time with 32 queued commands", lanes, seed=1212)
+    rng = case.rng
+    number = 101
+    case.partial(100, 3)
+    for context in (3, 14, 40, 57):
+        case.command(number=number, restart=1, restart_delay=rng.randint(-500, 500),
+                     **short_pass(rng, *divmod(context, 2)))
+    case.symbol(number, noise=300.0)
+
+    # One beat of a symbol 60 later on each antenna makes the same number lie in the future again.
+    case.partial((number + 60) % model.SYMBOL_NUMBERS, 1)
+    # Every pass restarts, because the run plays this case after rows on the same contexts.
+    for context in range(0, 64, 2):
+        case.command(number=number, restart=1, restart_delay=rng.randint(-500, 500),
+                     **short_pass(rng, *divmod(context + rng.randrange(2), 2)))
+    case.symbol(number, noise=300.0)
+
+    def expect(tracker):
+        assert all(state == "ready" for state, _ in codes(tracker))
+        assert len(tracker.records) == 36
+        assert all(entry.command.number == number for entry in tracker.entries)
+    return case, expect
+
+
+CASES = (workload, lengths, errors, fullscale, rows, loop, context, small, rounding,
+         before_reset, after_reset, repeat)
 
 
 # files
@@ -632,8 +919,14 @@ def write_case(case, directory, lanes):
             handle.write(header)
             handle.writelines(line + "\n" for line in lines)
 
-    emit("info.txt", ["lanes %d" % lanes, "beats %d" % len(case.beats), "commands %d" % len(case.commands),
-                      "records %d" % len(tracker.records), "description %s" % case.description])
+    info = ["lanes %d" % lanes, "beats %d" % len(case.beats), "commands %d" % len(case.commands),
+            "records %d" % len(tracker.records)]
+    # Good captures, for the dropped-beat count; a bad symbol makes that count inexact.
+    if tracker.counters["symbol"] == 0:
+        captured = len(case.beats) - tracker.counters["dropped"]
+        assert captured % (2 * model.SYMBOL_BEATS) == 0, (case.name, captured)
+        info.append("captures %d" % (captured // (2 * model.SYMBOL_BEATS)))
+    emit("info.txt", info + ["description %s" % case.description])
     emit("config.txt", ["%03x %08x" % entry for entry in case.config])
     emit("ingress.txt", ["%02x %d %032x" % beat for beat in case.beats])
     emit("commands.txt", ["%d %016x" % entry for entry in case.commands])
@@ -673,7 +966,7 @@ def main():
     started = time.time()
     for case in build_cases(arguments.lanes, arguments.cases):
         write_case(case, os.path.join(arguments.out, case.name), arguments.lanes)
-        print("%-10s %6d beats %4d commands %4d records" % (case.name, len(case.beats), len(case.commands),
+        print("%-12s %6d beats %4d commands %4d records" % (case.name, len(case.beats), len(case.commands),
                                                             len(case.tracker.records)))
     print("done in %.1f s" % (time.time() - started))
 
