@@ -110,3 +110,12 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,646
      - second-signoff
+   * - final layout: gated roots moved, ``scan_en`` free in repair, ECO stage
+     - GDS, whole sign-off run (PASS)
+     - +23.9 ps (sign-off)
+     - 0
+     - +8.9 ps (sign-off)
+     - 149, all with free tracks
+     - 0 (sign-off drc passes)
+     - 19,371
+     - whole-signoff

@@ -1,0 +1,83 @@
+===========================
+srs_tracker release notes
+===========================
+
+Version 1.0
+===========
+
+Version 1.0 is the first release of ``srs_tracker``, the cross-link SRS
+timing and Doppler tracker, as a flat ASAP7 hard macro of 309.204 x
+220.860 um with nine SRAM macros, closed at 1.0625 GHz at SS (0.63 V,
+100 C). The release run is to be made on the commit that adds
+``runs/signoff.csv``, and these notes will name it once it has passed.
+
+Contents
+--------
+
+* The specification, the interface and the design review (:doc:`spec`,
+  :doc:`interface`, :doc:`design_review`).
+* The RTL at three lanes, frozen at commit ``dfaf0bb``, with the simulation
+  models of the SRAM macros and of the kit cells that it instantiates.
+* The bit-exact reference model, its vector generator and its checks
+  (:doc:`model`), and the self-checking testbench with its twelve runs and
+  the cases they play (:doc:`verification`).
+* The constraints of the ``func`` and ``shift`` modes, the layout
+  configuration with its hook scripts for floorplan, power grid, scan, clock
+  tree, routing and the post-route ECO stage, and the scripts of the own
+  checks.
+* The sign-off configuration with its locked limits, and the record of the
+  sign-off figures (``runs/signoff.csv``).
+* The integration notes (:doc:`integration`): views, pins, supplies, clock
+  latencies per corner, port timing, power, resets, scan and the processing
+  latency.
+
+Results and views are not committed. ``make signoff`` builds them from a
+clean checkout (synthesis, layout to GDS, the ECO stage, the hand-off views
+in ``build/views``), runs the sign-off command and then the own checks. The
+README and ``tools/README.rst`` list what the build needs.
+
+How it was signed off
+---------------------
+
+The whole sign-off run with ``--record`` on commit ``97c8202``, made by
+``make signoff`` in a fresh clone with an empty build folder, ended in
+SIGNOFF PASS with 27 checks passed and none open, and every own check that
+``make signoff`` runs after it passed (``runs/whole-signoff.rst``). Setup
+slack is +23.9 ps at SS and hold slack +8.9 ps at FF, with extracted
+parasitics and the specification's derates. The release run
+(``signoff run --release``) compares its figures with that record and
+allows nothing open.
+
+What is known and listed
+------------------------
+
+Nothing stands in ``signoff/pending``. These points are known, and each is
+written where the notes say:
+
+* Mutants. The mutant check catches 27 of the 30 drawn mutants (85% needed)
+  and 17 of the 20 in control logic (70% needed). Of the six survivors, five
+  (18, 23, 27, 92 and 96) change no port by the reading of the RTL that
+  :doc:`verification` gives for each, and 91 delays a pass by one cycle in a
+  way that the documents leave open. None of these readings was proved.
+* Timing views. Each Liberty view agrees with flat timing of the routed
+  layout within 4.4 ps at SS, 3.8 ps at TT and 2.8 ps at FF
+  (``make liberty-check``). The largest differences are at ports whose first
+  cell stands far from the pin. :doc:`integration` asks for 5 ps of hold
+  margin on those ports at the chip level.
+* LEF abstract. The obstructions on M5, M6 and M7 lie over the pin shapes of
+  those layers. Whether a chip-level router reaches such a pin has not been
+  tried.
+* SRAM views. The SRAM macros have typical Liberty views only, derated by
+  10% either way, and their power is the requirements' figure. Every path
+  through an SRAM at SS and FF, the power and the IR drop are estimates.
+* Power: 114.4 mW at TT over the sustained workload, from RTL activity
+  without glitches.
+* Size. The design has 105,601 logic cells against the first estimate of
+  about 50,000. The planned size was corrected at trial synthesis, and the
+  specification gives why.
+* Verification. :doc:`verification` lists what the bench does not check
+  (counter wrap, ``CONTEXT_DATA`` after ``rst_n`` alone, the scan ports,
+  which the scan shift simulation of the routed netlist checks instead, and
+  the sweeps' granularity).
+* Scan. The chains invert at each flop, as ASAP7's scan flop has only an
+  inverted output. No test patterns were generated.
