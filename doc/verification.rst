@@ -467,8 +467,8 @@ cases above were added, with 25 of 30 and 15 of 20 caught. A mutant check
 with the new cases (``signoff run --only bench,coverage,mutants``, the same
 draw, on the RTL and bench of this release) caught 27 of 30 (90%, where 85%
 is needed) and 17 of 20 (85%, where 70% is needed), and every mutant caught
-before was caught again. The whole sign-off run recorded in the README
-repeats the check. The table gives each of the ten survivors, what it
+before was caught again. The whole sign-off run with ``--record`` on
+commit ``97c8202`` gave the same figures and the same six survivors. The table gives each of the ten survivors, what it
 changes and where it stands, with the run that catches it.
 
 For the six that still survive, the state below rests on tracing the RTL
