@@ -8,8 +8,8 @@ Version 1.0
 Version 1.0 is the first release of ``srs_tracker``, the cross-link SRS
 timing and Doppler tracker, as a flat ASAP7 hard macro of 309.204 x
 220.860 um with nine SRAM macros, closed at 1.0625 GHz at SS (0.63 V,
-100 C). The release run is to be made on the commit that adds
-``runs/signoff.csv``, and these notes will name it once it has passed.
+100 C). The release run was made on commit ``684cad3``. The commits after it
+change only documents and run records.
 
 Contents
 --------
@@ -39,14 +39,15 @@ README and ``tools/README.rst`` list what the build needs.
 How it was signed off
 ---------------------
 
-The whole sign-off run with ``--record`` on commit ``97c8202``, made by
-``make signoff`` in a fresh clone with an empty build folder, ended in
-SIGNOFF PASS with 27 checks passed and none open, and every own check that
-``make signoff`` runs after it passed (``runs/whole-signoff.rst``). Setup
-slack is +23.9 ps at SS and hold slack +8.9 ps at FF, with extracted
-parasitics and the specification's derates. The release run
-(``signoff run --release``) compares its figures with that record and
-allows nothing open.
+The release run was ``make signoff`` with ``SIGNOFF_ARGS=--release`` in a
+fresh clone of commit ``684cad3`` with an empty build folder, at
+``THREADS=8`` and six sign-off jobs. It built synthesis, layout, the ECO
+stage and the views, and the sign-off command ended in SIGNOFF PASS with
+nothing open and the lock compared. Its figures matched the record of the
+whole run with ``--record`` on ``97c8202`` (``runs/signoff.csv``), and every
+own check that ``make signoff`` runs after it passed. It took 123 minutes
+(``runs/release-signoff.rst``). Setup slack is +23.9 ps at SS and hold slack
++8.9 ps at FF, with extracted parasitics and the specification's derates.
 
 What is known and listed
 ------------------------

@@ -14,19 +14,19 @@ The picture is the final routed layout (green flops, blue logic, orange
 buffers, dark grey SRAMs, red pins), drawn by `scripts/layout_picture.py`
 from its DEF.
 
-**Status: Signed off.** The whole sign-off run with `--record` on commit `97c8202`
-ended in SIGNOFF PASS (27 checks pass, none open), and every own check
-passed after it (`runs/whole-signoff.rst`). The release run (`--release`),
-which compares its figures with `runs/signoff.csv`, follows on the commit
-that adds that file, and `doc/release-notes.rst` names it once it has
-passed.
+**Status: signed off, released as version 1.0.** The release run
+(`signoff run --release`, by `make signoff` in a fresh clone with an empty
+build folder) on commit `684cad3` ended in SIGNOFF PASS with nothing open,
+its figures matched the record in `runs/signoff.csv`, and every own check
+passed (`runs/release-signoff.rst`, `doc/release-notes.rst`).
 
 ## Targets and results
 
-Figures are from the whole sign-off run with `--record` on commit `97c8202`
-(`make signoff` in a fresh clone, `runs/whole-signoff.rst`) and from the own
-checks that `make signoff` runs after it on the same layout. Bench figures
-come from `+test=workload` in that run.
+Figures are from the release run on commit `684cad3` (`make signoff` with
+`SIGNOFF_ARGS=--release` in a fresh clone, `runs/release-signoff.rst`) and
+from the own checks that `make signoff` runs after it on the same layout.
+Bench figures come from `+test=workload` in that run. The whole run with
+`--record` on `97c8202` gave the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -64,8 +64,8 @@ post-route ECO stage, equivalence of the netlists with each other and with
 the RTL, the clock-domain crossings, the hand-off views with their own
 checks, and the integration notes (`doc/integration.rst`).
 
-Open: the release run on the commit that records the figures, which
-`doc/release-notes.rst` will name.
+Open: nothing in `signoff/pending`. CI (`.ci/run`) passes but took 37
+minutes on the last measurement, against the 20 it aims at.
 
 Known and listed, not open: six mutant survivors, each with the RTL traced
 in `doc/verification.rst`; SRAM timing, power and IR drop that rest on
