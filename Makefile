@@ -325,6 +325,46 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Release 1.1 functional ECO
+# Release 1.0's database above is built from the frozen sources. The ECO copies
+# the sources into the build folder, applies the patches in eco/ to the copy,
+# synthesizes it, and brings the changed logic into the routed 1.0 database.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DESIGN)
+
+$(STAMPS)/eco_src.sha256: FORCE
+	$(call refresh_stamp,design.json $(ECO_SOURCES) $(ECO_PATCHES),true)
+
+# The copy gets its own design.json, whose sources are the patched copies.
+$(ECO_DESIGN): $(STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
+
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/srs_tracker.v
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(STAMPS)/eco_synth.sha256: $(ECO_DESIGN) FORCE
+	$(call refresh_stamp,$(ECO_RTL_FILES) $(ECO_SRC)/constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha256
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_RUN) $(ECO_SYNTH_DIR) $(ECO_SRC)/constraints/func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	if grep -E '$(SYNTH_LOG_FAULTS)' $(ECO_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
+
 # Full sign-off from a clean checkout
 # Own checks of what sign-off does not measure
 clock-report: $(FLOW_RESULTS)/6_final.gds

@@ -386,7 +386,9 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - not reset
      - low-PAPR phase codes, word ``4u + i`` for group ``u``
 
-Counters are 32 bits and wrap. A write to ``CONTEXT_COMMAND`` while
+Counters are 32 bits. From version 1.1 each holds at 0xFFFFFFFF once it
+gets there, and only a write clears it again. In version 1.0 they wrap to 0.
+An event in the cycle of a clearing write is not counted. A write to ``CONTEXT_COMMAND`` while
 ``CONTEXT_STATUS`` shows busy is dropped. A write to ``CONTEXT_DATA`` while a
 context operation is busy is held with wait states until the operation
 completes, so the staging word cannot change under it. A read operation of a context whose

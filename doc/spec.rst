@@ -48,6 +48,18 @@ that cannot be served (bad fields, a symbol that has already started, a
 symbol of the wrong length) still takes its place in that order, as an error
 record.
 
+Status counters
+---------------
+
+Six 32-bit counters count events for firmware: late commands, commands with
+bad fields, bad symbols, ingress stall cycles, passes and dropped beats. Each
+steps by one in a cycle with its event. From version 1.1 a counter that has
+reached 0xFFFFFFFF holds there until firmware writes it, because firmware
+reads them seconds apart and ``COUNT_STALL``, which counts core cycles,
+reaches the top after about 4 s at 1.0625 GHz. A write clears the counter,
+and an event in the cycle of the write is lost. In version 1.0 the counters
+wrap from 0xFFFFFFFF to 0. The addresses are in :doc:`interface`.
+
 Clocks, resets and modes
 ========================
 
