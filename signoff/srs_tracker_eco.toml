@@ -1,0 +1,38 @@
+include = ["signoff/srs_tracker.limits.toml", "signoff/srs_tracker.common.toml"]
+design = "$build/eco/src/design.json"
+
+# Build folder, the Makefile's BUILD
+[vars]
+build = "build"
+
+# Release 1.1: the routed 1.0 database with the saturating counters
+[files]
+synth = "$build/eco/synth/srs_tracker.v"
+def = "$build/flow/results/asap7/srs_tracker/eco/6_final.def"
+gds = "$build/flow/results/asap7/srs_tracker/eco/6_final.gds"
+
+# Timing modes, from the patched copy of the constraints
+[[mode]]
+name = "func"
+sdc = ["$build/eco/src/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco/src/constraints/shift.sdc"]
+
+# Frozen layout
+# The ECO changes the counters' logic only, so ports, pins, outline and the
+# clock tree stay as routed in 1.0, and no cell of 1.0 moves.
+[frozen]
+start = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the signed-off 1.0 layout"
+
+# ECO targets
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 1500
