@@ -1,0 +1,99 @@
+#!/bin/bash
+# Counter saturation case in Poppy, on an RTL folder or on a netlist
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+if [ $# -lt 1 ]; then
+  echo "usage: $0 RTL_DIR|NETLIST [+counter=N]" >&2
+  exit 2
+fi
+source_path=$1
+shift
+for plusarg in "$@"; do
+  case $plusarg in
+    +*) ;;
+    *) echo "usage: $0 RTL_DIR|NETLIST [+counter=N]" >&2; exit 2 ;;
+  esac
+done
+
+fail() {
+  echo "counter saturation: FAIL ($1)"
+  exit 1
+}
+
+work=${WORK_DIR:-$root/build/counter_saturation}
+threads=${THREADS:-4}
+kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+rm -rf "$work"
+mkdir -p "$work"
+bench_files="$root/tb/ahb_master.sv $root/tb/context_model.sv $root/tb/result_monitor.sv $root/tb/stream_source.sv
+$root/tb/counter/counter_saturation_tb.sv"
+
+# design files and preload
+if [ -d "$source_path" ]; then
+  rtl_dir=$(realpath "$source_path")
+  python3 - "$root/design.json" "$rtl_dir" > "$work/design.f" <<'EOF' || fail "RTL files of design.json not all in $rtl_dir"
+import json, os, sys
+design, folder = sys.argv[1:]
+for name in json.load(open(design))["files"]:
+    path = os.path.join(folder, os.path.basename(name))
+    if not os.path.isfile(path):
+        sys.exit(f"missing {path}")
+    print(path)
+EOF
+  python3 "$root/tb/counter/preload.py" --rtl -o "$work/preload.svh" || fail "no preload for the RTL"
+  netlist_options=""
+elif [ -f "$source_path" ]; then
+  netlist=$(realpath "$source_path")
+  python3 "$root/tb/counter/preload.py" --netlist "$netlist" -o "$work/preload.svh" | tee "$work/preload.log"
+  [ "${PIPESTATUS[0]}" -eq 0 ] || fail "counter flops not found in $netlist"
+
+  # cell models for each threshold voltage
+  # The kit models only the _R cells. The copies for _L and _SL are renamed and
+  # lose the sequential primitives, which the _R files already define, and
+  # every module that the project models itself (the clock gate).
+  kit_files=$(ls "$kit_models"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_*.v) || fail "no cell models in $kit_models"
+  project_modules=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$root"/models/*.v | tr '\n' ' ')
+  mkdir -p "$work/cells"
+  for suffix in L SL; do
+    for file in $kit_files; do
+      copy=$work/cells/$(basename "$file" .v | sed "s/_RVT_/_${suffix}VT_/").v
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_${suffix}/g" "$file" |
+        awk -v skip="$project_modules" '
+          BEGIN { split(skip, names, " "); for (i in names) drop[names[i]] = 1 }
+          /^primitive / { hidden = 1 }
+          /^module / { name = $2; sub(/[ (;].*/, "", name); if (name in drop) hidden = 1 }
+          !hidden { print }
+          /^endprimitive/ || /^endmodule/ { hidden = 0 }
+        ' > "$copy"
+    done
+  done
+  { echo "$netlist"; echo "$kit_files"; ls "$work"/cells/*.v; } > "$work/design.f"
+  netlist_options="-nospecify --timescale 1ns/1ps"
+else
+  fail "no RTL folder or netlist $source_path"
+fi
+
+# file list
+{
+  cat "$work/design.f"
+  ls "$root"/models/*.v
+  echo "$bench_files"
+} > "$work/files.f"
+
+# run
+start=$(date +%s.%N)
+# shellcheck disable=SC2086
+timeout 3600 poppy sim -f "$work/files.f" +incdir+"$work" --top counter_saturation_tb --seed 1 \
+  --threads "$threads" --build-threads "$threads" $netlist_options "$@" +period_ns=0.941 > "$work/sim.log" 2>&1
+status=$?
+seconds=$(python3 -c "import sys; print(f\"{float(sys.argv[2]) - float(sys.argv[1]):.1f}\")" "$start" "$(date +%s.%N)")
+
+last=$(grep -v '^[[:space:]]*$' "$work/sim.log" | tail -n 1)
+if [ $status -ne 0 ] || [ "$last" != "COUNTER SATURATION PASS" ] || grep -q 'SATURATION FAIL\|BENCH FAIL' "$work/sim.log"; then
+  tail -n 20 "$work/sim.log"
+  reason=$(grep -m 1 'SATURATION FAIL\|BENCH FAIL' "$work/sim.log")
+  fail "${reason:-simulator exit $status}, ${seconds} s, log $work/sim.log"
+fi
+grep '^counters checked' "$work/sim.log"
+echo "counter saturation: PASS (${seconds} s, log $work/sim.log)"
