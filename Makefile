@@ -403,5 +403,24 @@ signoff: final views
 	    $(SIGNOFF_OUT)/report.json || { failed=1; echo "=== sign-off verdict is not PASS"; }; \
 	test $$failed -eq 0
 
+# Counter saturation case
+# Its own bench preloads each status counter just below the top from inside the
+# design, which sign-off's bench may not do, then drives the counter's event at
+# the ports. The routed netlist is made by the ECO layout run.
+COUNTER_DIR ?= $(BUILD)/counter_saturation
+ECO_ROUTED_NETLIST ?= $(FLOW_WORK)/results/asap7/srs_tracker/eco/6_final.v
+
+.PHONY: counter-saturation counter-saturation-rtl counter-saturation-synth counter-saturation-routed
+counter-saturation: counter-saturation-rtl counter-saturation-synth
+
+counter-saturation-rtl: $(ECO_DESIGN)
+	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_SRC)/rtl
+
+counter-saturation-synth: $(ECO_SYNTH_NETLIST)
+	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_SYNTH_NETLIST)
+
+counter-saturation-routed:
+	WORK_DIR=$(abspath $(COUNTER_DIR))/routed THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_ROUTED_NETLIST)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)

@@ -406,6 +406,167 @@ it. The script exits 1 when the run fails or cannot run. With the reset of the
 result FIFO's write counter removed from a copy of the RTL it failed, because
 ``m_axis_res_tvalid`` was unknown after reset.
 
+Counter saturation case
+=======================
+
+From version 1.1 each status counter holds at 0xFFFFFFFF until firmware
+writes it (:doc:`spec`, section "Status counters"). Sign-off's bench cannot
+reach the top, because 2^32 events take about 4 s of core time even at one a
+cycle, and the bench may not reach inside the design to start a counter near
+it. The case is therefore a bench of its own, ``counter_saturation_tb`` in
+``tb/counter/``. It instantiates ``srs_tracker`` with the ``stream_source``,
+``result_monitor``, ``ahb_master`` and ``context_model`` modules and runs in
+the four-state simulator through ``tools/counter_saturation.sh``, which takes
+an RTL folder or a netlist. The result monitor checks every record of the
+bench's traffic against the context model, as in the other runs.
+
+Preloading a counter
+--------------------
+
+The bench brings a counter near the top by forcing its storage between two
+clock edges, while no traffic is in flight. The counter is kept in four byte
+segments (``count_byte``), each with a registered flag that the byte is all
+ones (``byte_full``). Both are forced to a consistent value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - What is forced
+   * - RTL
+     - ``u_ahb.u_core.count_byte[i][s]`` to byte ``s`` of the value, and
+       ``u_ahb.u_core.byte_full[i][s]`` to 1 where that byte is 0xFF, for
+       counter ``i`` in register order
+   * - netlist
+     - the output pin of every flop named after those registers
+       (``\u_ahb.u_core.count_byte[0][0][3]$_SDFFE_PP0P_`` holds bit 3 of
+       ``COUNT_LATE``), to the inverse of the bit on a ``QN`` pin
+
+The forces hold over two rising edges, so that each flop takes the forced
+value back through its own next-state logic, and are then released. In the
+RTL a released variable keeps its value until the next assignment.
+``tb/counter/preload.py`` writes the preload task for the RTL, or for a
+netlist from its flop names, and stops unless it finds all 192 byte flops.
+The netlists run so far keep 18 of the 24 flags, all but the top byte's,
+and the generator forces the flags that it finds. Every preload is read back
+over AHB-Lite before the first event, so a missed flop or a wrong polarity
+fails the case.
+
+Events
+------
+
+Every step is made at the ports by the counter's own event, as
+:doc:`interface` defines it. Each antenna drops its beats until its first
+``tlast`` after ``rst_n``, so the bench first sends one such beat on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+   * - ``COUNT_LATE``
+     - a command for a symbol whose first beat has been taken, rejected with code 1
+   * - ``COUNT_FIELD``
+     - a command with comb offset 2 at comb 2, rejected with code 2
+   * - ``COUNT_SYMBOL``
+     - a command, then its symbol ended after 10 beats on antenna 0 and 5 on
+       antenna 1, rejected with code 3
+   * - ``COUNT_STALL``
+     - two symbols back to back with two passes over 272 resource blocks
+       each, so that the second capture waits for the buffer
+   * - ``COUNT_PASSES``
+     - one measurement command for each pass, before a full symbol
+   * - ``COUNT_DROPPED``
+     - one-beat antennas, with ``tlast``, of a symbol that no command names
+
+Steps
+-----
+
+Five of the counters step by exactly one an event and go through the steps
+below. The register is read after each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Preload
+     - Events
+     - Expected
+     - Shows
+   * - 0xFFFFFEFF
+     - 1
+     - 0xFFFFFF00
+     - a count below the top, with the carry into the second byte
+   * - 0xFFFFFFFD
+     - 1
+     - 0xFFFFFFFE
+     - a count just below the top
+   * -
+     - 2 more
+     - 0xFFFFFFFF
+     - the top reached and passed
+   * -
+     - 1 more
+     - 0xFFFFFFFF
+     - the hold under a further event
+   * -
+     - a write of 0x5A5A5A5A
+     - 0
+     - a write clears the counter at the top
+   * -
+     - 1
+     - 1
+     - a count again from zero
+
+A stall lasts many cycles, so ``COUNT_STALL`` is bounded rather than exact.
+From 0xFFFF0000 one stall episode must step it by at least 2 and by no more
+than the cycles that ``s_axis_re_tready`` was low. The same episode from
+0xFFFFFFFE must leave 0xFFFFFFFF, and after a write the count from zero must
+again lie between 1 and the cycles that ``tready`` was low. Finally all six
+counters are preloaded to 0xFFFFFFFF and ``COUNT_LATE`` to 0, and one late
+command must leave ``COUNT_LATE`` at 1 and the other five at the top.
+``+counter=N`` plays the steps of counter ``N`` alone.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Target
+     - Plays the case
+   * - patched RTL (``build/eco/src/rtl``)
+     - ``make counter-saturation-rtl``
+     - yes, passes
+   * - synthesized netlist of the patched RTL
+     - ``make counter-saturation-synth``
+     - yes, passes
+   * - routed netlist of the ECO layout
+     - ``make counter-saturation-routed`` (``ECO_ROUTED_NETLIST``)
+     - not yet run, because the ECO layout has not been made
+   * - 1.0 RTL (``rtl/``)
+     - ``tools/counter_saturation.sh rtl``
+     - yes, fails as it must at the first read past the top
+   * - sign-off's bench, in Verilator and on its netlists
+     - none
+     - no, because the preload reaches inside the design
+
+The script exits 1 with a ``counter saturation: FAIL`` line when a check
+fails, the simulator exits with an error or the run ends without its pass
+line, and when the input or a counter flop is missing. The run record
+"Counter saturation case" gives the failing line on 1.0 and the run times.
+The routed 1.0 netlist (scan flops, ``scan_en`` held at 0) failed at the same
+line as the 1.0 RTL, so the preload works on scan flops too.
+
+The case leaves out an event in the cycle of a clearing write, which
+:doc:`spec` says is lost, the carries into the third and fourth bytes below
+the top, and ``UPDATE_LATENCY``, which keeps its behaviour and is checked by
+the ``registers`` run. The flag value that the preload sets is taken from the
+description of the counter registers. A preload that set the flags wrongly
+would start the counter from a state it cannot reach, which shows as a
+failure unless the design happened to behave as specified from there. The
+case runs from one seed only and has not been tried in Verilator.
+
 Review findings
 ===============
 
@@ -609,8 +770,9 @@ stated in :doc:`interface` and could be read another way.
 Not checked
 ===========
 
-* Counter wrap at 2^32 and the 16-bit wrap of the update count take too long
-  to reach.
+* The counters' top at 0xFFFFFFFF and the 16-bit wrap of the update count
+  take too long to reach in sign-off's runs. The counters' top is checked by
+  the `Counter saturation case`_ alone.
 * ``CONTEXT_DATA`` after ``rst_n`` alone, since the specification does not
   say whether the snapshot is cleared.
 * The scan ports. The bench holds ``scan_en``, ``scan_mode`` and ``scan_in``
