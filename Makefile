@@ -234,7 +234,9 @@ early: $(FLOW_RESULTS)/3_place.odb.def
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, from the final SDC
 # without its drivers: a driver on the clock port would add its delay to every
-# arc and hide hold at the top level.
+# arc and hide hold at the top level. The flow's abstract covers every layer
+# up to M7 with OBS, its pins included, so the OBS is cut back from each pin by
+# the layer's spacing, with a channel to the outline for a pin off the edge.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/views
@@ -248,7 +250,8 @@ views: $(FLOW_RESULTS)/6_final.gds
 	    $(FLOW_MAKE) FLOW_VARIANT=views CORNERS=$$corner \
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract; \
 	done
-	cp $(VIEW_RESULTS)/srs_tracker.lef $(VIEWS)/srs_tracker.lef
+	python3 scripts/cut_lef_obs.py $(VIEW_RESULTS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def \
+	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef -o $(VIEWS)/srs_tracker.lef
 	cp $(VIEW_RESULTS)/srs_tracker_slow.lib $(VIEWS)/srs_tracker_ss.lib
 	cp $(VIEW_RESULTS)/srs_tracker_typical.lib $(VIEWS)/srs_tracker_tt.lib
 	cp $(VIEW_RESULTS)/srs_tracker_fast.lib $(VIEWS)/srs_tracker_ff.lib
@@ -267,14 +270,36 @@ views: $(FLOW_RESULTS)/6_final.gds
 LIBERTY_CHECK_DIR ?= $(BUILD)/liberty_check
 VIEW_CHECK_CORNERS := ss tt ff
 ASAP7_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+LEF_CHECK_LEF ?= $(VIEWS)/srs_tracker.lef
 
-.PHONY: lef-check liberty-check
+.PHONY: lef-check liberty-check lef-route
 
-lef-check: $(VIEWS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_lef.py $(VIEWS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def \
+lef-check: $(LEF_CHECK_LEF) $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_lef.py $(LEF_CHECK_LEF) $(FLOW_RESULTS)/6_final.def \
 	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
 	    $(foreach vt,L R SL,--cell-lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --cell-lef $(ASAP7_LEFS)/fakeram_256x128.lef --cell-lef $(ASAP7_LEFS)/fakeram7_64x256.lef
+
+# Route trial of the abstract
+# The abstract is placed 9.6 um inside a trial die, with a port on the die
+# edge facing each signal pin, and the router joins them on the chip's signal
+# layers. The trial fails on a net that is not joined, a router DRC marker or
+# a wire on or beside the block's OBS.
+LEF_ROUTE_DIR ?= $(BUILD)/lef_route
+LEF_ROUTE_LEF ?= $(VIEWS)/srs_tracker.lef
+LEF_ROUTE_LAYERS := M2-M7
+
+lef-route: $(LEF_ROUTE_LEF)
+	rm -rf $(LEF_ROUTE_DIR)
+	mkdir -p $(LEF_ROUTE_DIR)
+	python3 scripts/lef_route_top.py $(LEF_ROUTE_LEF) -o $(LEF_ROUTE_DIR)/top.def
+	LEF_ROUTE_TECH_LEF=$(ASAP7_LEFS)/asap7_tech_1x_201209.lef LEF_ROUTE_BLOCK_LEF=$(abspath $(LEF_ROUTE_LEF)) \
+	LEF_ROUTE_DEF=$(abspath $(LEF_ROUTE_DIR))/top.def LEF_ROUTE_LAYERS=$(LEF_ROUTE_LAYERS) \
+	LEF_ROUTE_TRACKS=$(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl LEF_ROUTE_OUT=$(abspath $(LEF_ROUTE_DIR)) \
+	    $(PNR_RUN) scripts/lef_route.tcl > $(LEF_ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(LEF_ROUTE_DIR)/route.log; exit 1; }
+	python3 scripts/check_lef_route.py $(LEF_ROUTE_DIR) --block-lef $(LEF_ROUTE_LEF) \
+	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef | tee $(LEF_ROUTE_DIR)/trial.txt
 
 liberty-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/srs_tracker_$(corner).lib) \
     $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef

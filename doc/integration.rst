@@ -39,12 +39,26 @@ SDC without its driving-cell lines. With several corners loaded a view takes
 the slow clock-to-output, and a driving cell on the clock port is counted
 into every arc.
 
+The abstract covers M1 to M7 with obstructions, except around the pins.
+Each pin shape is kept clear by its layer's spacing (0.024 um on M5, 0.032 um
+on M6 and M7), so a chip-level wire reaches every signal pin from outside
+the outline on the pin's own layer. The M7 supply straps stop 2.04 to 2.15 um
+short of the outline, and each has a channel as wide as the strap and its
+spacing to the nearer edge. The obstruction of each of these layers states
+``SPACING`` with that least spacing, because a router otherwise takes the
+large obstruction as wide metal and keeps 0.072 um from it. Nothing lies on
+M8 or M9.
+
 ``make lef-check`` holds the abstract to the layout: the size is the die's,
-every pin stands on the layer, edge and shape of the DEF, M1 to M7 are
-covered by obstructions or pins, and nothing lies on M8 or M9. The
-obstructions on M5, M6 and M7 also lie over the pin shapes of those layers
-(181, 206 and 58 shapes). We have not tried whether a router at the chip
-level reaches such a pin.
+every pin stands on the layer, edge and shape of the DEF, no obstruction
+overlaps a pin or comes within the layer's spacing of one, the openings lay
+bare no wire of the block, and nothing lies on M8 or M9. ``make lef-route``
+places the abstract in a trial die with a port facing each of the 387 signal
+pins and routes them on M2 to M7. With the abstract of the 1.0 layout, cut
+as above, all 387 nets were joined with no router marker and no wire on or
+beside an obstruction (run record *LEF abstract with open pins*). The
+trial's ports face their pins, so it shows that each pin can be reached,
+not how the chip's own routing fares.
 
 ``make liberty-check`` times the routed layout flat at each corner and
 compares every port arc with the view of that corner. All 1,478 arcs of each

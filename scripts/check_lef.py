@@ -28,10 +28,9 @@ LEF_TOKEN = re.compile(r'"[^"]*"|;|[^\s;]+')
 
 
 def lef_tokens(path):
-    found = []
-    for line in open(path):
-        found += LEF_TOKEN.findall(line.split("#", 1)[0])
-    return found
+    """Tokens of a whole file, so that a quoted property may run over several lines."""
+    text = "\n".join(line.split("#", 1)[0] for line in open(path))
+    return LEF_TOKEN.findall(text)
 
 
 def skip_statement(stream, position):
@@ -49,20 +48,60 @@ def skip_block(stream, position, name):
     raise CheckError(f"block {name} has no END")
 
 
+def layer_rules(stream, start, end):
+    """TYPE, WIDTH, the least SPACING and the widest row of the spacing table of one LAYER block."""
+    rules = {}
+    spacings = []
+    position = start
+    while position < end:
+        word = stream[position]
+        if word == "TYPE":
+            rules["type"] = stream[position + 1]
+        elif word == "WIDTH" and "width" not in rules and NUMBER.match(stream[position + 1]):
+            rules["width"] = float(stream[position + 1])
+        elif word == "SPACING" and NUMBER.match(stream[position + 1]):
+            spacings.append(float(stream[position + 1]))
+        elif word == "SPACINGTABLE":
+            # first entry of each WIDTH row, at the least parallel run length
+            statement_end = skip_statement(stream, position)
+            rows = [float(stream[at + 2]) for at in range(position, statement_end - 2)
+                    if stream[at] == "WIDTH" and NUMBER.match(stream[at + 2])]
+            if rows:
+                rules["wide_spacing"] = max(rows)
+                if not spacings:
+                    spacings.append(rows[0])
+        position = skip_statement(stream, position)
+    if spacings:
+        rules["spacing"] = min(spacings)
+    return rules
+
+
 def read_tech(path):
-    """Layer names in stack order, and the layers of each fixed via."""
+    """Layer names in stack order, each routing layer's width and spacing, and the shapes of each fixed via."""
     stream = lef_tokens(path)
-    layers, vias = [], {}
+    layers, vias, rules = [], {}, {}
     position = 0
     while position < len(stream):
         token = stream[position]
         if token == "LAYER":
-            layers.append(stream[position + 1])
-            position = skip_block(stream, position + 2, stream[position + 1])
+            name = stream[position + 1]
+            end = skip_block(stream, position + 2, name)
+            layers.append(name)
+            rules[name] = layer_rules(stream, position + 2, end - 2)
+            position = end
         elif token == "VIA":
             name = stream[position + 1]
             end = skip_block(stream, position + 2, name)
-            vias[name] = {stream[i + 1] for i in range(position + 2, end) if stream[i] == "LAYER"}
+            shapes = defaultdict(list)
+            layer = None
+            for i in range(position + 2, end):
+                if stream[i] == "LAYER":
+                    layer = stream[i + 1]
+                    shapes[layer]
+                elif stream[i] == "RECT" and layer is not None:
+                    at = i + 3 if stream[i + 1] == "MASK" else i + 1
+                    shapes[layer].append(tuple(float(stream[at + k]) for k in range(4)))
+            vias[name] = dict(shapes)
             position = end
         elif token in ("VIARULE", "SITE", "NONDEFAULTRULE", "MACRO"):
             position = skip_block(stream, position + 2, stream[position + 1])
@@ -74,7 +113,7 @@ def read_tech(path):
             position = skip_statement(stream, position)
     if not layers:
         raise CheckError(f"{path}: no layers")
-    return layers, vias
+    return layers, vias, rules
 
 
 def read_masters(paths):
@@ -112,8 +151,9 @@ def read_abstract(path):
             raise CheckError(f"{path}: expected a number, found '{stream[at]}'")
         return float(stream[at])
 
-    def shapes(position, owner):
-        """LAYER and RECT statements up to END; returns {layer: [rect]} and the position after END."""
+    def shapes(position, owner, spacing=None):
+        """LAYER and RECT statements up to END; returns {layer: [rect]} and the position after END.
+        A layer's SPACING or DESIGNRULEWIDTH goes into spacing, where given."""
         found = defaultdict(list)
         layer = None
         while stream[position] != "END":
@@ -121,7 +161,16 @@ def read_abstract(path):
             if word == "LAYER":
                 layer = stream[position + 1]
                 found[layer]
-                position = skip_statement(stream, position)
+                end = skip_statement(stream, position)
+                words = stream[position + 2:end - 1]
+                if words and words[0] == "EXCEPTPGNET":
+                    words = words[1:]
+                if len(words) == 2 and words[0] in ("SPACING", "DESIGNRULEWIDTH") and spacing is not None:
+                    spacing[layer] = (words[0], number(end - 2))
+                elif words:
+                    raise CheckError(f"{path}: {owner} has 'LAYER {layer} {' '.join(words)}', which this check does "
+                                     f"not read")
+                position = end
             elif word == "RECT":
                 at = position + 1
                 if stream[at] == "MASK":
@@ -147,7 +196,7 @@ def read_abstract(path):
         elif word == "MACRO":
             name = stream[position + 1]
             macro = {"name": name, "size": None, "origin": (0.0, 0.0), "class": None, "pins": {},
-                     "obstructions": defaultdict(list)}
+                     "obstructions": defaultdict(list), "obs_rules": {}}
             position += 2
             while not (stream[position] == "END" and stream[position + 1] == name):
                 word = stream[position]
@@ -191,7 +240,7 @@ def read_abstract(path):
                     macro["pins"][pin_name] = pin
                     position += 2
                 elif word == "OBS":
-                    found, position = shapes(position + 1, "OBS")
+                    found, position = shapes(position + 1, "OBS", macro["obs_rules"])
                     for layer, rects in found.items():
                         macro["obstructions"][layer] += rects
                 else:
@@ -227,12 +276,16 @@ WIRING_KEYWORDS = {
 WIRING_NAMED = {"NONDEFAULTRULE": 1, "TAPERRULE": 1, "SHIELD": 1, "SHIELDNET": 1, "ORIGINAL": 1, "PROPERTY": 2}
 
 
-def read_layout(path, layers, tech_vias, masters):
-    """Die, pins and the layers that the wiring, fill and placed masters use."""
+def read_layout(path, layers, tech_vias, masters, widths=None, metal_near=None):
+    """Die, pins and the layers that the wiring, fill and placed masters use.
+
+    With metal_near ({layer: RegionIndex}), the metal shapes of the wiring on
+    those layers that touch a region are kept as (net, layer, rect)."""
     layout = {"units": None, "die": None, "pins": {}, "wiring": defaultdict(int), "masters": set(),
-              "unknown_masters": set()}
+              "unknown_masters": set(), "metal": []}
     layer_names = set(layers)
-    vias = dict(tech_vias)
+    vias = {}
+    rules = {}
     section = None
     statement = []
     with open(path) as handle:
@@ -243,13 +296,17 @@ def read_layout(path, layers, tech_vias, masters):
             if section is None:
                 if words[0] == "UNITS":
                     layout["units"] = int(words[3])
+                    scale = layout["units"]
+                    vias = {name: {layer: [tuple(round(value * scale) for value in rect) for rect in rects]
+                                   for layer, rects in shapes.items()} for name, shapes in tech_vias.items()}
                 elif words[0] == "DIEAREA":
                     points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
                     if len(points) != 2:
                         raise CheckError(f"{path}:{number}: the die is not one rectangle")
                     (x1, y1), (x2, y2) = [(int(x), int(y)) for x, y in points]
                     layout["die"] = (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
-                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "FILLS", "SLOTS"):
+                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS", "FILLS", "SLOTS",
+                                  "NONDEFAULTRULES"):
                     section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -268,23 +325,186 @@ def read_layout(path, layers, tech_vias, masters):
             if statement[-1] != ";":
                 continue
             if section == "VIAS":
-                name = statement[1]
-                vias[name] = {statement[i + 1] for i in range(len(statement) - 1)
-                              if statement[i] in ("RECT", "POLYGON")}
-                if "LAYERS" in statement:
-                    at = statement.index("LAYERS")
-                    vias[name] |= set(statement[at + 1:at + 4])
+                vias[statement[1]] = def_via(statement, path, number)
+            elif section == "NONDEFAULTRULES":
+                rules[statement[1]] = {statement[i + 1]: int(statement[i + 3]) for i in range(len(statement) - 3)
+                                       if statement[i] == "LAYER" and statement[i + 2] == "WIDTH"}
             elif section == "PINS":
                 pin = read_pin(statement, path, number)
                 layout["pins"][pin["name"]] = pin
             else:
                 scan_wiring(statement, layer_names, vias, layout["wiring"], path, number)
+                if metal_near and section in ("NETS", "SPECIALNETS"):
+                    default = {layer: round(width * layout["units"]) for layer, width in (widths or {}).items()}
+                    for layer, rect in wiring_shapes(statement, section == "SPECIALNETS", vias, default, rules,
+                                                     metal_near, path, number):
+                        layout["metal"].append((statement[1], layer, rect))
             statement = []
     if layout["units"] is None or layout["die"] is None:
         raise CheckError(f"{path}: no UNITS or DIEAREA")
     if section is not None:
         raise CheckError(f"{path}: ends inside {section}")
     return layout
+
+
+def def_via(tokens, path, number):
+    """Shapes of a DEF via, given as rectangles or by a via rule's parameters."""
+    shapes = defaultdict(list)
+    values = {}
+    position = 2
+    while tokens[position] != ";":
+        if tokens[position] != "+":
+            raise CheckError(f"{path}:{number}: via {tokens[1]}: cannot read '{tokens[position]}'")
+        word = tokens[position + 1]
+        position += 2
+        if word == "RECT":
+            layer = tokens[position]
+            position += 1
+            if tokens[position] == "+" and tokens[position + 1] == "MASK":
+                position += 3
+            x1, y1, x2, y2 = (int(tokens[position + i]) for i in (1, 2, 5, 6))
+            shapes[layer].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            position += 8
+        elif word == "POLYGON":
+            layer = tokens[position]
+            position += 1
+            xs, ys = [], []
+            while tokens[position] == "(":
+                xs.append(int(tokens[position + 1]))
+                ys.append(int(tokens[position + 2]))
+                position += 4
+            shapes[layer].append((min(xs), min(ys), max(xs), max(ys)))
+        else:
+            count = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2,
+                     "ORIGIN": 2, "OFFSET": 4, "PATTERN": 1}.get(word)
+            if count is None:
+                raise CheckError(f"{path}:{number}: via {tokens[1]} has '+ {word}', which this check does not read")
+            values[word] = tokens[position:position + count]
+            position += count
+    if "VIARULE" in values:
+        bottom, cut, top = values["LAYERS"]
+        cut_x, cut_y = (int(value) for value in values["CUTSIZE"])
+        space_x, space_y = (int(value) for value in values["CUTSPACING"])
+        rows, columns = (int(value) for value in values.get("ROWCOL", ("1", "1")))
+        bottom_x, bottom_y, top_x, top_y = (int(value) for value in values["ENCLOSURE"])
+        origin_x, origin_y = (int(value) for value in values.get("ORIGIN", ("0", "0")))
+        offsets = [int(value) for value in values.get("OFFSET", ("0", "0", "0", "0"))]
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        for layer, (ex, ey), (dx, dy) in ((bottom, (bottom_x, bottom_y), offsets[:2]),
+                                          (top, (top_x, top_y), offsets[2:])):
+            shapes[layer].append((round(origin_x + dx - half_x - ex), round(origin_y + dy - half_y - ey),
+                                  round(origin_x + dx + half_x + ex), round(origin_y + dy + half_y + ey)))
+        shapes[cut].append((round(origin_x - half_x), round(origin_y - half_y),
+                            round(origin_x + half_x), round(origin_y + half_y)))
+    return dict(shapes)
+
+
+def wiring_shapes(tokens, special, vias, default_widths, rules, near, path, number):
+    """Metal of one net's wiring on the layers of near that touches one of their regions."""
+    found = []
+    rule = {}
+    for position, token in enumerate(tokens[:-1]):
+        if token == "NONDEFAULTRULE":
+            rule = rules.get(tokens[position + 1], {})
+    layer = None
+    width = 0
+    last = None
+    position = 2
+
+    def keep(on, rect):
+        if on in near and near[on].touches(rect):
+            found.append((on, rect))
+
+    while position < len(tokens):
+        token = tokens[position]
+        if token in ("ROUTED", "FIXED", "COVER", "NEW"):
+            layer = tokens[position + 1]
+            position += 2
+            if special:
+                width = int(tokens[position])
+                position += 1
+            else:
+                width = rule.get(layer, default_widths.get(layer, 0))
+            last = None
+        elif token == "(" and layer is not None:
+            end = tokens.index(")", position)
+            values = tokens[position + 1:end]
+            if len(values) == 4 and position > 0 and tokens[position - 1] == "RECT":
+                if last is not None:
+                    x1, y1, x2, y2 = (int(value) for value in values)
+                    keep(layer, (last[0] + min(x1, x2), last[1] + min(y1, y2),
+                                 last[0] + max(x1, x2), last[1] + max(y1, y2)))
+            else:
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                extension = int(values[2]) if len(values) > 2 else (0 if special else width // 2)
+                point = (x, y, extension)
+                if last is not None and tokens[position - 1] != "VIRTUAL" and layer in near:
+                    half = width // 2
+                    (ax, ay, ae), (bx, by, be) = sorted((last, point))
+                    if ax == bx:
+                        keep(layer, (ax - half, ay - ae, ax + half, by + be))
+                    elif ay == by:
+                        keep(layer, (ax - ae, ay - half, bx + be, ay + half))
+                    else:
+                        raise CheckError(f"{path}:{number}: net {tokens[1]} has a diagonal wire")
+                last = point
+            position = end + 1
+        elif token in vias and last is not None:
+            repeat = (1, 1, 0, 0)
+            if position + 7 < len(tokens) and tokens[position + 1] == "DO":
+                repeat = tuple(int(tokens[position + i]) for i in (2, 4, 6, 7))
+                position += 7
+            columns, rows, step_x, step_y = repeat
+            for on, rects in vias[token].items():
+                if on not in near:
+                    continue
+                for column in range(columns):
+                    for row in range(rows):
+                        dx, dy = last[0] + column * step_x, last[1] + row * step_y
+                        for x1, y1, x2, y2 in rects:
+                            keep(on, (x1 + dx, y1 + dy, x2 + dx, y2 + dy))
+            position += 1
+        elif token in ("RECT", "POLYGON") and position + 1 < len(tokens) and tokens[position + 1] != "(":
+            # a special net's shape on its own layer
+            on = tokens[position + 1]
+            position += 2
+            points = []
+            while position < len(tokens) and tokens[position] == "(":
+                points.append((int(tokens[position + 1]), int(tokens[position + 2])))
+                position += 4
+            xs, ys = [point[0] for point in points], [point[1] for point in points]
+            keep(on, (min(xs), min(ys), max(xs), max(ys)))
+        else:
+            position += 1
+    return found
+
+
+class RegionIndex:
+    """Rectangles in buckets, to find whether a shape touches one of them."""
+
+    def __init__(self, rects, bucket=10000):
+        self.bucket = bucket
+        self.cells = defaultdict(list)
+        for rect in rects:
+            for key in self.keys(rect):
+                self.cells[key].append(rect)
+
+    def keys(self, rect):
+        x1, y1, x2, y2 = (int(value // self.bucket) for value in rect)
+        return ((x, y) for x in range(x1, x2 + 1) for y in range(y1, y2 + 1))
+
+    def touching(self, rect):
+        seen = set()
+        for key in self.keys(rect):
+            for other in self.cells.get(key, ()):
+                if other not in seen and touch(rect, other):
+                    seen.add(other)
+        return seen
+
+    def touches(self, rect):
+        return any(touch(rect, other) for key in self.keys(rect) for other in self.cells.get(key, ()))
 
 
 def read_pin(tokens, path, number):
@@ -305,8 +525,7 @@ def read_pin(tokens, path, number):
         word = tokens[position + 1]
         position += 2
         if word in ("NET", "USE", "DIRECTION"):
-            if word != "NET":
-                pin[word.lower()] = tokens[position]
+            pin[word.lower()] = tokens[position]
             position += 1
         elif word == "SPECIAL":
             pass
@@ -412,9 +631,133 @@ def uncovered(width, height, rects):
     return gaps
 
 
+def touch(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def closer_than(a, b, distance):
+    dx = max(0, a[0] - b[2], b[0] - a[2])
+    dy = max(0, a[1] - b[3], b[1] - a[3])
+    return dx * dx + dy * dy < distance * distance
+
+
+def area(rects):
+    return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rects)
+
+
+def merge_spans(spans):
+    merged = []
+    for low, high in sorted(spans):
+        if merged and low <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    return [tuple(span) for span in merged]
+
+
+def subtract(rects, holes):
+    """The area of rects outside every hole, as rectangles that do not overlap, by sweeping in x."""
+    xs = sorted({x for rect in list(rects) + list(holes) for x in (rect[0], rect[2])})
+    result = []
+    running = {}
+    for left, right in zip(xs, xs[1:]):
+        solid = merge_spans((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right)
+        cuts = merge_spans((h[1], h[3]) for h in holes if h[0] <= left and h[2] >= right)
+        spans = []
+        for low, high in solid:
+            for cut_low, cut_high in cuts:
+                if cut_high <= low or cut_low >= high:
+                    continue
+                if cut_low > low:
+                    spans.append((low, cut_low))
+                low = max(low, cut_high)
+            if low < high:
+                spans.append((low, high))
+        following = {span: running.pop(span, left) for span in spans}
+        result += [(start, span[0], left, span[1]) for span, start in running.items()]
+        running = following
+    if xs:
+        result += [(start, span[0], xs[-1], span[1]) for span, start in running.items()]
+    return sorted(result)
+
+
+def nearest_edge(rect, width, height):
+    distances = (rect[0], width - rect[2], rect[1], height - rect[3])
+    return EDGES[distances.index(min(distances))]
+
+
+def channel(rect, edge, spacing, width, height):
+    """From a pin shape to one edge of the outline, as wide as the shape and its spacing on each side."""
+    x1, y1, x2, y2 = rect
+    if edge == "west":
+        box = (0, y1 - spacing, x1, y2 + spacing)
+    elif edge == "east":
+        box = (x2, y1 - spacing, width, y2 + spacing)
+    elif edge == "south":
+        box = (x1 - spacing, 0, x2 + spacing, y1)
+    else:
+        box = (x1 - spacing, y2, x2 + spacing, height)
+    return clip(box, width, height)
+
+
+def clip(rect, width, height):
+    return max(rect[0], 0), max(rect[1], 0), min(rect[2], width), min(rect[3], height)
+
+
+def pin_clearances(pins, spacing, width, height):
+    """For each layer, what its OBS must leave open: every pin shape grown by the layer's spacing, and for a shape
+    that does not reach the outline, a channel to the nearest edge. Pins are {name: {layer: [grid rect]}}."""
+    found = defaultdict(list)
+    for name, shapes in sorted(pins.items()):
+        for layer, rects in sorted(shapes.items()):
+            if layer not in spacing:
+                continue
+            space = spacing[layer]
+            for rect in rects:
+                grown = clip((rect[0] - space, rect[1] - space, rect[2] + space, rect[3] + space), width, height)
+                found[layer].append((name, rect, grown))
+                if not edges_of(rect, width, height):
+                    edge = nearest_edge(rect, width, height)
+                    found[layer].append((name, rect, channel(rect, edge, space, width, height)))
+    return found
+
+
+def openings(width, height, obstructions):
+    """Parts of each layer that its OBS leaves open, as rectangles."""
+    return {layer: [(x1, y1, x2, y2) for x1, x2, y1, y2 in uncovered(width, height, obstructions.get(layer, []))]
+            for layer in OBSTRUCTED_LAYERS}
+
+
+def exposed_wiring(opened, metal, clearances, pin_nets, origin):
+    """Wiring of the layout that lies in an opening of the OBS and is not the metal of a pin there.
+
+    A wire or via may lie open only where it belongs to the net of a pin on the same layer and stays inside
+    that pin's clearance, such as the stub and via that join the pin."""
+    found = []
+    indexes = {layer: RegionIndex(rects) for layer, rects in opened.items() if rects}
+    own = {layer: RegionIndex([box for _, _, box in boxes]) for layer, boxes in clearances.items() if boxes}
+    owners = {(layer, box): pin_nets.get(name) for layer, boxes in clearances.items() for name, _, box in boxes}
+    x0, y0 = origin
+    for net, layer, rect in metal:
+        if layer not in indexes:
+            continue
+        rect = (rect[0] - x0, rect[1] - y0, rect[2] - x0, rect[3] - y0)
+        if not any(overlaps(rect, other) for other in indexes[layer].touching(rect)):
+            continue
+        if layer in own and any(owners[(layer, box)] == net and overlaps(rect, box)
+                                for box in own[layer].touching(rect)):
+            continue
+        found.append((net, layer, rect))
+    return found
+
+
 # checks
 
-def check(abstract, layout, layers, masters_given):
+def check(abstract, layout, layers, masters_given, spacing, rules):
     faults = []
     notes = []
     scale = abstract["units"]
@@ -477,25 +820,74 @@ def check(abstract, layout, layers, masters_given):
                 faults.append(f"pin {name} has a shape outside the die: {shape}")
 
     # obstructions
-    # Each layer from M1 to M7 counts as covered where every point of the die
-    # lies under one of its OBS rectangles or under a pin shape on it.
+    # Each layer from M1 to M7 must be covered by its OBS rectangles, except
+    # around the pin shapes on it: there the OBS keeps the layer's spacing from
+    # every shape and leaves a channel open from a shape that does not reach
+    # the outline to the nearest edge.
     obstructions = {layer: [grid(rect) for rect in rects] for layer, rects in abstract["obstructions"].items()}
     for layer, rects in obstructions.items():
         for rect in rects:
             if rect[0] < 0 or rect[1] < 0 or rect[2] > width or rect[3] > height:
                 faults.append(f"OBS on {layer} reaches outside the die: {rect}")
+    pin_grid = {name: {layer: [grid(rect) for rect in rects] for layer, rects in pin["shapes"].items()}
+                for name, pin in lef_pins.items()}
+    clearances = pin_clearances(pin_grid, spacing, width, height)
     for layer in OBSTRUCTED_LAYERS:
-        pin_rects = [grid(rect) for pin in lef_pins.values() for rect in pin["shapes"].get(layer, [])]
-        gaps = uncovered(width, height, obstructions.get(layer, []) + pin_rects)
+        space = spacing[layer]
+        layer_obs = obstructions.get(layer, [])
+        gaps = uncovered(width, height, layer_obs + [box for _, _, box in clearances.get(layer, [])])
         if gaps:
-            area = sum((x2 - x1) * (y2 - y1) for x1, x2, y1, y2 in gaps) / scale ** 2
             x1, x2, y1, y2 = gaps[0]
-            faults.append(f"OBS on {layer} leaves {area:.3f} um2 of the die open, first at x {x1 / scale} to "
-                          f"{x2 / scale}, y {y1 / scale} to {y2 / scale}")
-        covered_pins = sum(1 for rect in pin_rects for obs in obstructions.get(layer, [])
-                           if obs[0] <= rect[0] and obs[1] <= rect[1] and obs[2] >= rect[2] and obs[3] >= rect[3])
-        if covered_pins:
-            notes.append(f"OBS on {layer} also lies over {covered_pins} pin shapes")
+            open_area = sum((x2 - x1) * (y2 - y1) for x1, x2, y1, y2 in gaps) / scale ** 2
+            faults.append(f"OBS on {layer} leaves {open_area:.3f} um2 of the die open away from the pins, first at "
+                          f"x {x1 / scale} to {x2 / scale}, y {y1 / scale} to {y2 / scale}")
+        over, near = [], []
+        for name in sorted(pin_grid):
+            for rect in pin_grid[name].get(layer, []):
+                if any(overlaps(obs, rect) for obs in layer_obs):
+                    over.append((name, rect))
+                elif any(closer_than(obs, rect, space) for obs in layer_obs):
+                    near.append((name, rect))
+        if over or near:
+            name, rect = (over + near)[0]
+            faults.append(f"OBS on {layer} overlaps {len(over)} pin shapes and comes within {space / scale} um of "
+                          f"{len(near)} more, first {name} at {[value / scale for value in rect]}")
+        shut = []
+        for name in sorted(pin_grid):
+            for rect in pin_grid[name].get(layer, []):
+                if edges_of(rect, width, height):
+                    continue
+                ways = [channel(rect, edge, space, width, height) for edge in EDGES]
+                if all(any(overlaps(obs, way) for obs in layer_obs) for way in ways):
+                    shut.append((name, rect))
+        if shut:
+            name, rect = shut[0]
+            faults.append(f"OBS on {layer} shuts {len(shut)} pin shapes off from the outline, first {name} at "
+                          f"{[value / scale for value in rect]}")
+    opened = openings(width, height, obstructions)
+    pin_nets = {name: pin.get("net") for name, pin in def_pins.items()}
+    for net, layer, rect in exposed_wiring(opened, layout["metal"], clearances, pin_nets, (x0, y0))[:20]:
+        faults.append(f"OBS on {layer} leaves wiring of net {net} open at {[value / scale for value in rect]}")
+    # A router reads a large OBS as wide metal and keeps the wide spacing from
+    # it, which a cut by the least spacing does not leave. The OBS of a cut
+    # layer must say that the least spacing holds.
+    for layer in OBSTRUCTED_LAYERS:
+        if not opened[layer]:
+            continue
+        given = abstract["obs_rules"].get(layer)
+        least = (("SPACING", rules[layer]["spacing"]), ("DESIGNRULEWIDTH", rules[layer]["width"]))
+        wide = rules[layer].get("wide_spacing", rules[layer]["spacing"])
+        if given is None and wide > rules[layer]["spacing"]:
+            faults.append(f"OBS on {layer} is open around the pins but gives no SPACING or DESIGNRULEWIDTH, so a "
+                          f"router keeps {wide} um from it, not {rules[layer]['spacing']} um")
+        elif given is not None and not any(given[0] == kind and abs(given[1] - value) < 0.5 / scale
+                                           for kind, value in least):
+            faults.append(f"OBS on {layer} gives {given[0]} {given[1]}, where the cut needs SPACING "
+                          f"{rules[layer]['spacing']} or DESIGNRULEWIDTH {rules[layer]['width']}")
+    for layer in OBSTRUCTED_LAYERS:
+        if opened[layer]:
+            notes.append(f"OBS on {layer} leaves {area(opened[layer]) / scale ** 2:.3f} um2 open around "
+                         f"{sum(len(shapes.get(layer, [])) for shapes in pin_grid.values())} pin shapes")
 
     # nothing above the top layer
     above = layers[layers.index(TOP_LAYER) + 1:]
@@ -522,6 +914,37 @@ def check(abstract, layout, layers, masters_given):
     return faults, notes
 
 
+def grid_spacing(rules, layers, scale, path):
+    """Spacing of each layer from M1 to M7 in database units."""
+    missing = [layer for layer in OBSTRUCTED_LAYERS if layer not in layers]
+    if missing:
+        raise CheckError(f"{path}: no layer {missing}")
+    for layer in OBSTRUCTED_LAYERS:
+        if "spacing" not in rules[layer] or "width" not in rules[layer]:
+            raise CheckError(f"{path}: layer {layer} has no WIDTH or SPACING")
+    return {layer: round(rules[layer]["spacing"] * scale) for layer in OBSTRUCTED_LAYERS}
+
+
+def die_origin(path):
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("DIEAREA"):
+                points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                return min(int(x) for x, _ in points), min(int(y) for _, y in points)
+            if line.startswith(("COMPONENTS", "PINS", "NETS")):
+                break
+    raise CheckError(f"{path}: no DIEAREA before the components")
+
+
+def read_layout_near(path, layers, tech_vias, rules, masters, opened):
+    """The layout, with the metal of its wiring that touches an opening of the OBS."""
+    x0, y0 = die_origin(path)
+    near = {layer: RegionIndex([(x1 + x0, y1 + y0, x2 + x0, y2 + y0) for x1, y1, x2, y2 in rects])
+            for layer, rects in opened.items() if rects}
+    widths = {layer: rules[layer]["width"] for layer in OBSTRUCTED_LAYERS}
+    return read_layout(path, layers, tech_vias, masters, widths, near)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="the block's LEF abstract")
@@ -532,14 +955,17 @@ def main():
     args = parser.parse_args()
 
     try:
-        layers, tech_vias = read_tech(args.tech_lef)
-        missing = [layer for layer in OBSTRUCTED_LAYERS if layer not in layers]
-        if missing:
-            raise CheckError(f"{args.tech_lef}: no layer {missing}")
+        layers, tech_vias, rules = read_tech(args.tech_lef)
         masters = read_masters(args.cell_lef)
         abstract = read_abstract(args.lef)
-        layout = read_layout(args.def_file, layers, tech_vias, masters)
-        faults, notes = check(abstract, layout, layers, masters)
+        spacing = grid_spacing(rules, layers, abstract["units"], args.tech_lef)
+        scale = abstract["units"]
+        width, height = (round(value * scale) for value in abstract["size"])
+        obstructions = {layer: [tuple(round(value * scale) for value in rect) for rect in rects]
+                        for layer, rects in abstract["obstructions"].items()}
+        layout = read_layout_near(args.def_file, layers, tech_vias, rules, masters,
+                                  openings(width, height, obstructions))
+        faults, notes = check(abstract, layout, layers, masters, spacing, rules)
     except (CheckError, OSError, IndexError, ValueError) as error:
         print(f"BROKEN {error}")
         print("LEF check: could not run")
