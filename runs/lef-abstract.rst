@@ -136,10 +136,12 @@ On the final abstract::
 What was not checked
 --------------------
 
-``make views`` was not run, so the cut has not yet been made by the recipe
-itself. The recipe's command was read with ``make -n views`` and run by hand
-with the same arguments. The abstract of the 1.1 ECO layout has not been
-cut or tried.
+``make views`` was run once with its folders moved under ``build/lef_work``
+(``FLOW_WORK`` and ``VIEWS`` set, ``-o`` on the final GDS), on a copy of the
+layout of 23:11 with the same DEF. It took 56 seconds at four threads and
+wrote the same cut abstract, and ``make lef-check`` and ``make lef-route``
+passed on that copy. It was not run into ``build/views``. The abstract of
+the 1.1 ECO layout has not been cut or tried.
 
 The trial is a best case for the chip. Each port faces its pin across a
 clear 9.6 um margin, so it tests how a pin is reached and nothing of
