@@ -449,3 +449,19 @@ counter-saturation-routed:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)
+
+# Clock gate checks
+# Assertions bound into the RTL hold the bank, tap and loop update gates shut
+# and the lane residues still outside the cycles that the specification gives,
+# over every run of the bench. They look inside the design, so they run in a
+# simulation of their own beside sign-off's bench. CLOCK_GATE_RTL can name
+# another copy of the RTL.
+CLOCK_GATE_DIR ?= $(BUILD)/clock_gates
+CLOCK_GATE_RTL ?= rtl
+
+.PHONY: clock-gate-check clock-gate-check-eco
+clock-gate-check:
+	RTL_DIR=$(CLOCK_GATE_RTL) WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/rtl THREADS=$(THREADS) tools/clock_gate_check.sh
+
+clock-gate-check-eco: $(ECO_DESIGN)
+	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/eco THREADS=$(THREADS) tools/clock_gate_check.sh

@@ -619,3 +619,33 @@ test enable on ``scan_en``, at the bank output registers, each lane, each tap
 and the update pipeline. Flops are swapped to scan flops after the floorplan
 and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
 reset synchronizer stays out of the chains.
+
+Clock gates
+-----------
+
+With ``scan_en`` low, the bank, tap and update gates close whenever their unit
+has nothing to do. The table gives the cycles at whose end each gate passes
+an edge. Outside reset it passes no edge at the end of any other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Edge at the end of
+   * - bank output register, in each bank
+     - the second cycle after a read request to the bank, in which the word
+       leaves the macro. A write request gives no edge.
+   * - tap, in each tap
+     - each valid cycle of the tap and the six cycles after it. The valid
+       cycles are a pass's issue cycles, eight cycles later, so a tap's clock
+       stops from the seventh cycle after the pass's last valid cycle until
+       the next pass reaches the tap.
+   * - loop update (``clk_every`` and the read and write slot clocks)
+     - a cycle in which an operation is in the update: taps handed over and
+       not yet taken into the first stage, an occupied stage, or a register
+       operation pending. The update's clocks stop while it is idle.
+
+A lane's gate stays open for the eight cycles after each issue, while the
+lane's products are in flight. The lane's residues (the base-sequence residue
+and its step, the cyclic shift and the delay ramp) change only at the end of
+a load or issue cycle and hold through those eight cycles.

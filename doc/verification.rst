@@ -629,13 +629,24 @@ with the new cases (``signoff run --only bench,coverage,mutants``, the same
 draw, on the RTL and bench of this release) caught 27 of 30 (90%, where 85%
 is needed) and 17 of 20 (85%, where 70% is needed), and every mutant caught
 before was caught again. The whole sign-off run with ``--record`` on
-commit ``97c8202`` gave the same figures and the same six survivors. The table gives each of the ten survivors, what it
-changes and where it stands, with the run that catches it.
+commit ``97c8202`` gave the same figures and the same six survivors. During
+the work on release 1.1 the mutant check (``signoff run
+signoff/srs_tracker.toml --only lock,design,bench,coverage,mutants``) ran
+again on the unchanged RTL and bench, with the same figures and the same six
+survivors. The table gives each of the ten survivors, what it changes and
+where it stands, with the run that catches it.
 
-For the six that still survive, the state below rests on tracing the RTL
-by reading it, as each entry says. That reasoning was not proved, the
-sign-off proof did not decide these mutants, and no simulation compared the
-ports of a mutated netlist with the unmutated one.
+Five of the six, 18, 23, 27, 92 and 96, hold a clock gate open or clock a
+register without need, which costs power and changes no output. Each is
+caught by the `Clock gate checks`_, which look inside the design and so
+stand beside sign-off's bench. They are caught outside sign-off's figure,
+which stays at 27 of 30 and 17 of 20. Mutant 91 has no such rule and stays a
+survivor.
+
+For all six, the absence of a port effect below rests on tracing the RTL by
+reading it, as each entry says. That reasoning was not proved, the sign-off
+proof did not decide these mutants, and no simulation compared the ports of
+a mutated netlist with the unmutated one.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +685,8 @@ ports of a mutated netlist with the unmutated one.
        same for all eight parts.
    * - 23
      - ``write_select`` stuck at 0 in bank 7's ``read_done`` (``re_bank``)
-     - Survivor, no port effect. A read that the pass setup registers at
+     - Survivor in sign-off's figure, caught by the clock gate check in all
+       twelve runs. No port effect. A read that the pass setup registers at
        edge E sets ``chip_enable`` at E+1, the macro reads at E+2 and the
        output register loads the word at E+3. The gather's ``transport``
        register takes it at E+4, and the lane selects it at E+5 by the bank
@@ -689,7 +701,8 @@ ports of a mutated netlist with the unmutated one.
        its ``capture_done``.
    * - 96 (control)
      - ``issue`` stuck at 1 for lane 2's ``ramp`` (``srs_lane``)
-     - Survivor, no port effect. The ramp then also steps at edges of the
+     - Survivor in sign-off's figure, caught by the clock gate check in 11
+       of the twelve runs. No port effect. The ramp then also steps at edges of the
        lane's gated clock without an issue. The pass setup raises ``load``
        in the cycle before a pass's first issue, and ``issue`` stays high
        from the next cycle to the pass's last, so from each load to the
@@ -713,10 +726,12 @@ ports of a mutated netlist with the unmutated one.
        ``s_axis_re_tready`` can then come one cycle later, as they do for a
        table read at the same time. The specification gives no cycle-exact
        timing for these, so no test written from it can fail this mutant.
-       No run writes the table while passes wait.
+       No run writes the table while passes wait. No clock gate is
+       involved, so the clock gate checks have no rule for it.
    * - 18
      - Bit 2 of tap 3's ``busy`` stuck at 1 (``tap_rotator``)
-     - Survivor, no port effect. ``busy`` never reaches 0, so the tap's
+     - Survivor in sign-off's figure, caught by the clock gate check in all
+       twelve runs. No port effect. ``busy`` never reaches 0, so the tap's
        gated clock runs in every cycle instead of from each valid cycle to
        six cycles after it. Between passes the extra edges shift zeros into
        ``first_delay`` and ``last_delay`` (the pass setup raises ``first``
@@ -729,11 +744,13 @@ ports of a mutated netlist with the unmutated one.
        zeros, so no stale flag acts in either version.
    * - 92 (control)
      - ``busy != 0`` stuck at 1 in tap 0's gate enable (``tap_rotator``)
-     - Survivor, no port effect, for the reason given for mutant 18, since
-       the gate of tap 0 stays open in every cycle.
+     - Survivor in sign-off's figure, caught by the clock gate check in all
+       twelve runs. No port effect, for the reason given for mutant 18,
+       since the gate of tap 0 stays open in every cycle.
    * - 27
      - Test enable of the loop update's ``clk_every`` gate stuck at 1
-     - Survivor, no port effect found. The gate then stays open in every
+     - Survivor in sign-off's figure, caught by the clock gate check in all
+       twelve runs. No port effect found. The gate then stays open in every
        cycle instead of while ``busy`` (a hand-off pending, an occupied
        stage or a register operation pending). The registers on
        ``clk_every`` (square operands, power sums, divider and CORDIC
@@ -743,6 +760,110 @@ ports of a mutated netlist with the unmutated one.
        an operation uses is then loaded from its own data while it is in
        flight, when the gate is open in both versions. Not every register of
        those modules was checked against this reading.
+
+Clock gate checks
+=================
+
+:doc:`spec` (section "Clock gates") gives the cycles in which the bank, tap
+and loop update gates pass an edge, and says that a lane's residues change
+only at a load or issue. Sign-off's bench sees the ports alone, where none of
+this shows, so the rules are checked by assertions bound into the RTL.
+``tests/clock_gates/clock_gate_checks.sv`` binds a checker into every
+``re_bank``, ``tap_rotator``, ``srs_lane`` and ``loop_update``, 16 instances
+in all. ``tools/clock_gate_check.sh`` runs the bench with them in the
+four-state simulator, once for each of the twelve runs of sign-off's bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Fails when
+   * - bank
+     - the output register's gated clock rises at the end of a cycle that is
+       not the second after a read request to the bank
+   * - tap
+     - the tap's gated clock rises at the end of a cycle with ``valid`` low
+       in it and in the six cycles before it
+   * - lane
+     - a residue changes at the end of a cycle without ``load`` or
+       ``issue``
+   * - update
+     - ``clk_every`` or a slot clock rises at the end of a cycle with no
+       hand-off pending, no stage occupied and no register operation pending
+
+The checkers watch the gated clocks themselves, so a gate held open by its
+enable and one held open by its test enable fail alike. Each rule applies
+outside reset with ``scan_en`` low. The banks have no reset, so a bank's
+checker starts once its read and write requests have been known for seven
+cycles. Each checker also counts the cycles in which its rule holds the gate
+shut (for a bank, those two cycles after a write) or, for a lane, holds the
+residues with the gate open and a non-zero ramp step.
+
+The script fails when a run fails or breaks a rule, when a run lacks one of
+the 16 summaries, and when no run reaches a counted cycle at some instance,
+since such a rule would pass on any mutant. A missing RTL folder or RTL file,
+a simulator that does not start, or a run over 30 minutes fails too. ``make
+clock-gate-check`` runs it on ``rtl/``, ``CLOCK_GATE_RTL`` names another RTL
+folder, and ``make clock-gate-check-eco`` runs it on the release 1.1 copy made
+by ``make eco-src``. The bench and the list of sources come from the
+project's root in every case.
+
+Results
+-------
+
+``make clock-gate-check THREADS=4`` passed all twelve runs on ``rtl/`` in
+7.3 s of wall time (26 s of user time). ``make clock-gate-check-eco THREADS=4``
+passed on the release 1.1 copy in 6.6 s. In ``workload`` each tap's rule held
+its gate shut in 5,896 cycles, the update's in 30,826 cycles and bank 7's in
+618 cycles after a write, and each lane held its residues through 24 open
+cycles with a non-zero ramp step. With only ``+test=registers`` the script
+failed, because no lane reached such a cycle in that run.
+
+Each of the five survivors was applied by hand to a copy of ``rtl/``, from
+its place and change in ``mutants.csv`` of the mutant check named in
+`Surviving mutants`_. For 23 and 96 the copy gives ``re_bank`` or
+``srs_lane`` a parameter with its bank or lane number, so that only the drawn
+instance changes. On every copy each of the twelve runs still ended in
+``BENCH PASS``, and the script failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 12 54
+
+   * - Mutant
+     - Hand copy
+     - Runs failed
+     - First failure in ``workload``
+   * - 18
+     - tap 3 reads bit 2 of ``busy`` as 1
+     - 12 of 12
+     - ``g_tap[3].u_tap.u_tap_gate_check.gate_closed edge at 15.526 ns with
+       no valid cycle in the last seven``, then 5,895 more
+   * - 92
+     - tap 0's gate enable is ``valid | 1``
+     - 12 of 12
+     - ``g_tap[0].u_tap.u_tap_gate_check.gate_closed edge at 15.526 ns with
+       no valid cycle in the last seven``, then 5,895 more
+   * - 27
+     - test enable of ``u_every_gate`` tied to 1
+     - 12 of 12
+     - ``u_update.u_update_gate_check.every_closed clk_every edge at
+       15.526 ns while idle``, then 30,825 more
+   * - 23
+     - bank 7's ``read_done`` loads ``chip_enable`` alone
+     - 12 of 12
+     - ``g_bank[7].u_bank.u_bank_gate_check.gate_closed edge at 125.623 ns
+       with no read two cycles before``, then 617 more
+   * - 96
+     - lane 2's ramp steps at every gated edge without ``load``
+     - 11 of 12
+     - ``g_lane[2].u_lane.u_lane_residue_check.residues_held residues
+       changed at 9857.445 ns without a load or issue``, then 23 more
+
+For mutant 96 only ``registers`` passed, since it has no cycle in which a
+stray step would show. The failures in ``workload`` match the counted cycles
+of the unmutated run one for one. The hand copies follow the descriptions in
+``mutants.csv`` and are not the mutated RTL that sign-off simulates.
 
 Choices where the documents are silent
 ======================================
@@ -793,6 +914,12 @@ Not checked
   records.
 * The ports the bench drives follow the rules by construction. They are not
   checked.
+* The clock gate checks run in the four-state simulator only, and on the
+  RTL only. They hold the bank, tap and update gates shut, but not the
+  lanes' gates, the update's hand-off and snapshot gates or the context
+  RAM's gate, for which the specification gives no closing rule. They do not
+  check that a gate opens when it must, which is left to the bench's record
+  comparison.
 
 Running the bench
 =================
