@@ -865,6 +865,11 @@ stray step would show. The failures in ``workload`` match the counted cycles
 of the unmutated run one for one. The hand copies follow the descriptions in
 ``mutants.csv`` and are not the mutated RTL that sign-off simulates.
 
+The assertions on the two slot clocks were tried on two more copies, with the
+test enable of the read or the write slot gate tied to 1. In ``workload``
+each failed first at 15.526 ns (``even_closed`` and ``odd_closed``), and the
+bench failed on both copies as well, with a wrong record.
+
 Choices where the documents are silent
 ======================================
 
