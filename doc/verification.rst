@@ -793,10 +793,11 @@ four-state simulator, once for each of the twelve runs of sign-off's bench.
 
 The checkers watch the gated clocks themselves, so a gate held open by its
 enable and one held open by its test enable fail alike. Each rule applies
-outside reset with ``scan_en`` low. The banks have no reset, so a bank's
+with ``scan_en`` low, and outside reset. The banks have no reset, so a bank's
 checker starts once its read and write requests have been known for seven
 cycles. Each checker also counts the cycles in which its rule holds the gate
-shut (for a bank, those two cycles after a write) or, for a lane, holds the
+shut (for a bank, only those that come two cycles after a write) or, for a
+lane, holds the
 residues with the gate open and a non-zero ramp step.
 
 The script fails when a run fails or breaks a rule, when a run lacks one of
