@@ -797,8 +797,7 @@ with ``scan_en`` low, and outside reset. The banks have no reset, so a bank's
 checker starts once its read and write requests have been known for seven
 cycles. Each checker also counts the cycles in which its rule holds the gate
 shut (for a bank, only those that come two cycles after a write) or, for a
-lane, holds the
-residues with the gate open and a non-zero ramp step.
+lane, holds the residues with the gate open and a non-zero ramp step.
 
 The script fails when a run fails or breaks a rule, when a run lacks one of
 the 16 summaries, and when no run reaches a counted cycle at some instance,
