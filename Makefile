@@ -465,3 +465,21 @@ clock-gate-check:
 
 clock-gate-check-eco: $(ECO_DESIGN)
 	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/eco THREADS=$(THREADS) tools/clock_gate_check.sh
+
+# Constraints read check
+# The frozen constraints and the copy patched for release 1.1 are read several
+# times into the final layout, in both modes, and must leave the same port
+# delays. The frozen set must warn that a second read drops the hclk delays on
+# the scan controls, and the patched set must read without a warning.
+CONSTRAINTS_PATCH := eco/constraints.patch
+CONSTRAINTS_READ_DIR ?= $(BUILD)/constraints_read
+CONSTRAINTS_READ_THREADS ?= 2
+
+.PHONY: constraints-read-check
+constraints-read-check: $(CONSTRAINTS_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+	rm -rf $(CONSTRAINTS_READ_DIR)/patched
+	mkdir -p $(CONSTRAINTS_READ_DIR)/patched
+	cp -r constraints $(CONSTRAINTS_READ_DIR)/patched/
+	patch -p1 --no-backup-if-mismatch -d $(CONSTRAINTS_READ_DIR)/patched < $(CONSTRAINTS_PATCH)
+	THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh constraints $(CONSTRAINTS_READ_DIR)/patched/constraints \
+	    $(CONSTRAINTS_READ_DIR)/sessions $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
