@@ -15,14 +15,15 @@ Cause
 
 The warning comes only from a second read. The clock tree step reads both
 files into their modes in ``flow/shift_mode.tcl`` and again in
-``flow/cts_post.tcl`` before timing repair, and the post-route ECO reads them
-three times (``shift_mode.tcl``, then ``read_constraints`` after each
-extraction). The 1.0 logs of both steps show the warning at every repeat and
-never at the first read. ``scripts/port_timing.tcl`` and
+``flow/cts_post.tcl`` before timing repair. The post-route ECO reads them four
+times, in ``shift_mode.tcl``, after each of its two extractions and after the
+electrical repair. The logs of both steps in ``build/flow`` show the warning
+at every repeat and never at the first read, 2 times in ``4_1_cts.log`` and 6
+times in ``5_4_eco.log``. ``scripts/port_timing.tcl`` and
 ``scripts/clock_report.tcl`` read each file once. Sign-off's timing sessions
 (``signoff run signoff/srs_tracker.toml --only sdc -j 2 --out
-build/h_sdc/signoff``) read one file each, in OpenROAD, and their logs hold no
-such warning.
+build/h_sdc/signoff``, which passed 21 of 21 items) read one file each, in
+OpenROAD, and their logs hold no such warning.
 
 A delay set without ``-add_delay`` replaces every delay on the port. On a
 first read the core line finds the port empty. On a repeat it finds the
