@@ -5,8 +5,8 @@
    // Each counter steps in four byte segments. A segment steps when every
    // segment below it is all ones, which registered flags tell, so no carry
 -  // runs through more than one byte in a cycle.
-+  // runs through more than one byte in a cycle. A counter whose four
-+  // segments are all ones holds there until it is written.
++  // runs through more than one byte in a cycle. A counter whose four flags
++  // are all set holds at all ones until it is written.
    localparam int SEGMENTS = 4;
  
    logic [COUNTERS-1:0] count_pulse;

@@ -219,7 +219,8 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc [file join $root constraints $mode.sdc]
+set sdc_dir [expr {[info exists ::env(CLOCK_REPORT_SDC_DIR)] ? $::env(CLOCK_REPORT_SDC_DIR) : [file join $root constraints]}]
+read_sdc [file join $sdc_dir $mode.sdc]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
