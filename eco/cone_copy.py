@@ -4,10 +4,15 @@
 Both netlists are simulated on the same random values of their inputs,
 register states and macro outputs, so every net gets a signature. A register
 D pin, clock gate enable, macro input or output port whose signature differs
-between the two netlists has changed function. Its fan-in cone is copied from
-the new netlist, cut wherever a new net has the signature of an old net, and
-the old cells that then drive nothing are listed for removal. The result is a
-Tcl file of changes for the layout database and a report.
+between the two netlists has changed function. The patch first looks for old
+nets whose replacement by a new net, alone or gating the old one, corrects
+every endpoint they reach. What is left is corrected by copying the changed
+endpoints' cones from the new netlist, cut wherever a new net has the
+signature of an old one. The copied logic is taken from the new netlist, and
+registers that only the new netlist has are copied with it. The result is a
+Tcl file of changes for the layout database and a report. The patched netlist
+must then be proved equal to the new one, because equal signatures only make
+that likely.
 """
 
 import argparse
@@ -484,7 +489,6 @@ def main():
             by_signature[signature] = (rank, net)
 
     # Cones
-    copied = {}          # new instance -> eco name
     net_map = {}         # new net -> net in the patched netlist
     new_cells = []
     counter = [0]
@@ -514,7 +518,6 @@ def main():
             raise SystemExit(f"new net {net} comes from {name} ({cell}), which has no old twin")
         counter[0] += 1
         eco_name = name if added_register else f"eco_cell_{counter[0]}"
-        copied[name] = eco_name
         outputs = {}
         for pin, nets in pins.items():
             if new_model.direction(cell, pin) == 'output':
@@ -559,16 +562,12 @@ def main():
             common = len(os.path.commonprefix([key, other_key]))
             if best is None or common > best[0]:
                 old_clock = old.instances[other][1]['CLK'][0]
-                if clock_root(old_model, old_clock) == root or (root[0] == 'port' and clock_root_port(old_clock) == root):
+                if clock_root(old_model, old_clock) == root:
                     best = (common, other, old_clock)
         if best is None:
             raise SystemExit(f"no old register shares the clock of {name}")
         clock_joins.append((name, best[1], best[2]))
         return best[2]
-
-    def clock_root_port(net):
-        # An old clock tree ends at the port through buffers and inverters.
-        return clock_root(old_model, net)
 
     sys.setrecursionlimit(100000)
     # Substitutions
