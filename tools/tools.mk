@@ -35,12 +35,13 @@ EQUIV_JOB ?= tools/eqcheck.yaml
 EQUIV_LIB_ARGS = $(foreach lib,$(SLOW_LIBS),--lib $(lib))
 
 # Make an eqcheck job in $(1) that proves netlist $(2) equal to the RTL, with the
-# synthesis stages in $(3) as hints.
+# synthesis stages in $(3) as hints. $(4) gives other RTL files, such as the
+# patched copy of release 1.1, in place of RTL_FILES.
 define equiv_job
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	$(GATESYN) ref --top srs_tracker --threads $(THREADS) $(EQUIV_LIB_ARGS) \
-	    --remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL_FILES)
+	    --remove-port scan_out --findings $(1)/in/ref.found -o $(1)/in/ref.v $(or $(4),$(RTL_FILES))
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    end = text.index(");", text.index("module srs_tracker")); \
 	    text = re.sub(r",\s*scan_out\b", "", text[:end]) + text[end:]; \
