@@ -60,6 +60,13 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 # is cleared and the flow starts again from the floorplan.
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
+
+# The release 1.1 layout is the ECO variant made from base in the ECO section
+# below. The views and the own checks of the final layout judge RELEASE_RESULTS,
+# which can be pointed at base to judge release 1.0.
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco
+RELEASE_RESULTS ?= $(ECO_RESULTS)
+RELEASE_SDC_DIR ?= $(BUILD)/eco/src/constraints
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
 LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
 
@@ -229,7 +236,7 @@ equiv: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
 
 # Sign-off's early checks on the placed layout
 early: $(FLOW_RESULTS)/3_place.odb.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, from the final SDC
@@ -241,26 +248,26 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/views
 
-views: $(FLOW_RESULTS)/6_final.gds
+views: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(VIEW_RESULTS)
 	mkdir -p $(VIEWS) $(VIEW_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(VIEW_RESULTS)/
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
+	cp $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef $(VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(RELEASE_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
 	for corner in $(VIEW_CORNERS); do \
 	    $(FLOW_MAKE) FLOW_VARIANT=views CORNERS=$$corner \
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract; \
 	done
-	python3 scripts/cut_lef_obs.py $(VIEW_RESULTS)/srs_tracker.lef $(FLOW_RESULTS)/6_final.def \
+	python3 scripts/cut_lef_obs.py $(VIEW_RESULTS)/srs_tracker.lef $(RELEASE_RESULTS)/6_final.def \
 	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef -o $(VIEWS)/srs_tracker.lef
 	cp $(VIEW_RESULTS)/srs_tracker_slow.lib $(VIEWS)/srs_tracker_ss.lib
 	cp $(VIEW_RESULTS)/srs_tracker_typical.lib $(VIEWS)/srs_tracker_tt.lib
 	cp $(VIEW_RESULTS)/srs_tracker_fast.lib $(VIEWS)/srs_tracker_ff.lib
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/srs_tracker.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/srs_tracker.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/srs_tracker.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
-	cp constraints/func.sdc $(VIEWS)/srs_tracker_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
+	cp $(RELEASE_RESULTS)/6_final.gds $(VIEWS)/srs_tracker.gds
+	cp $(RELEASE_RESULTS)/6_final.v $(VIEWS)/srs_tracker.v
+	cp $(RELEASE_RESULTS)/6_final.spef $(VIEWS)/srs_tracker.spef
+	cp $(RELEASE_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
+	cp $(RELEASE_SDC_DIR)/func.sdc $(VIEWS)/srs_tracker_func.sdc
+	cp $(RELEASE_SDC_DIR)/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
 	ls -l $(VIEWS)
 
 # Checks of the hand-off views
@@ -274,8 +281,8 @@ LEF_CHECK_LEF ?= $(VIEWS)/srs_tracker.lef
 
 .PHONY: lef-check liberty-check lef-route
 
-lef-check: $(LEF_CHECK_LEF) $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_lef.py $(LEF_CHECK_LEF) $(FLOW_RESULTS)/6_final.def \
+lef-check: $(LEF_CHECK_LEF) $(RELEASE_RESULTS)/6_final.def
+	python3 scripts/check_lef.py $(LEF_CHECK_LEF) $(RELEASE_RESULTS)/6_final.def \
 	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef \
 	    $(foreach vt,L R SL,--cell-lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --cell-lef $(ASAP7_LEFS)/fakeram_256x128.lef --cell-lef $(ASAP7_LEFS)/fakeram7_64x256.lef
@@ -302,18 +309,18 @@ lef-route: $(LEF_ROUTE_LEF)
 	    --tech-lef $(ASAP7_LEFS)/asap7_tech_1x_201209.lef | tee $(LEF_ROUTE_DIR)/trial.txt
 
 liberty-check: $(foreach corner,$(VIEW_CHECK_CORNERS),$(VIEWS)/srs_tracker_$(corner).lib) \
-    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+    $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef
 	rm -rf $(LIBERTY_CHECK_DIR)
 	mkdir -p $(LIBERTY_CHECK_DIR)
 	for corner in $(VIEW_CHECK_CORNERS); do \
 	    PORT_TIMING_CORNER=$$corner PORT_TIMING_PLATFORM=$(FLOW_HOME)/platforms/asap7 \
-	    PORT_TIMING_DB=$(FLOW_RESULTS)/6_final.odb PORT_TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
-	    PORT_TIMING_SDC=$(CURDIR)/constraints/func.sdc PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK_DIR))/ports_$$corner.txt \
+	    PORT_TIMING_DB=$(RELEASE_RESULTS)/6_final.odb PORT_TIMING_SPEF=$(RELEASE_RESULTS)/6_final.spef \
+	    PORT_TIMING_SDC=$(abspath $(RELEASE_SDC_DIR))/func.sdc PORT_TIMING_OUT=$(abspath $(LIBERTY_CHECK_DIR))/ports_$$corner.txt \
 	        $(PNR_RUN) scripts/port_timing.tcl > $(LIBERTY_CHECK_DIR)/ports_$$corner.log 2>&1 \
 	        || { tail -20 $(LIBERTY_CHECK_DIR)/ports_$$corner.log; exit 1; }; \
 	    if grep -E '$(FLOW_LOG_FAULTS)' $(LIBERTY_CHECK_DIR)/ports_$$corner.log; then exit 1; fi; \
 	done
-	python3 scripts/compare_liberty.py --sdc constraints/func.sdc --detail $(LIBERTY_CHECK_DIR)/arcs.txt \
+	python3 scripts/compare_liberty.py --sdc $(RELEASE_SDC_DIR)/func.sdc --detail $(LIBERTY_CHECK_DIR)/arcs.txt \
 	    $(foreach corner,$(VIEW_CHECK_CORNERS),--corner $(corner) $(LIBERTY_CHECK_DIR)/ports_$(corner).txt $(VIEWS)/srs_tracker_$(corner).lib)
 
 # Model checks
@@ -328,23 +335,82 @@ sim:
 	done
 
 # CI steps
-# Every step runs even when an earlier one failed, so that the count is whole.
-TEST_STEPS := bench xcheck place flow-check equiv early model layout-check
+# The bench takes most of the time, so it runs in a lane of its own beside the
+# flow lane. In the flow lane each step starts when the one before it has
+# ended, and the steps on the placed design that take minutes then run side by
+# side at its end. Threads are set for each step (1 where none is given), and
+# those of the steps that can run at once add up to 15: 11 for the bench and
+# at most 4 in the flow lane. A step runs even when another failed, so that
+# the count is whole, but a step that needs a failed one is counted as failed
+# without running.
+TEST_LOGS = $(BUILD)/test
+TEST_FIRST_STEPS := eco-src
+TEST_BENCH_STEPS := bench
+TEST_FLOW_STEPS := xcheck model eco-equiv place flow-check layout-check
+TEST_PLACED_STEPS := early equiv
+TEST_STEPS := $(TEST_FIRST_STEPS) $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
 
-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
+TEST_THREADS.bench := 11
+TEST_THREADS.xcheck := 4
+TEST_THREADS.eco-equiv := 4
+TEST_THREADS.place := 4
+TEST_THREADS.flow-check := 4
+TEST_THREADS.early := 3
+
+# Steps whose result a step needs
+TEST_NEEDS.bench := eco-src
+TEST_NEEDS.eco-equiv := eco-src
+$(foreach step,flow-check layout-check $(TEST_PLACED_STEPS),$(eval TEST_NEEDS.$(step) := place))
+
+# Steps that run side by side must not refresh the same content stamp, so
+# each is told that what the step before it built is up to date.
+TEST_ECO_BUILT = -o $(ECO_DESIGN)
+TEST_PLACED_BUILT := $(foreach file,$(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.odb.def 3_place.odb.v),-o $(file))
+TEST_ARGS.bench = $(TEST_ECO_BUILT)
+TEST_ARGS.eco-equiv = $(TEST_ECO_BUILT)
+$(foreach step,flow-check layout-check $(TEST_PLACED_STEPS),$(eval TEST_ARGS.$(step) := $(TEST_PLACED_BUILT)))
+
+SIGNOFF_ECO_CONFIG := signoff/srs_tracker_eco.toml
+
+bench: eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
 	python3 scripts/check_layout.py $(FLOW_RESULTS)/3_place.odb.def --netlist $(SYNTH_NETLIST)
 
+# Order of the lanes
+test_chain = $(if $(word 2,$(1)),$(eval $(TEST_LOGS)/$(word 2,$(1)).done: | $(TEST_LOGS)/$(word 1,$(1)).done)$(call test_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call test_chain,$(TEST_FIRST_STEPS) $(TEST_FLOW_STEPS))
+$(call test_chain,$(TEST_FIRST_STEPS) $(TEST_BENCH_STEPS))
+$(foreach step,$(TEST_PLACED_STEPS),$(eval $(TEST_LOGS)/$(step).done: | $(TEST_LOGS)/$(lastword $(TEST_FLOW_STEPS)).done))
+$(foreach step,$(TEST_STEPS),$(eval $(TEST_LOGS)/$(step).done: $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_NEEDS.$(step)))))
+
+# One step in a make of its own, with its log, time and result
+$(TEST_LOGS)/%.done:
+	@for need in $(basename $(notdir $^)); do \
+	    test -e $(TEST_LOGS)/$$need.passed || { echo "not run: $$need failed" > $(TEST_LOGS)/$*.log; touch $@; exit 0; }; \
+	done; \
+	threads=$(or $(TEST_THREADS.$*),1); \
+	echo "=== $* started, $$threads threads"; \
+	if /usr/bin/time -f '%e s wall, %U s user, %S s sys' -o $(TEST_LOGS)/$*.time \
+	    $(MAKE) -j1 --no-print-directory $* THREADS=$$threads $(TEST_ARGS.$*) > $(TEST_LOGS)/$*.log 2>&1; then \
+	    touch $(TEST_LOGS)/$*.passed; echo "=== $* passed: $$(tail -1 $(TEST_LOGS)/$*.time)"; \
+	else \
+	    echo "=== $* FAILED: $$(tail -1 $(TEST_LOGS)/$*.time)"; \
+	fi; \
+	touch $@
+
 test:
+	@rm -rf $(TEST_LOGS)
+	@mkdir -p $(TEST_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_STEPS))
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if test -e $(TEST_LOGS)/$$step.passed; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	        failed=$$((failed + 1)); \
+	        echo "=== $$step FAILED, end of $(TEST_LOGS)/$$step.log:"; tail -n 30 $(TEST_LOGS)/$$step.log; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -390,37 +456,108 @@ $(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha256
 	if grep -E '$(SYNTH_LOG_FAULTS)' $(ECO_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
 	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
 
+# Patched RTL against its synthesized netlist
+ECO_EQUIV_DIR = $(shell mkdir -p $(ECO_DIR) && realpath $(ECO_DIR))/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_SYNTH_NETLIST)
+	$(call equiv_job,$(ECO_EQUIV_DIR),$(ECO_SYNTH_NETLIST),$(abspath $(ECO_SYNTH_DIR))/stages,$(ECO_RTL_FILES))
+
+# ECO layout
+# The change list comes from comparing the routed 1.0 netlist with the
+# synthesized patch. The layout variant eco starts from a copy of the routed
+# 1.0 database, takes the changes with every 1.0 cell locked, and is then
+# repaired by the same post-route ECO stage as 1.0 and finished as 1.0 was.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+ECO_CHANGES := $(ECO_PATCH_DIR)/changes.tcl
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/eco
+ECO_FLOW_MAKE = ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_PROCS=$(CURDIR)/flow/eco/eco_procs.tcl \
+    $(FLOW_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(ECO_SRC))/constraints/func.sdc \
+    SHIFT_SDC_FILE=$(abspath $(ECO_SRC))/constraints/shift.sdc
+
+.PHONY: eco-patch eco-layout eco-final
+eco-patch: $(ECO_CHANGES)
+
+$(STAMPS)/eco_patch.sha256: $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call refresh_stamp,eco/cone_copy.py $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v $(SLOW_LIBS),true)
+
+$(ECO_CHANGES): $(STAMPS)/eco_patch.sha256
+	rm -rf $(ECO_PATCH_DIR)
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 eco/cone_copy.py --old $(FLOW_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
+	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --hold scan_en \
+	    --tcl $@.new --report $(ECO_PATCH_DIR)/report.txt --removed $(ECO_PATCH_DIR)/removed.txt
+	mv $@.new $@
+
+eco-layout: $(ECO_RESULTS)/5_4_eco.odb
+
+$(STAMPS)/eco_layout.sha256: $(ECO_CHANGES) FORCE
+	$(call refresh_stamp,$(ECO_CHANGES) eco/functional_eco.tcl $(wildcard flow/eco/*.tcl) flow/config.mk \
+	    $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb tools/tools.mk,$(PNR_VERSION))
+
+$(ECO_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco_layout.sha256
+	rm -rf $(FLOW_WORK)/{results,logs,reports,objects}/asap7/srs_tracker/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/1_0_final.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/1_0_final.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_3_functional_eco
+	grep -q 'FLW-0983' $(ECO_LOGS)/5_3_functional_eco.log
+
+$(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_3_fillcell.odb
+	rm -f $@
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q 'FLW-0960' $(ECO_LOGS)/5_4_eco.log
+	cp $@ $(ECO_RESULTS)/5_route.odb
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_4_eco.odb
+	$(ECO_FLOW_MAKE) do-finish do-gds
+
+# The routed ECO netlist against the patched RTL
+ECO_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_DIR) && realpath $(ECO_DIR))/routed_equiv
+
+.PHONY: eco-routed-equiv
+eco-routed-equiv: $(ECO_RESULTS)/6_final.gds
+	$(call equiv_job,$(ECO_ROUTED_EQUIV_DIR),$(ECO_RESULTS)/6_final.v,$(abspath $(ECO_SYNTH_DIR))/stages,$(ECO_RTL_FILES))
+
 # Full sign-off from a clean checkout
 # Own checks of what sign-off does not measure
-clock-report: $(FLOW_RESULTS)/6_final.gds
-	CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+clock-report: $(RELEASE_RESULTS)/6_final.gds
+	CLOCK_REPORT_SDC_DIR=$(abspath $(RELEASE_SDC_DIR)) CLOCK_REPORT_DEF=$(RELEASE_RESULTS)/6_final.def CLOCK_REPORT_SPEF=$(RELEASE_RESULTS)/6_final.spef \
 	    CLOCK_REPORT_DIR=$(abspath $(BUILD))/clock_report $(PNR_RUN) scripts/clock_report.tcl
 
-slvt-share: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/slvt_share.py $(FLOW_RESULTS)/6_final.v
+slvt-share: $(RELEASE_RESULTS)/6_final.gds
+	python3 scripts/slvt_share.py $(RELEASE_RESULTS)/6_final.v
 
-layout-final-check: $(FLOW_RESULTS)/6_final.gds
-	python3 scripts/check_layout.py $(FLOW_RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)
+layout-final-check: $(RELEASE_RESULTS)/6_final.gds
+	python3 scripts/check_layout.py $(RELEASE_RESULTS)/6_final.def --netlist $(SYNTH_NETLIST)
 
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(RELEASE_RESULTS)/6_final.v
 
-scan-shift: $(FLOW_RESULTS)/6_final.gds
+scan-shift: $(RELEASE_RESULTS)/6_final.gds
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
 # four-state run: no control output unknown after reset
-xcheck:
-	tools/xcheck.sh
+# The four-state run plays the release 1.1 RTL, the patched copy.
+xcheck: $(ECO_DESIGN)
+	RTL_DIR=$(abspath $(ECO_SRC))/rtl WORK_DIR=$(abspath $(BUILD))/xcheck tools/xcheck.sh
 
-OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check
+OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
+    eco-routed-equiv counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
+    clock-gate-check-eco constraints-read-check
 
+# Release 1.1 is signed off on the ECO layout, with the ECO's configuration.
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time. SIGNOFF_ARGS adds --release for a release run.
+ECO_SIGNOFF_CONFIG := signoff/srs_tracker_eco.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_eco
 
-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
+signoff: final eco-final views
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
@@ -444,27 +581,11 @@ counter-saturation-rtl: $(ECO_DESIGN)
 counter-saturation-synth: $(ECO_SYNTH_NETLIST)
 	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_SYNTH_NETLIST)
 
-counter-saturation-routed:
+counter-saturation-routed: $(ECO_RESULTS)/6_final.gds
 	WORK_DIR=$(abspath $(COUNTER_DIR))/routed THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_ROUTED_NETLIST)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)
-
-# Clock gate checks
-# Assertions bound into the RTL hold the bank, tap and loop update gates shut
-# and the lane residues still outside the cycles that the specification gives,
-# over every run of the bench. They look inside the design, so they run in a
-# simulation of their own beside sign-off's bench. CLOCK_GATE_RTL can name
-# another copy of the RTL.
-CLOCK_GATE_DIR ?= $(BUILD)/clock_gates
-CLOCK_GATE_RTL ?= rtl
-
-.PHONY: clock-gate-check clock-gate-check-eco
-clock-gate-check:
-	RTL_DIR=$(CLOCK_GATE_RTL) WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/rtl THREADS=$(THREADS) tools/clock_gate_check.sh
-
-clock-gate-check-eco: $(ECO_DESIGN)
-	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/eco THREADS=$(THREADS) tools/clock_gate_check.sh
 
 # Constraints read check
 # The frozen constraints and the copy patched for release 1.1 are read several
@@ -483,3 +604,19 @@ constraints-read-check: $(CONSTRAINTS_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_
 	patch -p1 --no-backup-if-mismatch -d $(CONSTRAINTS_READ_DIR)/patched < $(CONSTRAINTS_PATCH)
 	THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh constraints $(CONSTRAINTS_READ_DIR)/patched/constraints \
 	    $(CONSTRAINTS_READ_DIR)/sessions $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+
+# Clock gate checks
+# Assertions bound into the RTL hold the bank, tap and loop update gates shut
+# and the lane residues still outside the cycles that the specification gives,
+# over every run of the bench. They look inside the design, so they run in a
+# simulation of their own beside sign-off's bench. CLOCK_GATE_RTL can name
+# another copy of the RTL.
+CLOCK_GATE_DIR ?= $(BUILD)/clock_gates
+CLOCK_GATE_RTL ?= rtl
+
+.PHONY: clock-gate-check clock-gate-check-eco
+clock-gate-check:
+	RTL_DIR=$(CLOCK_GATE_RTL) WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/rtl THREADS=$(THREADS) tools/clock_gate_check.sh
+
+clock-gate-check-eco: $(ECO_DESIGN)
+	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/eco THREADS=$(THREADS) tools/clock_gate_check.sh

@@ -478,36 +478,50 @@ def main():
     for net in old.ports:
         old_model.value(net)
     excluded = fanout(old_model, [port for port in arguments.hold])
-    by_signature = {}
+    by_signature = defaultdict(list)
     for net, signature in old_model.signature.items():
         if net in excluded:
             continue
         driver = old_model.driver.get(net)
         buffered = driver is not None and is_buffer(old.instances[driver[0]][0])
-        rank = (old_model.level.get(net, 0), 1 if buffered else 0)
-        if signature not in by_signature or rank < by_signature[signature][0]:
-            by_signature[signature] = (rank, net)
+        by_signature[signature].append(((old_model.level.get(net, 0), 1 if buffered else 0), net))
+    for entries in by_signature.values():
+        entries.sort()
+
+    # Nets whose function a patch point has changed, and so no longer serve as
+    # twins of new nets
+    stale = set()
+
+    def old_twin(net, forbidden):
+        # An old net is taken only where it is at most one gate deeper than the
+        # new one: a net of the old cones can be far slower, such as the top
+        # byte compare that an old ripple carry held.
+        signature = new_model.value(net)
+        limit = new_model.level[net] + 2
+        for (level, _), old_net in by_signature.get(signature, []):
+            if level > limit:
+                return None
+            if old_net not in stale and old_net not in forbidden:
+                return old_net
+        return None
 
     # Cones
     net_map = {}         # new net -> net in the patched netlist
     new_cells = []
     counter = [0]
 
-    def map_net(net):
+    def map_net(net, forbidden=frozenset()):
         if net.startswith("1'b"):
             return net
-        if net in net_map:
+        if net in net_map and net_map[net] not in forbidden and net_map[net] not in stale:
             return net_map[net]
         if new.ports.get(net) == 'input' and old.ports.get(net) == 'input':
             net_map[net] = net
             return net
-        # An old net is taken only where it is at most one gate deeper than the
-        # new one: a net of the old cones can be far slower, such as the top
-        # byte compare that an old ripple carry held.
-        signature = new_model.value(net)
-        if signature in by_signature and by_signature[signature][0][0] <= new_model.level[net] + 2:
-            net_map[net] = by_signature[signature][1]
-            return net_map[net]
+        twin = old_twin(net, forbidden)
+        if twin is not None:
+            net_map[net] = twin
+            return twin
         driver = new_model.driver.get(net)
         if driver is None:
             raise SystemExit(f"new net {net} has no driver and no old twin")
@@ -532,7 +546,7 @@ def main():
             elif added_register and pin == 'CLK':
                 connections[pin] = clock_twin(name, nets[0])
             else:
-                connections[pin] = map_net(nets[0])
+                connections[pin] = map_net(nets[0], forbidden)
         new_cells.append((eco_name, cell, name, connections))
         return net_map[net]
 
@@ -643,17 +657,18 @@ def main():
 
     cost_memo = {}
 
-    def copy_cost(net, seen=None):
+    def copy_cost(net, forbidden, seen=None):
         # cells that copying net's cone would add, counted once each
         if seen is None:
             seen = set()
         if net.startswith("1'b") or net in seen:
             return 0
         seen.add(net)
-        if net in net_map or (new.ports.get(net) == 'input' and old.ports.get(net) == 'input'):
+        if net in net_map and net_map[net] not in forbidden and net_map[net] not in stale:
             return 0
-        signature = new_model.value(net)
-        if signature in by_signature and by_signature[signature][0][0] <= new_model.level[net] + 2:
+        if new.ports.get(net) == 'input' and old.ports.get(net) == 'input':
+            return 0
+        if old_twin(net, forbidden) is not None:
             return 0
         driver = new_model.driver.get(net)
         if driver is None:
@@ -664,7 +679,7 @@ def main():
         total = 1
         for pin, nets in pins.items():
             if new_model.direction(cell, pin) != 'output' and not (library[cell]['sequential'] and pin == 'CLK'):
-                total += copy_cost(nets[0], seen)
+                total += copy_cost(nets[0], forbidden, seen)
         return total
 
     gate_cells = {'and': 'AND2x2_ASAP7_75t_L', 'or': 'OR2x2_ASAP7_75t_L', 'not': 'INVx1_ASAP7_75t_L'}
@@ -713,20 +728,21 @@ def main():
                 care = good_low ^ good_high
                 required = good_high & ~good_low & mask
                 x_value = old_model.signature[x]
+                forbidden = nets - {x}
                 new_nets = cone_nets(new_model, [new_ends[key][2] for key in covered])
                 for n in sorted(new_nets):
                     n_value = new_model.value(n)
                     for form, gates in forms:
                         if (form_value(form, x_value, n_value) ^ required) & care:
                             continue
-                        cost = copy_cost(n) + gates
+                        cost = copy_cost(n, forbidden) + gates
                         rank = (len(covered), -cost)
                         if best is None or rank > best[0:2]:
                             best = (len(covered), -cost, x, form, n, nets)
             if best is None:
                 break
             _, negative_cost, x, form, n, nets = best
-            patch = map_net(n)
+            patch = map_net(n, nets - {x})
             if form != 'net':
                 gate_input = patch
                 if form.endswith('_not'):
@@ -742,14 +758,17 @@ def main():
                 new_cells.append((f"eco_cell_{counter[0]}", gate_cells[kind], None,
                                   {'A': x, 'B': gate_input, 'Y': output}))
                 patch = output
+            # Scan inputs stay on x, so that the chains shift as before.
             for instance, pin in list(old_model.loads.get(x, [])):
-                rewires.append((instance, pin, x, patch))
+                if pin not in ('SI', 'SE'):
+                    rewires.append((instance, pin, x, patch))
             x_value = old_model.signature[x]
             values = resimulate(nets, {x: form_value(form, x_value, new_model.value(n))})
             for net, value in values.items():
                 if net != x:
                     old_model.signature[net] = value
             blocked |= nets
+            stale.update(nets - {x})
             fixed = {key for key in remaining if endpoint_value(values, key) == new_model.value(new_ends[key][2])}
             substitutions.append((x, form, n, -negative_cost, len(fixed)))
             remaining -= fixed
@@ -818,7 +837,7 @@ def main():
 
     # Changes
     with open(arguments.tcl, 'w') as handle:
-        handle.write(f"# Generated by eco/cone_copy.py from {arguments.new} and {arguments.old}\n")
+        handle.write(f"# Generated by eco/cone_copy.py from {os.path.relpath(arguments.new)} and {os.path.relpath(arguments.old)}\n")
         handle.write(f"# {len(all_changed)} endpoints changed, {len(new_cells)} cells copied, {len(removed)} cells removed\n\n")
         for eco_name, cell, source_name, connections in new_cells:
             pairs = ' '.join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
@@ -841,7 +860,7 @@ def main():
     for key in all_changed:
         groups[re.sub(r'\[\d+\]', '[*]', key[1])] += 1
     with open(arguments.report, 'w') as handle:
-        handle.write(f"old netlist  {arguments.old}\nnew netlist  {arguments.new}\n")
+        handle.write(f"old netlist  {os.path.relpath(arguments.old)}\nnew netlist  {os.path.relpath(arguments.new)}\n")
         handle.write(f"patterns     {width}\n\n")
         handle.write(f"endpoints compared   {len(new_ends)}\n")
         handle.write(f"endpoints changed    {len(all_changed)}\n")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Draw a placed or routed DEF as a PNG: macros, cells, flops, buffers, pins."""
+import argparse
 import glob
 import os
 import sys
@@ -11,7 +12,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_layout as check
 
 COLOURS = {"die": 0x000000, "macro": 0x404040, "cell": 0x9bb7e0, "flop": 0x20a040,
-           "buffer": 0xe09020, "tap": 0xdddddd, "pin": 0xd02020}
+           "buffer": 0xe09020, "tap": 0xdddddd, "pin": 0xd02020, "added": 0xc000c0}
+
+# Cells that a later layout added are drawn as squares of this size (um), so
+# that a few of them show at the scale of the die.
+ADDED_MARK = 2.5
 
 
 def kind_of(name, master):
@@ -29,28 +34,45 @@ def kind_of(name, master):
 
 
 def main():
-    if len(sys.argv) not in (3, 5):
-        sys.exit("usage: layout_picture.py DEF PNG [WIDTH HEIGHT]")
-    def_path, png_path = sys.argv[1], sys.argv[2]
-    width, height = (int(sys.argv[3]), int(sys.argv[4])) if len(sys.argv) == 5 else (800, 590)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("size", nargs="*", type=int, help="width and height in pixels")
+    parser.add_argument("--start", help="DEF of an earlier layout; cells it lacks are drawn in magenta")
+    args = parser.parse_args()
+    if len(args.size) not in (0, 2):
+        sys.exit("layout_picture.py: give both width and height, or neither")
+    def_path, png_path = args.def_file, args.png_file
+    width, height = args.size if args.size else (800, 590)
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     masters, _ = check.read_lef(sorted(glob.glob(lef_dir + "/asap7sc7p5t_28_*_1x_*.lef"))
                                 + [lef_dir + "/fakeram_256x128.lef", lef_dir + "/fakeram7_64x256.lef"])
     placed = check.read_def(def_path)
+    earlier = set(check.read_def(args.start)["components"]) if args.start else None
 
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("srs_tracker")
     layers = {name: layout.layer(index, 0) for index, name in enumerate(COLOURS)}
     top.shapes(layers["die"]).insert(db.DBox(*placed["die"]))
-    for component in placed["components"].values():
+    added = []
+    for name, component in placed["components"].items():
         if component["location"] is None:
             continue
         master = masters[component["master"]]
         kind = kind_of(component["master"], master)
         if kind is None:
             continue
-        top.shapes(layers[kind]).insert(db.DBox(*check.box_of(component, masters)))
+        box = db.DBox(*check.box_of(component, masters))
+        top.shapes(layers[kind]).insert(box)
+        if earlier is not None and name not in earlier and kind != "tap":
+            centre = box.center()
+            half = ADDED_MARK / 2
+            added.append(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    for box in added:
+        top.shapes(layers["added"]).insert(box)
+    if earlier is not None:
+        print(f"cells added since {args.start}: {len(added)}")
     for pin in placed["pins"].values():
         if pin["location"] and not pin["special"]:
             x, y = pin["location"]
