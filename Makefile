@@ -346,34 +346,37 @@ sim:
 TEST_LOGS = $(BUILD)/test
 TEST_FIRST_STEPS := eco-src
 TEST_BENCH_STEPS := bench
-TEST_FLOW_STEPS := xcheck model eco-equiv place flow-check layout-check
+TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check-eco model eco-equiv counter-saturation-synth \
+    place flow-check layout-check
 TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_FIRST_STEPS) $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
 
 TEST_THREADS.bench := 11
 TEST_THREADS.xcheck := 4
+TEST_THREADS.counter-saturation-rtl := 4
+TEST_THREADS.clock-gate-check-eco := 4
 TEST_THREADS.eco-equiv := 4
+TEST_THREADS.counter-saturation-synth := 4
 TEST_THREADS.place := 4
 TEST_THREADS.flow-check := 4
 TEST_THREADS.early := 3
 
 # Steps whose result a step needs
-TEST_NEEDS.bench := eco-src
-TEST_NEEDS.eco-equiv := eco-src
-$(foreach step,flow-check layout-check $(TEST_PLACED_STEPS),$(eval TEST_NEEDS.$(step) := place))
+TEST_ECO_STEPS := bench xcheck counter-saturation-rtl clock-gate-check-eco eco-equiv counter-saturation-synth
+TEST_AFTER_PLACE := flow-check layout-check $(TEST_PLACED_STEPS)
+$(foreach step,$(TEST_ECO_STEPS),$(eval TEST_NEEDS.$(step) := eco-src))
+$(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_NEEDS.$(step) := place))
 
 # Steps that run side by side must not refresh the same content stamp, so
-# each is told that what the step before it built is up to date.
+# every step is told that the patched copy is up to date, and the steps after
+# place that the placed design is.
 TEST_ECO_BUILT = -o $(ECO_DESIGN)
 TEST_PLACED_BUILT := $(foreach file,$(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.odb.def 3_place.odb.v),-o $(file))
-TEST_ARGS.bench = $(TEST_ECO_BUILT)
-TEST_ARGS.eco-equiv = $(TEST_ECO_BUILT)
-$(foreach step,flow-check layout-check $(TEST_PLACED_STEPS),$(eval TEST_ARGS.$(step) := $(TEST_PLACED_BUILT)))
-
-SIGNOFF_ECO_CONFIG := signoff/srs_tracker_eco.toml
+$(foreach step,$(filter-out $(TEST_FIRST_STEPS),$(TEST_STEPS)),$(eval TEST_ARGS.$(step) = $$(TEST_ECO_BUILT)))
+$(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_ARGS.$(step) += $(TEST_PLACED_BUILT)))
 
 bench: eco-src
-	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
 	python3 scripts/check_layout.py $(FLOW_RESULTS)/3_place.odb.def --netlist $(SYNTH_NETLIST)

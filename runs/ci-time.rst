@@ -1,0 +1,205 @@
+CI time
+=======
+
+CI aims at 20 minutes, and the last measurement of ``.ci/run`` before
+release 1.1 took 37. ``make test`` ran its eight steps one after another at 8
+threads, and the bench step (lock, design, bench, coverage and mutants in the
+sign-off command) took most of it.
+
+Before
+------
+
+Each step of ``make test`` was run alone, at the thread counts it had then,
+in ``build/h_ci/before``, with ``/usr/bin/time``. The machine was shared with
+a layout run and other simulations, so the load average is given beside each
+figure, and CPU time is the fairer measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Wall (s)
+     - User + sys (s)
+     - Load at start
+   * - bench, 1.0 sources
+     - 8
+     - 995
+     - 2,992
+     - 10.1
+   * - place (synthesis and placement)
+     - 8
+     - 70
+     - 228
+     - 6.1
+   * - flow-check
+     - 8
+     - 2
+     - 5
+     - 7.6
+   * - equiv
+     - 8
+     - 37
+     - 97
+     - 7.6
+   * - early
+     - all
+     - 231
+     - 743
+     - 8.6
+   * - layout-check
+     - 1
+     - 12
+     - 12
+     - 9.6
+   * - model
+     - 1
+     - 5
+     - 5
+     - 9.8
+   * - xcheck
+     - 4
+     - 0.3
+     - 0.7
+     - 10.1
+
+The steps add up to 1,352 s (22.5 minutes) of wall time. The bench ran at
+three cores on average although it had eight, because its Verilator builds
+run one after another. Everything else in CI needs less than six minutes
+together, so the bench sets the time, and it can only be shortened by
+running the rest beside it.
+
+Fix
+---
+
+``make test`` now runs two lanes side by side, each step in a make of its
+own with its log, time and result in ``$(BUILD)/test``. The bench lane runs
+the bench of release 1.1 (``signoff/srs_tracker_eco.toml`` on the patched
+copy that ``eco-src`` makes) at 11 threads. The flow lane runs ``xcheck``,
+``model``, the new ``eco-equiv`` (the patched RTL against its synthesized
+netlist), ``place``, ``flow-check`` and ``layout-check`` one after another at
+up to 4 threads, and then ``early`` (3 threads) and ``equiv`` (1) side by
+side. ``eco-src`` runs first, for both lanes. A step that needs a failed one
+is counted as failed and not run, and the closing line counts every step.
+Every check that ran before still runs, and ``xcheck`` now plays the patched
+copy. ``early`` now gets its thread count and its own output folder.
+
+After the whole run below, three short own checks joined the flow lane at 4
+threads: ``counter-saturation-rtl``, ``clock-gate-check-eco`` and
+``counter-saturation-synth``. In a run of the flow lane's first steps alone
+(``build/h_ci/extra``, empty HOME, load about 7) they took 1.4 s, 6.2 s and
+11.2 s.
+
+Steps that run side by side are told with make's ``-o`` that the files an
+earlier step built are up to date, so that two of them never refresh the
+same content stamp at once. A short check joins CI by adding it to
+``TEST_FLOW_STEPS``, with a ``TEST_THREADS`` entry if it needs more than one
+thread.
+
+After
+-----
+
+The whole run was ``env HOME=$(mktemp -d) make BUILD=build/h_ci/after
+TEST_THREADS.bench=8 test``. The bench was given 8 threads instead of 11, to
+keep the run within 12 threads on the shared machine, and the load average
+went from 4.3 to 13.3 during it. A first attempt was stopped after 63 s by a
+SIGTERM from outside the run, and the run was started again in an empty
+folder. It ended with::
+
+   === bench passed: 1011.97 s wall, 3079.78 s user, 70.17 s sys
+   10 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Threads
+     - Wall (s)
+     - User + sys (s)
+   * - eco-src
+     - first
+     - 1
+     - 0.8
+     - 0.8
+   * - bench, 1.1 sources
+     - bench
+     - 8
+     - 1,012
+     - 3,150
+   * - xcheck
+     - flow
+     - 4
+     - 0.9
+     - 1.2
+   * - model
+     - flow
+     - 1
+     - 5
+     - 5
+   * - eco-equiv
+     - flow
+     - 4
+     - 65
+     - 142
+   * - place
+     - flow
+     - 4
+     - 96
+     - 239
+   * - flow-check
+     - flow
+     - 4
+     - 2
+     - 5
+   * - layout-check
+     - flow
+     - 1
+     - 9
+     - 9
+   * - early
+     - flow, side by side
+     - 3
+     - 480
+     - 799
+   * - equiv
+     - flow, side by side
+     - 1
+     - 95
+     - 106
+   * - whole run
+     -
+     - 12
+     - 1,014
+     - 4,458
+
+The critical path is ``eco-src`` and the bench, 1,013 s. The flow lane ended
+after 660 s, most of it in ``early``, which took about twice as long at 3 threads
+as it did alone with all cores. The whole run took 16.9 minutes.
+
+Not measured, and what stays open
+---------------------------------
+
+``.ci/run`` itself was not timed. Its package check, tool versions and the
+emptying of ``build/ci`` were not part of the run above. CI's own setting of
+11 threads for the bench was not run, so the 16.9 minutes are for 8. The
+three checks that joined after the whole run were not part of it either. They
+add about 19 s to the flow lane, which ended more than five minutes before
+the bench. The bench before is that of the 1.0 sources and the one after is
+that of the patched copy, so the two bench rows are of different sources.
+They differ by under 2% in wall and 6% in CPU time, at different loads.
+
+The bench of the patched copy passes its mutant bars with 26 of 30 and 16 of
+20 caught. Two survivors lie in the new saturation logic of ``core_regs.sv``
+(survivor 7, the counter select of the write that clears the full flags, and
+survivor 99, the all-ones test), because no run of sign-off's bench brings a
+counter to all ones. The own counter saturation case does, outside sign-off's
+figure.
+
+``eco-equiv`` was seen to fail on a bad input. A copy of the patched RTL
+whose counter write loads 1 instead of 0 ended as undecided when the proof's
+900 s budget ran out (exit 2), which fails the step, but costs 15 minutes of
+CI time. The same job also proved the 1.0 synthesized netlist, whose
+counters wrap, equal to the patched RTL, so this proof does not tell the
+saturating counters from wrapping ones. The difference needs 2^32 counts to
+show, so the counters' new function rests on the simulations.

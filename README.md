@@ -64,8 +64,9 @@ post-route ECO stage, equivalence of the netlists with each other and with
 the RTL, the clock-domain crossings, the hand-off views with their own
 checks, and the integration notes (`doc/integration.rst`).
 
-Open: nothing in `signoff/pending`. CI (`.ci/run`) passes but took 37
-minutes on the last measurement, against the 20 it aims at.
+Open: nothing in `signoff/pending`. CI (`.ci/run`) runs the bench beside the
+flow and its checks, and its `make test` passed in 16.9 minutes of the 20 it
+aims at, with the bench at 8 threads (`runs/ci-time.rst`).
 
 Known and listed, not open: six mutant survivors, each with the RTL traced
 in `doc/verification.rst`; SRAM timing, power and IR drop that rest on
@@ -87,8 +88,10 @@ tools described in [tools/README.rst](tools/README.rst), which also gives
 their versions and which tool runs each step.
 
 ```
-make test            # what CI runs: bench, coverage and mutants, flow to placement with its checks,
-                     # equivalence, early sign-off, model checks, layout check
+make test            # what CI runs, in two lanes side by side with logs in build/test: bench, coverage
+                     # and mutants of the patched 1.1 sources, their equivalence with their netlist,
+                     # four-state run, counter saturation and clock gate checks, flow to placement
+                     # with its checks, equivalence, early sign-off, model checks, layout check
 make final           # synthesis to GDS, with the post-route ECO stage (make eco)
 make views           # hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
 make lef-check       # the LEF abstract against the routed DEF
