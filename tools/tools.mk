@@ -53,6 +53,25 @@ define equiv_job
 	cd $(1) && $(EQCHECK) --config job.yaml
 endef
 
+# Make an eqcheck job in $(1) that proves netlist $(3) equal to netlist $(2)
+# register by register. Both lose scan_out, and scan_en is held at 0.
+EQUIV_NETLISTS_JOB ?= tools/eqcheck_netlists.yaml
+REMOVE_SCAN_OUT = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+    end = text.index(");", text.index("module srs_tracker")); \
+    text = re.sub(r",\s*scan_out\b", "", text[:end]) + text[end:]; \
+    text = re.sub(r"^(\s*)output(\s*\[7:0\]\s*scan_out\s*;)", r"\1wire\2", text, flags=re.M); \
+    open(sys.argv[2], "w").write(text)'
+
+define netlist_equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(REMOVE_SCAN_OUT) $(2) $(1)/in/golden.v
+	$(REMOVE_SCAN_OUT) $(3) $(1)/in/net.v
+	@sed -e 's|@LIBERTY_FILES@|$(foreach lib,$(SLOW_LIBS),'"'"'$(lib)'"'"',)|' -e 's|,]|]|' \
+	    -e 's|@THREADS@|$(THREADS)|' $(EQUIV_NETLISTS_JOB) > $(1)/job.yaml
+	cd $(1) && $(EQCHECK) --config job.yaml
+endef
+
 .PHONY: tool-versions
 tool-versions:
 	$(SYNTH_VERSION)
