@@ -518,12 +518,15 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_4_eco.odb
 	$(ECO_FLOW_MAKE) do-finish do-gds
 
-# The routed ECO netlist against the patched RTL
+# The routed ECO netlist against the synthesized patch, register by register
+# A proof from reset against the patched RTL cannot tell a saturating counter
+# from a wrapping one, since they part only after 2^32 events: it passed the
+# 1.0 netlist too. Paired registers compare every next state at once.
 ECO_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_DIR) && realpath $(ECO_DIR))/routed_equiv
 
 .PHONY: eco-routed-equiv
-eco-routed-equiv: $(ECO_RESULTS)/6_final.gds
-	$(call equiv_job,$(ECO_ROUTED_EQUIV_DIR),$(ECO_RESULTS)/6_final.v,$(abspath $(ECO_SYNTH_DIR))/stages,$(ECO_RTL_FILES))
+eco-routed-equiv: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+	$(call netlist_equiv_job,$(ECO_ROUTED_EQUIV_DIR),$(abspath $(ECO_SYNTH_NETLIST)),$(ECO_RESULTS)/6_final.v)
 
 # Full sign-off from a clean checkout
 # Own checks of what sign-off does not measure
