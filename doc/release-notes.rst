@@ -2,6 +2,95 @@
 srs_tracker release notes
 ===========================
 
+Version 1.1
+===========
+
+Version 1.1 changes the six status counters (``COUNT_LATE``,
+``COUNT_FIELD``, ``COUNT_SYMBOL``, ``COUNT_STALL``, ``COUNT_PASSES`` and
+``COUNT_DROPPED``) so that each holds at 0xFFFFFFFF instead of wrapping, and
+a write still clears it. Firmware reads them seconds apart, and
+``COUNT_STALL``, which counts core cycles, wrapped after about 4 s. Nothing
+else changes at the ports or in the register map. The release run was made
+on commit ``@RELEASE_COMMIT@``.
+
+How it was made
+---------------
+
+The change is an ECO on the signed-off 1.0 layout, so that the pins, pin
+order, outline and clock tree stay as integration has them.
+
+* ``rtl/``, ``constraints/`` and ``flow/`` are as tagged at ``v1.0``, and
+  ``make signoff`` rebuilds the 1.0 database from them first. The rebuilt
+  final DEF is the same file in this checkout and in a fresh clone of
+  ``v1.0``.
+* The RTL change is ``eco/rtl.patch``. It stops each counter's carry when the
+  four segment flags are all set. The constraints patch
+  ``eco/constraints.patch`` makes the scan controls' delays read without a
+  warning when a session reads the file twice, with the same delays. Make
+  applies both to a copy in the build folder and synthesizes the copy.
+* ``eco/cone_copy.py`` compares the routed 1.0 netlist with the synthesized
+  copy by simulation and finds one patch point for each counter: its event
+  net, which the new netlist's gated event replaces. ``eco/functional_eco.tcl``
+  applies the changes to the routed 1.0 database with every 1.0 cell locked
+  and routes the changed nets. The 1.0 post-route ECO stage then repairs what
+  is left, and the stock finish writes the GDS.
+* The ECO has its own sign-off configuration
+  (``signoff/srs_tracker_eco.toml``) with the same locked limits, a
+  ``[frozen]`` table that starts from the 1.0 final DEF, and its size goals.
+
+.. list-table:: ECO figures (sign-off's frozen check and the layout reports)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells added
+     - 79, six of them flops of the counters' top segment flags
+   * - cells removed
+     - 1 (an inverter that drove nothing after the patch)
+   * - cells resized, moved
+     - 0, 0
+   * - nets rerouted
+     - 174
+   * - setup slack at SS, sign-off
+     - @SETUP_11@ (1.0: +23.9 ps)
+   * - hold slack at FF, sign-off
+     - @HOLD_11@ (1.0: +8.9 ps)
+
+``runs/eco-1v1.rst`` records the ECO run and the attempts before it.
+
+Other changes
+-------------
+
+* LEF abstract. The obstructions are cut back from every pin shape by the
+  layer's spacing and state that spacing, so a chip-level router reaches each
+  pin from outside the outline. ``make lef-check`` fails on an obstruction
+  over or within spacing of a pin (it failed on the 1.0 abstract), and
+  ``make lef-route`` routes a trial top to every signal pin: 387 of 387 nets,
+  no router marker (``runs/lef-abstract.rst``).
+* CI runs its steps side by side (``runs/ci-time.rst``).
+* Five mutant survivors of 1.0 (18, 23, 27, 92 and 96) fail a project check of
+  the clock gates' closing rules, which the specification now states
+  (``make clock-gate-check``). Sign-off's own mutant figure does not count
+  them, because its bench may not look inside the design.
+* The counter case (``make counter-saturation``) preloads each counter below
+  the top and drives its event at the ports, on the RTL and on the
+  synthesized and routed netlists. It fails on the 1.0 RTL.
+
+How it was signed off
+---------------------
+
+@SIGNOFF_11@
+
+What is known and listed
+------------------------
+
+* The six new flops are on no scan chain. The chains keep their 1.0 lengths.
+* Sign-off's bench cannot bring a counter near the top, so its mutants in the
+  hold logic can only be caught by the counter case, which runs outside
+  sign-off.
+* The items listed for 1.0 below still hold, except the LEF obstructions over
+  the pins.
+
 Version 1.0
 ===========
 

@@ -543,7 +543,8 @@ Runs
      - yes, passes
    * - routed netlist of the ECO layout
      - ``make counter-saturation-routed`` (``ECO_ROUTED_NETLIST``)
-     - not yet run, because the ECO layout has not been made
+     - yes, passes (192 counter flops and all 24 segment flags preloaded,
+       13 s)
    * - 1.0 RTL (``rtl/``)
      - ``tools/counter_saturation.sh rtl``
      - yes, fails as it must at the first read past the top
@@ -635,6 +636,33 @@ signoff/srs_tracker.toml --only lock,design,bench,coverage,mutants``) ran
 again on the unchanged RTL and bench, with the same figures and the same six
 survivors. The table gives each of the ten survivors, what it changes and
 where it stands, with the run that catches it.
+
+Release 1.1's sources draw other mutants, because the draw follows each
+expression's text and the patch changes the counters' lines. The mutant check
+on the patched copy (``signoff/srs_tracker_eco.toml``, in CI's bench step)
+caught 26 of 30 and 16 of 20. Two survivors lie in the new hold logic of
+``core_regs``, because no run of sign-off's bench brings a counter near the
+top. Both fail the `Counter saturation case`_ on a copy of the patched RTL
+with the mutant written in by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - First failing line of ``tools/counter_saturation.sh``
+   * - 7
+     - a write to counter ``i`` clears the segment flags of counter ``i`` xor 1
+     - ``COUNT_LATE one event after the write: reads 0x00000000, expected
+       0x00000001``
+   * - 99
+     - the three lower flags inverted in the full test
+     - ``COUNT_LATE one event below the top: reads 0xfffffeff, expected
+       0xffffff00``
+
+They are caught outside sign-off's figure too. The table below is that of
+the 1.0 draw.
 
 Five of the six, 18, 23, 27, 92 and 96, hold a clock gate open or clock a
 register without need, which costs power and changes no output. Each is
