@@ -356,7 +356,9 @@ with 3,543 or 3,544 flops each and chain 7 on ``hclk`` with 85 flops, from
 ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted
 output, so every chain inverts at each flop, and a pattern comes out
 inverted when its chain has an odd length (``make scan-shift`` gives each
-chain's parity). The reset synchronizer's two flops are not in a chain.
+chain's parity). The reset synchronizer's two flops are not in a chain, and
+neither are the six flops that release 1.1 added for the counters' top
+segment flags, so test patterns neither set nor read them.
 
 Processing latency
 ==================

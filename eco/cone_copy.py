@@ -531,7 +531,10 @@ def main():
         if (library[cell]['sequential'] and not added_register) or cell.startswith('fakeram'):
             raise SystemExit(f"new net {net} comes from {name} ({cell}), which has no old twin")
         counter[0] += 1
-        eco_name = name if added_register else f"eco_cell_{counter[0]}"
+        # An added register keeps its name, with the brackets escaped as the
+        # layout database holds the names of the other flops; an unescaped name
+        # does not match the parasitics that sign-off extracts.
+        eco_name = name.replace('[', '\\[').replace(']', '\\]') if added_register else f"eco_cell_{counter[0]}"
         outputs = {}
         for pin, nets in pins.items():
             if new_model.direction(cell, pin) == 'output':

@@ -119,3 +119,30 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 19,371
      - whole-signoff
+   * - 1.1 ECO, top byte compared, cone copies
+     - post-route ECO stage
+     - -176.1 ps (from -544.9 before repair)
+     - 
+     - +9.7 ps (before repair)
+     -
+     - 0
+     - 1.0 + 594 - 582 cells
+     - eco-1v1
+   * - 1.1 ECO, four flags, cone copies
+     - GDS
+     - +10.4 ps (from -181.5 before repair)
+     - 0
+     - +9.6 ps
+     -
+     - 0
+     - 1.0 + 508 - 515 cells
+     - eco-1v1
+   * - 1.1 ECO, four flags, patch points
+     - GDS, whole sign-off run
+     - @ECO_SETUP@
+     - 0
+     - @ECO_HOLD@
+     - incremental, 169 nets
+     - 0
+     - @ECO_AREA@
+     - eco-1v1
