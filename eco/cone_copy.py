@@ -699,6 +699,35 @@ def main():
             return x_value | n_value
         return (x_value | (~n_value & mask)) & mask
 
+    # Scan paths
+    # A net from which buffers and inverters alone lead to a scan input carries
+    # the chain. No patch point may move a load that stands on such a path, or
+    # the chain would shift through the patch.
+    scan_path = set()
+    for name in old.order:
+        cell, pins = old.instances[name]
+        if 'SI' not in pins:
+            continue
+        net = pins['SI'][0]
+        while net not in scan_path:
+            scan_path.add(net)
+            driver = old_model.driver.get(net)
+            if driver is None:
+                break
+            driver_cell, driver_pins = old.instances[driver[0]]
+            if not (is_buffer(driver_cell) or driver_cell.startswith('INV')):
+                break
+            net = driver_pins['A'][0]
+
+    def moves_scan_path(x):
+        for instance, pin in old_model.loads.get(x, []):
+            if instance == 'port' or pin in ('SI', 'SE'):
+                continue
+            cell, pins = old.instances[instance]
+            if (is_buffer(cell) or cell.startswith('INV')) and pins['Y'][0] in scan_path:
+                return True
+        return False
+
     def rectify(remaining, rewires):
         substitutions = []
         blocked = set()
@@ -709,6 +738,8 @@ def main():
             best = None
             for x in sorted(candidates):
                 if x in blocked or any(entry[0] == 'port' for entry in old_model.loads.get(x, [])):
+                    continue
+                if moves_scan_path(x):
                     continue
                 nets, ends = reached(x)
                 covered = ends & remaining
@@ -787,6 +818,84 @@ def main():
         target = map_net(new_ends[key][2])
         instance, pin, old_net = old_ends[key]
         rewires.append((instance, pin, old_net, target))
+
+    # Scan chains
+    # Each added register becomes a scan flop and joins a chain on its clock:
+    # the shortest one, after the chain's flop whose name shares the longest
+    # start with its own, so that the chains stay within one flop of each
+    # other and the new flop sits among its neighbours.
+    def chain_successor(net):
+        seen = set()
+        work = [net]
+        while work:
+            current = work.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in old_model.loads.get(current, []):
+                if instance == 'port':
+                    if pin.startswith('scan_out'):
+                        return ('port', pin)
+                    continue
+                cell, pins = old.instances[instance]
+                if pin == 'SI':
+                    return (instance, current)
+                if (is_buffer(cell) or cell.startswith('INV')) and pin == 'A':
+                    work.append(pins['Y'][0])
+        return None
+
+    chains = []
+    for index in range(8):
+        flops = []
+        step = chain_successor(f"scan_in[{index}]")
+        while step is not None and step[0] != 'port':
+            flops.append(step)
+            step = chain_successor(old.instances[step[0]][1]['QN'][0])
+        if step is None:
+            raise SystemExit(f"scan chain {index} does not reach scan_out[{index}]")
+        chains.append(flops)
+
+    def clock_source(model, net):
+        # the clock port, through buffers, inverters and clock gates
+        while True:
+            driver = model.driver.get(net)
+            if driver is None:
+                return net
+            cell, pins = model.netlist.instances[driver[0]]
+            net = pins['CLK'][0] if 'CLK' in pins else next(
+                nets[0] for pin, nets in pins.items() if model.direction(cell, pin) == 'input')
+
+    stitched = []
+    for position, (eco_name, cell, source, connections) in enumerate(new_cells):
+        if source is None or not library[cell]['sequential']:
+            continue
+        clock_port = clock_source(old_model, connections['CLK'])
+        clock_chains = [index for index, flops in enumerate(chains)
+                        if flops and clock_source(old_model, old.instances[flops[0][0]][1]['CLK'][0]) == clock_port]
+        if not clock_chains:
+            raise SystemExit(f"no scan chain runs on the clock of {source}")
+        key = register_key(source)
+
+        def likeness(chain):
+            return max(len(os.path.commonprefix([key, register_key(flop)])) for flop, _ in chains[chain])
+
+        index = min(clock_chains, key=lambda item: (len(chains[item]), -likeness(item), item))
+        flops = chains[index]
+        places = [item for item in range(len(flops) - 1)
+                  if flops[item][0] in old.instances and flops[item + 1][0] in old.instances]
+        after = max(places, key=lambda item: (len(os.path.commonprefix([key, register_key(flops[item][0])])), -item))
+        successor, scan_net = flops[after + 1]
+        successor_pins = old.instances[successor][1]
+        scan_cell = 'SDFHx1_ASAP7_75t_L'
+        if scan_cell not in library:
+            raise SystemExit(f"no Liberty view of {scan_cell}")
+        connections = dict(connections)
+        connections['SI'] = scan_net
+        connections['SE'] = successor_pins['SE'][0]
+        new_cells[position] = (eco_name, scan_cell, source, connections)
+        rewires.append((successor, 'SI', scan_net, connections['QN']))
+        flops.insert(after + 1, (eco_name, scan_net))
+        stitched.append((eco_name, index, flops[after][0], successor))
 
     # Dead cells
     # Loads are counted with the rewired pins taken off their old nets, and
@@ -883,6 +992,9 @@ def main():
         handle.write(f"registers added      {len(clock_joins)}\n")
         for name, twin, clock in clock_joins:
             handle.write(f"  {name} on {clock}, the clock of {twin}\n")
+        for name, index, before, after in stitched:
+            handle.write(f"  {name} on scan chain {index}, between {before} and {after}\n")
+        handle.write("scan chain lengths   " + " ".join(str(len(flops)) for flops in chains) + "\n")
         shared = sum(1 for net, mapped in net_map.items() if not mapped.startswith('eco_net_'))
         handle.write(f"cone inputs taken from old nets  {shared}\n")
     print(open(arguments.report).read())

@@ -25,9 +25,9 @@ sdc = ["$build/eco/src/constraints/shift.sdc"]
 # clock tree stay as routed in 1.0, and no cell of 1.0 moves. The counters'
 # top segment flags are the exception: nothing read them in 1.0, so they had
 # no flops, and the saturating counters need them. Their six flops are new
-# sinks on the leaf nets of their neighbours. One buffer of 1.0 drives nothing
-# once its loads take a patched event, and is removed
-# (eco/cone_copy.py lists it in build/eco/patch/removed.txt).
+# sinks on the leaf nets of their neighbours. Two buffers of 1.0 drive nothing
+# once their loads take a patched event, and are removed (eco/cone_copy.py
+# lists them in build/eco/patch/removed.txt).
 [frozen]
 start = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -38,9 +38,10 @@ except = [
     "u_ahb.u_core.byte_full[3][3]$_SDFFE_PP0P_",
     "u_ahb.u_core.byte_full[4][3]$_SDFFE_PP0P_",
     "u_ahb.u_core.byte_full[5][3]$_SDFFE_PP0P_",
+    "rebuffer3238",
     "rebuffer3244",
 ]
-reason = "a functional ECO on the signed-off 1.0 layout; the six flops of the counters' top segment flags are added and one dead buffer is removed"
+reason = "a functional ECO on the signed-off 1.0 layout; the six flops of the counters' top segment flags are added and two dead buffers are removed"
 
 # ECO targets
 [[goal]]
