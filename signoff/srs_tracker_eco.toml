@@ -27,7 +27,9 @@ sdc = ["$build/eco/src/constraints/shift.sdc"]
 # no flops, and the saturating counters need them. Their six flops are new
 # sinks on the leaf nets of their neighbours. Two buffers of 1.0 drive nothing
 # once their loads take a patched event, and are removed (eco/cone_copy.py
-# lists them in build/eco/patch/removed.txt).
+# lists them in build/eco/patch/removed.txt). The repair after the change
+# resizes one buffer of 1.0 on a long scan input, and the legalizer moves it
+# by one site.
 [frozen]
 start = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -40,8 +42,9 @@ except = [
     "u_ahb.u_core.byte_full[5][3]$_SDFFE_PP0P_",
     "rebuffer3238",
     "rebuffer3244",
+    "rebuffer1371",
 ]
-reason = "a functional ECO on the signed-off 1.0 layout; the six flops of the counters' top segment flags are added and two dead buffers are removed"
+reason = "a functional ECO on the signed-off 1.0 layout; the six flops of the counters' top segment flags are added, two dead buffers are removed and one resized buffer moves one site"
 
 # ECO targets
 [[goal]]
