@@ -27,9 +27,9 @@ sdc = ["$build/eco/src/constraints/shift.sdc"]
 # no flops, and the saturating counters need them. Their six flops are new
 # sinks on the leaf nets of their neighbours. Two buffers of 1.0 drive nothing
 # once their loads take a patched event, and are removed (eco/cone_copy.py
-# lists them in build/eco/patch/removed.txt). The repair after the change
-# resizes one buffer of 1.0 on a long scan input, and the legalizer moves it
-# by one site.
+# lists them in build/eco/patch/removed.txt). The new scan flops load the
+# scan enable tree, whose electrical repair then resizes one of its buffers,
+# and the legalizer moves that buffer by one site.
 [frozen]
 start = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
