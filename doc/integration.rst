@@ -352,13 +352,13 @@ only, as the specification's reset table gives.
 ``scan_en`` and ``scan_mode`` are 0 in functional use. In test, ``scan_mode``
 = 1 hands the core reset to ``rst_n`` directly, and ``scan_en`` = 1 shifts
 eight chains at up to 100 MHz (the ``shift`` mode): chains 0 to 6 on ``clk``
-with 3,543 or 3,544 flops each and chain 7 on ``hclk`` with 85 flops, from
+with 3,544 or 3,545 flops each and chain 7 on ``hclk`` with 85 flops, from
 ``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted
 output, so every chain inverts at each flop, and a pattern comes out
 inverted when its chain has an odd length (``make scan-shift`` gives each
-chain's parity). The reset synchronizer's two flops are not in a chain, and
-neither are the six flops that release 1.1 added for the counters' top
-segment flags, so test patterns neither set nor read them.
+chain's parity). The reset synchronizer's two flops are not in a chain.
+Release 1.1 added six flops for the counters' top segment flags and put them
+on chains 0, 3, 4 and 5, so four chains are one flop longer than in 1.0.
 
 Processing latency
 ==================

@@ -44,13 +44,14 @@ order, outline and clock tree stay as integration has them.
    * - Figure
      - Value
    * - cells added
-     - 79, six of them flops of the counters' top segment flags
+     - 82: 80 from the change list, six of them scan flops of the counters'
+       top segment flags, and 2 from the repair
    * - cells removed
-     - 1 (an inverter that drove nothing after the patch)
+     - 2 (buffers that drove nothing after the patch)
    * - cells resized, moved
-     - 0, 0
+     - 1, 1 (a scan enable tree buffer, moved one site)
    * - nets rerouted
-     - 174
+     - 195
    * - setup slack at SS, sign-off
      - @SETUP_11@ (1.0: +23.9 ps)
    * - hold slack at FF, sign-off
@@ -84,7 +85,9 @@ How it was signed off
 What is known and listed
 ------------------------
 
-* The six new flops are on no scan chain. The chains keep their 1.0 lengths.
+* The six new flops are scan flops on chains 0, 3, 4 and 5, which are now
+  3,545 flops long (the others 3,544). Two of them sit between tap flops on
+  chain 0, far from the counters.
 * Sign-off's bench cannot bring a counter near the top, so its mutants in the
   hold logic can only be caught by the counter case, which runs outside
   sign-off.

@@ -12,18 +12,20 @@ The 1.0 database
 ----------------
 
 ``make final`` in this checkout and in a fresh clone of ``v1.0`` (commit
-``a5f277f``, empty build folder, ``THREADS=8``) wrote the same final DEF,
-netlist and GDS, byte for byte. The release run's own files were not kept
-when its machine was replaced, so the comparison with the release run is by
-its recorded figures, on the clone's layout (``signoff run
-signoff/srs_tracker.toml --only size,placement,routing,slack``):
+``a5f277f``, empty build folder, ``THREADS=8``) wrote the same final DEF and
+netlist, byte for byte, and so did the fresh clone of the record run below.
+The release run's own files were not kept when its machine was replaced, so
+the comparison with the release run is by its recorded figures. Sign-off's
+size and placement checks on the clone's layout (``signoff run
+signoff/srs_tracker.toml --only size,placement``) gave exactly the figures
+of ``runs/signoff.csv``: 105,846 synthesized cells, cell area 19,370.8 um2,
+core 66,019.6 um2 and die 68,290.8 um2. A run of the slack and routing
+checks as well was stopped to leave memory to the ECO's whole run.
 
 .. code-block:: text
 
    6_final.def  sha256 de691f26231710d620e8e43d295411ed01ed26405c5dc4246c88c85ba7e2679f
    6_final.v    sha256 304413a79d06c2fd0ed7ee71aba2b672cacc4573ca27751508ec9da409d854a9
-
-@REBUILD_FIGURES@
 
 The change
 ----------
@@ -64,17 +66,24 @@ gate deeper, and the top flag's flop comes with it.
 
    endpoints compared   26391
    endpoints changed    210
-   cells copied         79     (6 DFFHQNx1 among them)
-   cells removed        1      (rebuffer3244, an inverter left driving nothing)
+   cells copied         80     (6 of them SDFHx1 for the top flags)
+   cells removed        2      (rebuffer3238 and rebuffer3244, left driving nothing)
    patch points         6
      net3232 -> net u_ahb.u_core._0577_: 12 cells, 35 endpoints
      ...
+     net3230 -> net u_ahb.u_core._0852_: 15 cells, 35 endpoints
    cone inputs taken from old nets  85
+   scan chain lengths   3545 3544 3544 3545 3545 3545 3544 85
 
-Each new flop joins the clock leaf net of the nearest flop of the same
-module and clock root (for counter 0, ``clknet_leaf_256_clk``, the leaf of
-``byte_full[0][0]``). Scan inputs stay on their old nets, so the chains shift
-as in 1.0. The six new flops are plain flops on no chain.
+Each new flop joins the clock leaf net of the flop whose name shares the
+longest start with its own and whose clock has the same root (for counter 0,
+``clknet_leaf_256_clk``, the leaf of ``byte_full[0][0]``). The new flops are
+scan flops. Each joins the shortest chain on ``clk``, after the chain's flop
+whose name is most like its own, so that the chains stay within one flop of
+each other. Four sit beside the other counter flags. Two went to chain 0,
+which holds no core register flop, between tap flops. No patch point may
+move a load that stands on a scan path (a buffer or inverter that leads to a
+scan input), and scan inputs that hang on a patch point itself stay there.
 
 Layout
 ------
@@ -90,26 +99,36 @@ and GDS.
 .. code-block:: text
 
    Functional ECO on 1_0_final.odb, written as 5_3_fillcell.odb
-     cells added         79
-     cells removed        1
+     cells added         80
+     cells removed        2
      cells moved          0
-     nets routed        169
+     nets routed        179
      router DRC           0
-   Post-route ECO: The ECO found nothing to change.
-     func   slow   setup 15.05   hold 24.14
-     func   fast   setup 250.04  hold 9.37
+   Post-route ECO on 5_3_fillcell.odb
+     cells added 2, resized 2, nets routed 9, router DRC 0
+     func   slow   setup 15.05 -> 15.05     hold 24.20 -> 24.19
+     func   fast   setup 250.43 -> 250.65   hold 9.35 -> 9.59
 
-Sign-off's frozen check, against the 1.0 final DEF, gives cells added 79,
-removed 1, resized 0, moved 0 and nets rerouted 174. It passes ports, pins,
-pin order, outline, clock tree and placement, with the six flops and the
-removed inverter listed under ``except``. The picture marks the added cells
+The repair stage buffered and resized on the scan enable tree, which the
+six new scan flops load, with ``scan_en`` free of case analysis as in 1.0.
+Sign-off's frozen check, against the 1.0 final DEF, gives cells added 82,
+removed 2, resized 1, moved 1 and nets rerouted 195. It passes ports, pins,
+pin order, outline, clock tree and placement, with the six flops, the two
+removed buffers and the resized scan enable buffer ``rebuffer1371`` (BUFx3 to
+BUFx6f, moved one site by the legalizer) listed under ``except``. The picture marks the added cells
 in magenta (``scripts/layout_picture.py --start``). Most lie south-west of
 the context RAM, by the counters, and a few north-east of it.
 
 .. image:: eco-layout.png
 
-eqcheck proved the routed ECO netlist equal to the patched RTL
-(``make eco-routed-equiv``: EQUIVALENT, exit 0, with scan_en held at 0).
+eqcheck proved the routed ECO netlist equal to the synthesized patch with
+registers paired one to one (``make eco-routed-equiv``: EQUIVALENT, exit 0,
+scan_en held at 0). It gave NOT-EQUIVALENT on a copy with one copied AND gate
+turned into an OR, and no answer (exit 2, a fail) on the 1.0 routed netlist.
+A proof from reset against the patched RTL also passed, but it passes the 1.0
+netlist too, because the counters part only after 2^32 events, so it says
+nothing about the change. The chains trace and shift
+(``make scan-shift``), and the layout check passes.
 
 Attempts
 --------
@@ -138,10 +157,15 @@ Attempts
      - -181.5 ps
      - +10.4 ps
    * - four flags
-     - patch points, then cone copies
+     - patch points, new flops plain
      - 79 / 1
      - +15.05 ps
      - +15.05 ps (nothing to change)
+   * - four flags
+     - patch points, new flops stitched into the chains
+     - 80 / 2 (82 / 2 after repair)
+     - +15.05 ps
+     - +15.05 ps
 
 The first two paths ran from the top byte through an old ripple of OR2 gates
 (``u_ahb.u_core._2532_`` to ``_2539_``) and twelve copied cells into
@@ -152,6 +176,24 @@ The patch points leave the 1.0 D logic in place and change only the event
 that enters it, so the 1.0 worst path (``15.05`` ps at SS in the flow's own
 timer, the same as 1.0's) is untouched.
 
+First whole run
+---------------
+
+The first whole sign-off run on the ECO layout (patch points, plain new
+flops) failed in three places, none of them timing:
+
+* ``power`` and ``ir`` could not read the layout: ``the parasitics do not fit
+  the layout (instance u_ahb.u_core.byte_full\[2\]\[3\]$_SDFFE_PP0P_:CLK not
+  found)``. The layout database holds the names of the flops that synthesis
+  named with brackets escaped (``byte_full\[2\]\[0\]``), and the change list
+  had created the new flops with plain brackets. The script now escapes them.
+* The layout check found chain 3 cut (``2333 scan flops are on no chain``):
+  the patch point of one counter moved the input of a hold buffer that also
+  carried chain 3 to the next flop's scan input. Patch points now keep off
+  scan paths.
+* The same check failed the six unswapped plain flops, which is why they are
+  now scan flops on the chains.
+
 Sign-off
 --------
 
@@ -160,8 +202,9 @@ Sign-off
 Not checked
 -----------
 
-* The six flops of the top flags are on no scan chain, so a test pattern
-  cannot set or read them.
+* Two of the six new scan flops sit on chain 0 between tap flops, far from
+  the counters, so their scan wires are long. Shift at 100 MHz has over
+  5.5 ns of setup slack, and hold was repaired with the rest.
 * The patch points rest on signatures, and only the equivalence proof and
   sign-off's equiv and rtl checks show that the patched netlist is right.
 * No simulation compared the ports of the 1.0 and 1.1 netlists below the top
