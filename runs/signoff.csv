@@ -18,3 +18,22 @@ srs_tracker,setup_slack_ns,0.023907
 srs_tracker,synth_cells,105846
 srs_tracker,timed_endpoints,102349
 srs_tracker,wire_length_um,1.00472e+06
+srs_tracker_eco,bench_lanes,3
+srs_tracker_eco,bench_pass_cycles,544
+srs_tracker_eco,bench_symbol_cycles,8767
+srs_tracker_eco,bench_update_latency_max,17
+srs_tracker_eco,cell_area_um2,19379.6
+srs_tracker_eco,core_area_um2,66019.6
+srs_tracker_eco,die_area_um2,68290.8
+srs_tracker_eco,die_aspect_ratio,1.4
+srs_tracker_eco,excepted_endpoints,348
+srs_tracker_eco,exceptions,14
+srs_tracker_eco,hold_slack_ns,0.00863
+srs_tracker_eco,max_delays_ns,10.941
+srs_tracker_eco,pass_lane_cycles,1632
+srs_tracker_eco,period_ns,0.941
+srs_tracker_eco,power_mw,114.474
+srs_tracker_eco,setup_slack_ns,0.023907
+srs_tracker_eco,synth_cells,105599
+srs_tracker_eco,timed_endpoints,102373
+srs_tracker_eco,wire_length_um,1.00879e+06
