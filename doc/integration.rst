@@ -126,8 +126,8 @@ which is an estimate.
 Power
 =====
 
-Sign-off's power check gives 114.4 mW at TT in the ``func`` mode, over the
-``+test=workload`` run (30.2 us, 3,450 nJ), with activity from the RTL
+Sign-off's power check gives 114.5 mW at TT in the ``func`` mode, over the
+``+test=workload`` run (30.2 us, 3,452 nJ), with activity from the RTL
 simulation without cell delays, so glitch power is left out.
 
 .. list-table::
@@ -168,37 +168,38 @@ included, from the clock report. The figures are the same in ``func`` and
      - Skew
    * - ``clk``
      - SS
-     - 232.5 ps
-     - 232.9 to 275.3 ps
+     - 232.6 ps
+     - 232.9 to 275.4 ps
      - 42.5 ps
    * - ``clk``
      - TT
-     - 182.3 ps
-     - 183.3 to 218.6 ps
+     - 182.5 ps
+     - 183.4 to 218.6 ps
      - 35.2 ps
    * - ``clk``
      - FF
-     - 155.9 ps
-     - 153.7 to 189.1 ps
-     - 35.4 ps
+     - 156.0 ps
+     - 153.8 to 189.1 ps
+     - 35.3 ps
    * - ``hclk``
      - SS
      - 107.5 ps
-     - 113.6 to 114.8 ps
+     - 113.7 to 114.9 ps
      - 1.2 ps
    * - ``hclk``
      - TT
      - 87.6 ps
-     - 91.9 to 93.2 ps
+     - 92.0 to 93.3 ps
      - 1.3 ps
    * - ``hclk``
      - FF
      - 76.7 ps
-     - 80.1 to 81.6 ps
-     - 1.5 ps
+     - 80.2 to 81.6 ps
+     - 1.4 ps
 
-The port registers lie within 17.0 ps (SS), 14.0 ps (TT) and 12.6 ps (FF) of
-the mean of ``clk``.
+The port registers lie within 16.9 ps (SS), 13.9 ps (TT) and 12.5 ps (FF) of
+the mean of ``clk``. The six flops that version 1.1 added hang on existing
+leaf nets and moved these figures by 0.1 ps at most.
 
 Port timing
 ===========
@@ -233,52 +234,52 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - ``clk``
      -
      -
-     - 592.8 / 365.8
+     - 643.1 / 365.9
    * - ``cmd_data``, ``cmd_valid``
      - ``clk``
-     - -6.7
-     - 138.0
+     - -6.8
+     - 138.1
      -
    * - ``cmd_ready``
      - ``clk``
      -
      -
-     - 549.8 / 336.7
+     - 597.9 / 336.7
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      - ``clk``
      -
      -
-     - 538.2 / 336.4
+     - 550.6 / 336.4
    * - ``m_axis_res_tready``
      - ``clk``
      - 61.2
-     - 136.3
+     - 136.4
      -
    * - ``rst_n``
      - ``clk``
-     - -42.3
+     - -42.4
      - none (asynchronous)
      -
    * - ``ahb_haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hready``
      - ``hclk``
-     - 515.9
+     - 516.5
      - -23.3
      -
    * - ``ahb_hwdata``
      - ``hclk``
-     - 135.0
+     - 135.1
      - 13.4
      -
    * - ``hresetn``
      - ``hclk``
-     - 401.8
-     - -146.7
+     - 402.6
+     - -146.9
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      -
      -
-     - 576.8 / 270.4
+     - 577.4 / 270.6
 
 .. list-table:: TT and FF
    :header-rows: 1
@@ -288,49 +289,57 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - Hold TT / FF (ps)
      - Clock to output max TT / FF, min TT / FF (ps)
    * - ``s_axis_re_tdata``
-     - -41.2 / -51.8
+     - -41.2 / -51.9
      - 136.9 / 127.6
      -
    * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
      - -24.2 / -38.3
-     - 116.7 / 110.0
+     - 116.8 / 110.0
      -
    * - ``s_axis_re_tready``
      -
      -
-     - 447.3 / 368.5, 277.6 / 227.6
+     - 483.0 / 394.3, 277.6 / 227.6
    * - ``cmd_data``, ``cmd_valid``
-     - -34.2 / -47.9
+     - -34.3 / -48.0
      - 125.3 / 118.6
      -
    * - ``cmd_ready``
      -
      -
-     - 408.3 / 331.8, 253.1 / 207.3
+     - 442.1 / 356.8, 253.1 / 207.4
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      -
      -
-     - 400.3 / 322.1, 255.5 / 210.8
+     - 412.7 / 337.0, 255.5 / 210.8
    * - ``m_axis_res_tready``
-     - 29.0 / 12.5
+     - 29.1 / 12.5
      - 116.4 / 106.5
      -
    * - AHB-Lite address phase
-     - 342.7 / 246.5
+     - 343.1 / 246.7
      - -4.7 / 8.8
      -
    * - ``ahb_hwdata``
      - 75.8 / 45.6
-     - 20.7 / 27.9
+     - 20.6 / 27.9
      -
    * - ``hresetn``
-     - 259.1 / 179.6
-     - -81.8 / -42.2
+     - 259.6 / 179.9
+     - -81.9 / -42.3
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      -
      -
-     - 392.7 / 290.3, 203.1 / 166.0
+     - 393.0 / 290.6, 203.3 / 166.2
+
+Version 1.1 moved the clock to output of the three valid and ready outputs,
+which pass the core reset's gate: by 50.3 ps for ``s_axis_re_tready``, 48.1
+ps for ``cmd_ready`` and at least 12 ps for ``m_axis_res_tvalid`` at SS. The
+ECO's new logic clears with the core reset and adds loads to the net of the
+reset synchronizer's output that drives that gate. These outputs still meet
+their budgets, and sign-off's port timing passes. Every other figure moved by
+under 1 ps.
 
 The core's inputs need about 130 ps of hold at SS because ``clk`` reaches
 the registers 232 ps after the port. A chip tree that delivers the
