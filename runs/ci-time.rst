@@ -177,6 +177,13 @@ The critical path is ``eco-src`` and the bench, 1,013 s. The flow lane ended
 after 660 s, most of it in ``early``, which took about twice as long at 3 threads
 as it did alone with all cores. The whole run took 16.9 minutes.
 
+A later ``make test BUILD=build/ci`` in a fresh clone of ``f8713f6`` with an
+empty HOME, with all thirteen steps of the final list, passed 13 of 13 in
+18.2 minutes. It ran the bench at 6 threads instead of 11, beside a whole
+sign-off run at six jobs, so it shows that the steps pass together, not the
+time that CI will take alone. The bench ended last again. The flow lane
+(eco-src to equiv and early) took under 12 minutes of it.
+
 Not measured, and what stays open
 ---------------------------------
 
@@ -202,4 +209,7 @@ whose counter write loads 1 instead of 0 ended as undecided when the proof's
 CI time. The same job also proved the 1.0 synthesized netlist, whose
 counters wrap, equal to the patched RTL, so this proof does not tell the
 saturating counters from wrapping ones. The difference needs 2^32 counts to
-show, so the counters' new function rests on the simulations.
+show. For the layout, ``make eco-routed-equiv`` (in ``make signoff``, not in
+CI) therefore pairs the registers of the routed ECO netlist with those of the
+synthesized patch, which does tell them apart, and sign-off's equiv and rtl
+checks compare register by register too.

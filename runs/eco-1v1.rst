@@ -197,7 +197,75 @@ flops) failed in three places, none of them timing:
 Sign-off
 --------
 
-@SIGNOFF_FIGURES@
+``make signoff`` in a fresh clone of commit ``aac6a5f`` with an empty build
+folder (``THREADS=8``, six sign-off jobs, ``--record``) rebuilt the 1.0
+database, the ECO and the views, signed off the ECO layout with
+``signoff/srs_tracker_eco.toml`` and ran every own check, in 74 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS srs_tracker_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  goals        9 of 9 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``runs/signoff.csv``)
+     - 1.1 ECO
+   * - setup slack, SS
+     - +23.9 ps
+     - +23.9 ps
+   * - hold slack, FF
+     - +8.9 ps
+     - +8.6 ps
+   * - clock skew (sign-off)
+     - 31.1 ps
+     - 31.0 ps
+   * - cell area
+     - 19,370.8 um2
+     - 19,379.6 um2
+   * - wire length
+     - 1,004,720 um
+     - 1,008,785 um
+   * - power at TT
+     - 114.44 mW
+     - 114.47 mW
+   * - IR drop, VDD
+     - 1.51%
+     - 1.51%
+   * - DRC
+     - 0 violations, 68,014 stock markers
+     - 0 violations, 68,085 stock markers
+   * - mutants
+     - 27 of 30, 17 of 20
+     - 26 of 30, 16 of 20 (another draw)
+
+The worst setup path is 1.0's and the ECO leaves it alone. The worst hold
+path is still an RE input into its port register (``s_axis_re_tdata[21]`` to
+``u_ingress.port_data[21]``), not a path of the ECO. Input delays count from
+the register nearest the mean clock arrival, and the six new flops moved the
+mean by 0.1 ps and the reference register with it, so the input paths gained
+or lost a few tenths of a ps. The ECO gave away margin elsewhere only on the
+outputs that pass the core reset's gate. The copied logic clears with the
+core reset and loads the reset synchronizer's output net, so the clock to
+output of ``s_axis_re_tready`` grew from 592.8 to 643.1 ps and that of
+``cmd_ready`` from 549.8 to 597.9 ps at SS (``make liberty-check``). Both stay
+within their budgets, and sign-off's timing passes. A cone copy that took a
+buffered branch of the reset tree instead of its root would have avoided
+that, but the change list takes the shallowest twin of each net.
+
+The own checks after it passed: the clock report (SS skew 42.5 ps, insertion
+232.9 to 275.4 ps), the SLVT share (4.45%), the layout check, the scan shift
+through all eight chains, the four-state run, the LEF check and route trial
+(387 of 387 nets, no marker), the Liberty check (within 4.4 ps), the paired
+equivalence, the counter case on the patched RTL and both netlists, the clock
+gate checks and the constraints read check. The release run is recorded in
+``runs/release-1v1.rst``.
 
 Not checked
 -----------

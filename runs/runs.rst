@@ -122,7 +122,7 @@ give the cause and fix of each run that decided something.
    * - 1.1 ECO, top byte compared, cone copies
      - post-route ECO stage
      - -176.1 ps (from -544.9 before repair)
-     - 
+     -
      - +9.7 ps (before repair)
      -
      - 0
@@ -137,12 +137,12 @@ give the cause and fix of each run that decided something.
      - 0
      - 1.0 + 508 - 515 cells
      - eco-1v1
-   * - 1.1 ECO, four flags, patch points
+   * - 1.1 ECO, four flags, patch points, flags on the chains
      - GDS, whole sign-off run
-     - @ECO_SETUP@
+     - +23.9 ps (sign-off)
      - 0
-     - @ECO_HOLD@
-     - incremental, 169 nets
+     - +8.6 ps (sign-off)
+     - incremental, 179 nets
      - 0
-     - @ECO_AREA@
+     - 19,380
      - eco-1v1
