@@ -639,8 +639,8 @@ where it stands, with the run that catches it.
 
 Release 1.1's sources draw other mutants, because the draw follows each
 expression's text and the patch changes the counters' lines. The mutant check
-on the patched copy (``signoff/srs_tracker_eco.toml``, in CI's bench step)
-caught 26 of 30 and 16 of 20. Two survivors lie in the new hold logic of
+on the patched copy (``signoff/srs_tracker_eco.toml``, in CI's bench step and
+in the whole run) caught 26 of 30 and 16 of 20. Two survivors lie in the new hold logic of
 ``core_regs``, because no run of sign-off's bench brings a counter near the
 top. Both fail the `Counter saturation case`_ on a copy of the patched RTL
 with the mutant written in by hand:
@@ -661,8 +661,9 @@ with the mutant written in by hand:
      - ``COUNT_LATE one event below the top: reads 0xfffffeff, expected
        0xffffff00``
 
-They are caught outside sign-off's figure too. The table below is that of
-the 1.0 draw.
+They are caught outside sign-off's figure too. The other six survivors of
+the 1.1 draw are those of 1.0, under the same numbers, and the table below
+gives them (whole run with ``--record`` on ``aac6a5f``).
 
 Five of the six, 18, 23, 27, 92 and 96, hold a clock gate open or clock a
 register without need, which costs power and changes no output. Each is
