@@ -11,7 +11,7 @@ Version 1.1 changes the six status counters (``COUNT_LATE``,
 a write still clears it. Firmware reads them seconds apart, and
 ``COUNT_STALL``, which counts core cycles, wrapped after about 4 s. Nothing
 else changes at the ports or in the register map. The release run was made
-on commit ``@RELEASE_COMMIT@``.
+on commit ``a324711``.
 
 How it was made
 ---------------
@@ -53,9 +53,9 @@ order, outline and clock tree stay as integration has them.
    * - nets rerouted
      - 195
    * - setup slack at SS, sign-off
-     - @SETUP_11@ (1.0: +23.9 ps)
+     - +23.9 ps (1.0: +23.9 ps)
    * - hold slack at FF, sign-off
-     - @HOLD_11@ (1.0: +8.9 ps)
+     - +8.6 ps (1.0: +8.9 ps)
 
 ``runs/eco-1v1.rst`` records the ECO run and the attempts before it.
 
@@ -80,7 +80,20 @@ Other changes
 How it was signed off
 ---------------------
 
-@SIGNOFF_11@
+The release run was ``make signoff`` with ``SIGNOFF_ARGS=--release`` in a
+fresh clone of commit ``a324711`` with an empty build folder, at
+``THREADS=8`` and six sign-off jobs, beside the locked limits. It rebuilt the
+1.0 database from the frozen sources, made the ECO and the views, and signed
+off the ECO layout with ``signoff/srs_tracker_eco.toml``, with nothing open
+and its figures compared with the record of the whole run on ``aac6a5f``
+(``runs/signoff.csv``). Every own check that ``make signoff`` runs after it
+passed (``runs/release-1v1.rst``). The commits after ``a324711`` change only
+documents and run records.
+
+The ECO gave away hold margin of 0.3 ps at FF, on an RE input whose budget
+counts from the mean clock arrival, and 50 ps of clock to output on the
+reset-gated ready outputs at SS, where the copied logic loads the core reset
+net. Both stay within their limits (:doc:`integration`).
 
 What is known and listed
 ------------------------
@@ -91,8 +104,10 @@ What is known and listed
 * Sign-off's bench cannot bring a counter near the top, so its mutants in the
   hold logic can only be caught by the counter case, which runs outside
   sign-off.
+* Mutants. The 1.1 draw leaves eight survivors: the six of 1.0 and two in the
+  new hold logic, which the counter case catches (:doc:`verification`).
 * The items listed for 1.0 below still hold, except the LEF obstructions over
-  the pins.
+  the pins, and power is 114.5 mW.
 
 Version 1.0
 ===========
