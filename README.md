@@ -22,12 +22,12 @@ removes 2 with no 1.0 cell moved but one resized buffer
 (`runs/eco-1v1.rst`, `doc/release-notes.rst`). The release run
 (`signoff run --release` with `signoff/srs_tracker_eco.toml`, by
 `make signoff` in a fresh clone with an empty build folder) on commit
-`@REL@` ended in SIGNOFF PASS with nothing open and the record compared,
+`a324711` ended in SIGNOFF PASS with nothing open and the record compared,
 and every own check passed (`runs/release-1v1.rst`).
 
 ## Targets and results
 
-Figures are from the release run on commit `@REL@` and from the own checks
+Figures are from the release run on commit `a324711` and from the own checks
 that `make signoff` runs after it on the same layout. The whole run with
 `--record` on `aac6a5f` gave the same figures. Bench figures come from
 `+test=workload` on the 1.1 sources.
