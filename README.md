@@ -114,7 +114,7 @@ make signoff         # everything from a clean checkout: 1.0 database, ECO, view
 make model           # the reference model's own checks
 ```
 
-`make signoff` took 74 minutes on 15 cores in a fresh clone for the 1.1 record run (`THREADS=8`, `SIGNOFF_JOBS=6`), most of it in the sign-off run, with up to about 26 GB. Stages rerun only when the content of their inputs changes.
+`make signoff` took 75 minutes on 15 cores for the 1.1 release run in a fresh clone (`THREADS=8`, `SIGNOFF_JOBS=6`), 62 of them in the sign-off run. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record` by default and `--release` for a release run. Stages rerun only when the content of their inputs changes.
 Results go to `build/`, which is not committed. CI (`.ci/run`, which calls
 `make test`) runs the bench lane beside the flow lane; the last whole measurement took 16.9 minutes (`runs/ci-time.rst`).
 
