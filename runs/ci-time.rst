@@ -184,12 +184,18 @@ sign-off run at six jobs, so it shows that the steps pass together, not the
 time that CI will take alone. The bench ended last again. The flow lane
 (eco-src to equiv and early) took under 12 minutes of it.
 
+Finally ``.ci/run`` itself, in a fresh clone of ``53b9940`` with an empty
+HOME and ``CI=true`` on the otherwise idle machine, at CI's own setting (bench
+at 11 threads), passed 13 of 13 in 10.3 minutes. The bench lane took 557 s
+and the flow lane ended with ``early`` (443 s at 3 threads), so the two lanes
+now end within a minute of each other.
+
 Not measured, and what stays open
 ---------------------------------
 
-``.ci/run`` itself was not timed. Its package check, tool versions and the
-emptying of ``build/ci`` were not part of the run above. CI's own setting of
-11 threads for the bench was not run, so the 16.9 minutes are for 8. The
+The 16.9 minutes above are for 8 bench threads, and the package check, tool
+versions and the emptying of ``build/ci`` were not part of that run. The
+final ``.ci/run`` above covers them. The
 three checks that joined after the whole run were not part of it either. They
 add about 19 s to the flow lane, which ended more than five minutes before
 the bench. The bench before is that of the 1.0 sources and the one after is

@@ -116,7 +116,7 @@ make model           # the reference model's own checks
 
 `make signoff` took 75 minutes on 15 cores for the 1.1 release run in a fresh clone (`THREADS=8`, `SIGNOFF_JOBS=6`), 62 of them in the sign-off run. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record` by default and `--release` for a release run. Stages rerun only when the content of their inputs changes.
 Results go to `build/`, which is not committed. CI (`.ci/run`, which calls
-`make test`) runs the bench lane beside the flow lane; the last whole measurement took 16.9 minutes (`runs/ci-time.rst`).
+`make test`) runs the bench lane beside the flow lane; `.ci/run` took 10.3 minutes in a fresh clone of the release commit on the idle machine (`runs/ci-time.rst`).
 
 Release 1.0 builds from its tag: `git checkout v1.0` and `make signoff`
 there rebuild and sign off the 1.0 layout. In this version `rtl/`,
