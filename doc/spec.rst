@@ -620,12 +620,113 @@ and the update pipeline. Flops are swapped to scan flops after the floorplan
 and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
 reset synchronizer stays out of the chains.
 
+Power
+-----
+
+Version 1.1 is signed off at 114.5 mW (sign-off's power check at TT in
+``func``, over the whole ``+test=workload`` run of 31,875 core cycles). Of
+that, 35.0 mW is the fixed SRAM figure of the limits, and the rest comes from
+the cells' Liberty and the run's activity. ``scripts/power_breakdown.py``
+splits the table of the 1.1 release run (commit ``a324711``) as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Power (mW)
+   * - SRAM macros, from their Liberty
+     - 9
+     - 27.05
+   * - flops
+     - 24,899
+     - 27.48
+   * - clock buffers and inverters
+     - 1,070
+     - 11.60
+   * - datapath and control logic
+     - 59,372
+     - 9.81
+   * - repair and hold buffers
+     - 22,138
+     - 3.42
+   * - enable multiplexers and clock gates
+     - 20,664
+     - 0.12
+
+Two findings decide the plan. The SRAM Liberty charges 1.345 pJ at each edge
+of the clock pin whatever ``ce_in`` is, 2.86 mW a macro at 1.0625 GHz, while
+the banks are enabled in 22.3% of the workload's cycles and the context RAM
+in 0.3%. And the flops that hold still for the whole run but are clocked in
+every cycle are few groups: the low-PAPR table (3,600 flops, 4.85 mW), the
+command queue entries (2,368 flops, 3.15 mW), the result FIFO slots (1,024
+flops, 1.31 mW) and the delay copies (1,280 flops, 1.71 mW). Of the other
+suspects, the loop update's operations in flight with their context fields
+are already behind clock gates (1,855 of 2,073 flops, 0.36 mW in all), and
+the configuration registers (gains, shifts, counters and the staging words)
+take under 1 mW.
+
+Version 1.2 must stay at or below 103.0 mW, 10% under 1.1, so at least
+11.5 mW must go. The changes are clock gates behind the ``clock_gate``
+wrapper, each with its test enable on ``scan_en``. None changes a cycle count,
+a port's timing or a value seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cause (1.1 figure)
+     - Expected saving
+     - Timing and test risk
+   * - one gate on each SRAM's clock pin, enabled by the registered chip
+       enable at the macro pins
+     - 25.8 mW of clock-pin energy in nine macros, enabled 22.3% and 0.3%
+       of cycles
+     - 20.6 mW
+     - the gate adds its delay to the SRAM's clock, which the tree must
+       balance within the 80 ps skew cap and the SRAM's 50 ps hold; the
+       macro is compared at its other pins only by equivalence, and the
+       bench and the closing-rule assertions stand in at the clock pin
+   * - one gate on each 32-bit word of the low-PAPR table (120 gates),
+       enabled by a register write to that word, with the word's hold
+       multiplexers dropped
+     - 3,600 flops, 4.85 mW, no change in the workload
+     - 4.7 mW
+     - the enable is a decode of registers; 120 small gated branches in
+       the tree
+   * - one gate on each command queue entry's command, symbol and length
+       (32 gates), enabled by a push to that entry
+     - 2,368 flops, 3.15 mW
+     - 3.1 mW
+     - the enable is a decode of the write pointer; the entry status keeps
+       its free clock, since the queue also writes it in other cycles
+   * - one gate on each result FIFO slot (8 gates), enabled by a record
+       written to that slot
+     - 1,024 flops, 1.31 mW
+     - 1.3 mW
+     - as for the queue
+   * - clock tree leaves behind the new gates
+     - 10.1 mW in 973 leaf buffers, 28% of whose flops are gated above
+     - up to 2.8 mW (estimate)
+     - insertion and skew with 169 new gates in the tree
+
+The first change alone covers the target, and the four together are
+expected to give about 30 mW, for about 85 mW in all. The delay copies, the
+gather network's transport register (1,024 flops, 1.51 mW, changing in 7.6%
+of cycles) and the bank input data registers (1,024 flops, 1.58 mW) are
+further candidates that are not taken, because the transport and data
+registers would then hold values that differ from 1.1 in cycles whose value
+nothing uses, which a register-by-register proof cannot pair.
+
 Clock gates
 -----------
 
 With ``scan_en`` low, the bank, tap and update gates close whenever their unit
 has nothing to do. The table gives the cycles at whose end each gate passes
-an edge. Outside reset it passes no edge at the end of any other cycle.
+an edge. Outside reset it passes no edge at the end of any other cycle. The
+last four rows are the gates that version 1.2 adds for power. Each of them
+passes exactly the edges at which its registers or its macro take a new value,
+so its registers hold the same values as in 1.1 in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -644,6 +745,18 @@ an edge. Outside reset it passes no edge at the end of any other cycle.
      - a cycle in which an operation is in the update: taps handed over and
        not yet taken into the first stage, an occupied stage, or a register
        operation pending. The update's clocks stop while it is idle.
+   * - SRAM clock, in each bank and in the context RAM
+     - a cycle in which the chip enable register at the macro's pins is set,
+       that is the cycle after a read or write request to the macro. The
+       macro's clock pin sees no other edge.
+   * - low-PAPR table word, one for each of the 120 words
+     - the cycle in which a register write to that word takes effect in the
+       ``clk`` domain (``table_write`` high with ``table_word`` naming it)
+   * - command queue entry, one for each of the 32 entries
+     - the cycle in which a command is pushed into that entry after its
+       checks (its command, symbol and length; the status has its own clock)
+   * - result FIFO slot, one for each of the eight slots
+     - the cycle in which a result record is written into that slot
 
 A lane's gate stays open for the eight cycles after each issue, while the
 lane's products are in flight. The lane's residues (the base-sequence residue
