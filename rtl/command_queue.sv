@@ -9,6 +9,7 @@
 module command_queue (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [63:0]           cmd_data,
   input  logic                  cmd_valid,
@@ -206,10 +207,27 @@ module command_queue (
       end
     end
     if (check_valid) begin
-      entry_command[write_pointer] <= check_command;
-      entry_symbol[write_pointer] <= check_symbol;
-      entry_length[write_pointer] <= check_length;
       entry_status[write_pointer] <= check_status;
+    end
+  end
+
+  // Entry fields, each entry clocked only by a push into it
+  // The status stays on the free clock above, because a symbol passing by
+  // also writes it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(check_valid & (write_pointer == 5'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_command[i] <= check_command;
+      entry_symbol[i] <= check_symbol;
+      entry_length[i] <= check_length;
     end
   end
 

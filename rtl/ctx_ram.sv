@@ -60,10 +60,20 @@ module ctx_ram (
     data_in <= write_data;
   end
 
+  // SRAM clock, an edge only at the end of a cycle with the chip enabled
+  logic sram_clk;
+
+  clock_gate u_sram_gate (
+    .clk(clk),
+    .enable(chip_enable),
+    .test_enable(scan_en),
+    .gated_clk(sram_clk)
+  );
+
   logic [255:0] data_out;
 
   fakeram7_64x256 u_sram (
-    .clk(clk),
+    .clk(sram_clk),
     .ce_in(chip_enable),
     .we_in(write_select),
     .addr_in(address),

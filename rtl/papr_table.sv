@@ -1,6 +1,7 @@
 // Low-PAPR phase code table, 30 rows of 120 bits in registers
 module papr_table (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         table_write,
   input  logic [6:0]   table_word,
@@ -19,17 +20,22 @@ module papr_table (
   logic [119:0] table_row [ROWS];
 
   // Rows are not reset: firmware fills the table before the first short sequence.
-  always_ff @(posedge clk) begin
-    if (table_write) begin
-      for (int u = 0; u < ROWS; u++) begin
-        if (table_word[6:2] == 5'(u)) begin
-          case (table_word[1:0])
-            2'd0: table_row[u][31:0] <= table_data;
-            2'd1: table_row[u][63:32] <= table_data;
-            2'd2: table_row[u][95:64] <= table_data;
-            default: table_row[u][119:96] <= table_data[23:0];
-          endcase
-        end
+  // Each 32-bit word is clocked only by a write to it.
+  for (genvar u = 0; u < ROWS; u++) begin : g_row
+    for (genvar w = 0; w < 4; w++) begin : g_word
+      localparam int LOW = 32 * w;
+      localparam int WIDTH = (w == 3) ? 24 : 32;
+      logic word_clk;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(table_write & (table_word == 7'(4 * u + w))),
+        .test_enable(scan_en),
+        .gated_clk(word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        table_row[u][LOW +: WIDTH] <= table_data[WIDTH-1:0];
       end
     end
   end

@@ -10,6 +10,7 @@
 module pass_sequencer (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic [63:0]                  cmd_data,
   input  logic                         cmd_valid,
@@ -72,6 +73,7 @@ module pass_sequencer (
   command_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .cmd_data       (cmd_data),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
@@ -100,6 +102,7 @@ module pass_sequencer (
 
   papr_table u_papr (
     .clk             (clk),
+    .scan_en         (scan_en),
     .table_write     (table_write),
     .table_word      (table_word),
     .table_data      (table_data),
@@ -129,13 +132,24 @@ module pass_sequencer (
   logic [19:0] copy_read;
   logic [19:0] head_delay;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CONTEXTS; c++) begin
+  // Each copy is clocked only by a write-back of its context, or in reset,
+  // which clears it.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_copy
+    logic copy_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(~rst_n | (writeback_valid & (writeback_context == 6'(c)))),
+      .test_enable(scan_en),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      if (!rst_n) begin
         delay_copy[c] <= '0;
+      end else begin
+        delay_copy[c] <= writeback_delay;
       end
-    end else if (writeback_valid) begin
-      delay_copy[writeback_context] <= writeback_delay;
     end
   end
 

@@ -1,4 +1,4 @@
-// One RE buffer bank: registered SRAM inputs, the SRAM, and a gated output register
+// One RE buffer bank: registered SRAM inputs, the SRAM on a gated clock, and a gated output register
 module re_bank (
   input  logic         clk,
   input  logic         scan_en,
@@ -23,10 +23,23 @@ module re_bank (
     data_in <= write_data;
   end
 
+  // SRAM clock, an edge only at the end of a cycle with the chip enabled
+  // chip_enable has no reset. It is unknown only until the core reset has
+  // cleared both requests, and the unknown macro clock of those first cycles
+  // can spoil only words that have not been written yet.
+  logic sram_clk;
+
+  clock_gate u_sram_gate (
+    .clk(clk),
+    .enable(chip_enable),
+    .test_enable(scan_en),
+    .gated_clk(sram_clk)
+  );
+
   logic [127:0] data_out;
 
   fakeram_256x128 u_sram (
-    .clk(clk),
+    .clk(sram_clk),
     .ce_in(chip_enable),
     .we_in(write_select),
     .addr_in(address),

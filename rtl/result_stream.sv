@@ -2,6 +2,7 @@
 module result_stream (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         record_valid,
   input  logic [127:0] record,
@@ -26,9 +27,19 @@ module result_stream (
 
   assign stored = write_count != read_count;
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      slot[write_count[2:0]] <= record;
+  // Slots, each clocked only by a record written into it
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(record_valid & (write_count[2:0] == 3'(s))),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot[s] <= record;
     end
   end
 

@@ -141,6 +141,7 @@ module srs_tracker (
   pass_sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .cmd_data             (cmd_data),
     .cmd_valid            (cmd_valid),
     .cmd_ready            (cmd_ready),
@@ -252,6 +253,7 @@ module srs_tracker (
   result_stream u_results (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .record_valid      (record_valid),
     .record            (record),
     .m_axis_res_tdata  (m_axis_res_tdata),
