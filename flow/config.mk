@@ -82,6 +82,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # take more registers and the tree has fewer levels. A leaf cluster spans at
 # most 20 um, which keeps the leaves beside the bank columns short.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+# Each SRAM's clock gate takes the place of a leaf buffer and is sized like one.
+export SRAM_CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 export CTS_ARGS = -root_buf BUFx24_ASAP7_75t_SL \
                   -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                   -max_skew 50 -max_slew 45 -max_sink_slew 60 -sink_clustering_max_diameter 20 \

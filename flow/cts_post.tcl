@@ -86,16 +86,21 @@ foreach inst [$block getInsts] {
 }
 puts "Leaf buffers moved into channel regions: $moved"
 
-# SRAM clock pins on the register tree
-# Each pin gets a buffer of its own in its channel, driven from the input net of
-# the nearest ungated leaf. The buffer is the same cell as the one that drives
-# that net, which carries a load like the SRAM's 25 fF, so the pin sees about
-# the leaf's arrival and no register is slowed by it.
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name port
+# SRAM clock gates on the register tree
+# Each SRAM's clock gate is driven from the input net of the nearest ungated
+# leaf, in place of a leaf buffer, and stands beside the macro's clock pin in
+# its channel. The RTL's ICGx1 took 120 ps more than a leaf buffer into the
+# pin's 25 fF at SS, which alone broke the skew cap, so the gate is swapped for
+# a cell as fast as a leaf. The pin then sees about the leaf's arrival.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+  utl::error FLW 946 "No cell $::env(SRAM_CLOCK_GATE_CELL) for the SRAM clock gates."
+}
+foreach entry $::sram_clock_gates {
+  lassign $entry inst_name pin_name gate_name port
   set macro [$block findInst $inst_name]
   set iterm [$macro findITerm $pin_name]
+  set gate [$block findInst $gate_name]
   if {![dict exists $leaves $port]} {
     utl::error FLW 942 "No ungated leaf of the $port tree for $inst_name."
   }
@@ -113,26 +118,17 @@ foreach entry $::sram_clock_pins {
     }
   }
   set leaf_input [[input_iterm $nearest] getNet]
-  set master [$nearest getMaster]
-  foreach other [$leaf_input getITerms] {
-    if {[$other isOutputSignal]} { set master [[$other getInst] getMaster] }
-  }
-
-  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [input_iterm $buffer] connect $leaf_input
-  foreach output [$buffer getITerms] {
-    if {[$output isOutputSignal]} { $output connect $net }
-  }
-  $iterm connect $net
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $leaf_input
   lassign [dict get $::sram_channels $macro] region side
-  $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
-  $buffer setPlacementStatus PLACED
-  $region addInst $buffer
-  puts [format "SRAM clock pin %s/%s: %s on the input of %s, %.1f um away" $inst_name $pin_name \
-    [$master getName] [$nearest getName] [expr {$best_distance / double($dbu)}]]
-  incr index
+  if {[$gate getRegion] ne $region} {
+    if {[$gate getRegion] ne "NULL"} { [$gate getRegion] removeInst $gate }
+    $region addInst $gate
+  }
+  $gate setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "SRAM clock gate %s (%s) for %s/%s: on the input of %s, %.1f um away" $gate_name \
+    [$gate_master getName] $inst_name $pin_name [$nearest getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # gated roots beside their gates

@@ -45,12 +45,14 @@ foreach bterm [$block getBTerms] {
 # The platform prices clock wires at 51 ohm/um, and the tree will run on M5.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, clocked well ahead of the
-# registers. We take the SRAM clock pins off their net here, and cts_post.tcl
-# hangs them on the register tree once it is built.
+# SRAM clock gates off the tree
+# Each SRAM's clock pin is driven by a clock gate of its own. The tree builder
+# gives macros a tree of their own, clocked well ahead of the registers, and
+# would take the gate as a register-level sink whose macro then lags the
+# registers by the gate's delay. We take each gate's clock input off its net
+# here, and cts_post.tcl hangs it on the register tree once it is built.
 set block [ord::get_db_block]
-set ::sram_clock_pins {}
+set ::sram_clock_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -59,15 +61,27 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} continue
     set lib_pin [get_lib_pins -quiet [$master getName]/[[$iterm getMTerm] getName]]
     if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_clock]} continue
-    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    if {$gate eq "" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+      utl::error FLW 944 "The clock pin of [$inst getName] is not driven by a clock gate."
+    }
+    set gate_clock [$gate findITerm CLK]
+    set root [$gate_clock getNet]
+    if {$root eq "NULL"} {
+      utl::error FLW 945 "The clock gate [$gate getName] of [$inst getName] has no clock."
+    }
+    lappend ::sram_clock_gates [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName] [$root getName]]
+    $gate_clock disconnect
   }
 }
-if {[llength $::sram_clock_pins] != 9} {
-  utl::error FLW 941 "Expected 9 SRAM clock pins, found [llength $::sram_clock_pins]."
+if {[llength $::sram_clock_gates] != 9} {
+  utl::error FLW 941 "Expected 9 SRAM clock gates, found [llength $::sram_clock_gates]."
 }
-foreach entry $::sram_clock_pins {
-  puts "SRAM clock pin taken off the tree: [join $entry { }]"
+foreach entry $::sram_clock_gates {
+  puts "SRAM clock gate taken off the tree: [join $entry { }]"
 }
 
 # SRAM pin cells into the channels
