@@ -899,6 +899,226 @@ test enable of the read or the write slot gate tied to 1. In ``workload``
 each failed first at 15.526 ns (``even_closed`` and ``odd_closed``), and the
 bench failed on both copies as well, with a wrong record.
 
+Power gate checks
+=================
+
+Release 1.2 adds 233 clock gates for power, and :doc:`spec` (section "Clock
+gates") gives for each of them the cycles at whose end it passes an edge. A
+gate that opens too often costs power, and one that opens a cycle late can
+load the same value, so the bench need not see either. The rules are
+therefore checked by assertions bound into the RTL, as for the other gates.
+``tests/clock_gates/power_gate_checks.sv`` binds a checker into every
+``re_bank``, ``ctx_ram``, ``papr_table``, ``command_queue``,
+``result_stream`` and ``pass_sequencer``. Each of them holds one rule checker
+for each gate of its module, and these read the gated clock at the output of
+the gate's own ``clock_gate`` instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 44 24
+
+   * - Gate
+     - Instances
+     - Edge at the end of a cycle with
+     - Applies
+   * - SRAM clock (``u_sram_gate``)
+     - 9
+     - ``chip_enable`` set. The macro's own ``clk`` pin is checked against
+       its ``ce_in`` pin in the same way.
+     - from the first cycle with ``chip_enable`` known, in reset too
+   * - low-PAPR table word (``g_row[u].g_word[w].u_gate``)
+     - 120
+     - ``table_write`` high and ``table_word`` equal to 4u + w
+     - from the first cycle in which that is known, in reset too
+   * - command queue entry (``g_entry[i].u_gate``)
+     - 32
+     - ``check_valid`` high and ``write_pointer`` equal to i
+     - outside reset
+   * - result FIFO slot (``g_slot[s].u_gate``)
+     - 8
+     - ``record_valid`` high and ``write_count[2:0]`` equal to s
+     - outside reset
+   * - delay copy (``g_copy[c].u_gate``)
+     - 64
+     - ``rst_n`` low, or ``writeback_valid`` high and ``writeback_context``
+       equal to c
+     - from the first cycle with ``rst_n`` known
+
+Every rule is checked both ways with ``scan_en`` low. At each gated edge the
+rule must have held in the cycle that the edge ends, which catches a gate held
+open. After each cycle in which the rule held, the last gated edge must fall
+exactly at the clock edge that ended that cycle, which catches a gate that
+closes a cycle early or opens a cycle late. The banks and the table have no
+reset of their own, so their rules start once they are known and then apply
+in reset as well. The SRAM rule allows no other edge at all. For the table
+words this is stricter than the specification, which allows an edge in
+reset, but ``table_write`` is cleared by the core reset, so none is expected.
+A delay copy's rule includes the reset, which must open its gate.
+
+Each rule checker prints one summary with its checked edges, the cycles in
+which its rule held, and its failures. An SRAM's summary counts the gate
+output and the macro pin together, so its figures are twice the macro's
+edges. A delay copy counts only write-backs outside reset as held, because
+every copy sees the same reset cycles.
+
+``tools/power_gate_check.sh`` runs the bench with the checkers in the
+four-state simulator, once for each of the twelve runs of sign-off's bench
+(``POWER_GATE_RUNS`` gives other runs, one a line). It fails when a run fails
+or breaks a rule, when a run lacks one of the 233 summaries, has one it
+cannot parse or a kind with other than 9, 120, 32, 8 or 64 instances, and
+when no run gives some instance both a checked edge and a held cycle. A
+missing RTL folder or file, a simulator that is not found or does not start,
+and a run over 15 minutes (``POWER_GATE_TIMEOUT``) fail too. Every instance
+is reached, so none is listed as out of reach. ``make power-gate-check`` runs
+it on ``rtl/``, and ``POWER_GATE_RTL`` names another RTL folder.
+
+Power gate results
+------------------
+
+``RTL_DIR=rtl THREADS=4 tools/power_gate_check.sh`` passed all twelve runs on
+the RTL of commit ``10994d1`` in 15.0 s of wall time (60.1 s of user time),
+one or two seconds a run. The
+files were the 31 RTL files of design.json from ``rtl/``, the five models,
+the five bench files and the checks. Every run printed all 233 summaries with
+no failure. The table gives the sums over the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Instances
+     - Edges checked
+     - Cycles held
+     - Runs that reach every instance
+   * - SRAM clock
+     - 9
+     - 568,836
+     - 568,836
+     - all twelve
+   * - table word
+     - 120
+     - 351
+     - 351
+     - ``registers``
+   * - queue entry
+     - 32
+     - 532
+     - 532
+     - seven
+   * - FIFO slot
+     - 8
+     - 494
+     - 494
+     - eleven
+   * - delay copy
+     - 64
+     - 43,337
+     - 457
+     - ``reset_core``
+
+In ``workload`` each bank's SRAM gate passed 7,092 to 7,194 edges and the
+context RAM's 96, which matches the enabled shares of 22.3% and 0.3% in
+:doc:`spec` (section "Power"). Only ``registers`` writes all 120 table words
+and only ``reset_core`` writes back all 64 contexts. With ``+test=workload``
+alone the script failed, because that run writes no table word and writes
+back only 16 contexts.
+
+Each gate kind was then broken in two copies of ``rtl/``. In the first the
+gate's enable was tied to ``1'b1``. In the second the SRAM and queue gates
+took their enable from the request before its register, so they open and
+close a cycle early. The table word and FIFO slot gates took it through a
+new register, so they open a cycle late, and the delay copy gates lost the
+reset term of their enable. Each copy ran two runs that reach the gate, and
+the script failed on all ten, with both runs failing on every copy. The first
+broken rule of the first run is given below, without the ``srs_tracker_tb.dut``
+prefix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 48
+
+   * - Copy
+     - Runs
+     - Bench
+     - First failing line
+   * - SRAM gates open, in ``re_bank`` and ``ctx_ram``
+     - ``workload``, ``registers``
+     - both pass
+     - ``g_bank[0].u_bank.u_sram_gate_check.u_gate_rule.edge_allowed edge at
+       3.293 ns without chip_enable``
+   * - SRAM gates on ``write_enable | read_enable`` (bank) and ``request``
+       (context RAM)
+     - ``workload``, ``registers``
+     - both fail
+     - ``g_bank[0].u_bank.u_sram_gate_check.u_gate_rule.edge_allowed edge at
+       110.567 ns without chip_enable``
+   * - table word gates open
+     - ``registers``, ``fullscale``
+     - both fail
+     - ``u_sequencer.u_papr.u_papr_gate_checks.g_row_check[0].g_word_check[0].u_word_check.u_rule.edge_allowed
+       edge at 4.234 ns without a write to the word``
+   * - table word enable registered
+     - ``registers``, ``fullscale``
+     - both pass
+     - ``u_sequencer.u_papr.u_papr_gate_checks.g_row_check[0].g_word_check[0].u_word_check.u_rule.edge_allowed
+       edge at 1817.541 ns without a write to the word``
+   * - queue entry gates open
+     - ``workload``, ``errors``
+     - both fail
+     - ``u_sequencer.u_queue.u_queue_gate_checks.g_entry_check[0].u_entry_check.u_rule.edge_allowed
+       edge at 15.526 ns without a push into the entry``
+   * - queue entry gates on ``accepted``
+     - ``workload``, ``errors``
+     - both fail
+     - ``u_sequencer.u_queue.u_queue_gate_checks.g_entry_check[0].u_entry_check.u_rule.edge_allowed
+       edge at 91.747 ns without a push into the entry``
+   * - FIFO slot gates open
+     - ``workload``, ``errors``
+     - ``workload`` passes
+     - ``u_results.u_slot_gate_checks.g_slot_check[0].u_slot_check.u_rule.edge_allowed
+       edge at 15.526 ns without a record written to the slot``
+   * - FIFO slot enable registered
+     - ``workload``, ``errors``
+     - both fail
+     - ``u_results.u_slot_gate_checks.g_slot_check[0].u_slot_check.u_rule.edge_allowed
+       edge at 2215.584 ns without a record written to the slot``
+   * - delay copy gates open
+     - ``reset_core``, ``workload``
+     - both fail
+     - ``u_sequencer.u_copy_gate_checks.g_copy_check[0].u_copy_check.u_rule.edge_allowed
+       edge at 15.526 ns without reset or a write-back of the context``
+   * - delay copy gates without ``~rst_n``
+     - ``reset_core``, ``workload``
+     - ``workload`` passes
+     - ``u_sequencer.u_copy_gate_checks.g_copy_check[0].u_copy_check.u_rule.edge_given
+       no edge at 3.293 ns after a cycle with reset or a write-back of the
+       context``
+
+The early and late copies fail in both directions. For the registered table
+word enable the same word also reports ``no edge at 1816.600 ns``, the edge
+that the write needed. The copy without the reset term fails only through the
+missing edges, and the open copies only through the extra ones. Where the
+bench fails, the run ends at the bench's first failure, so the checks saw only
+the cycles before it. On the SRAM copy with the gates open the bench passes,
+because an edge with ``ce_in`` low only makes the macro's output unknown, and
+the output register has taken the word at that same edge.
+
+The script was also seen to fail on a copy of ``rtl/`` without
+``result_stream.sv``, on an RTL folder that does not exist, with a 1 s limit,
+with an unknown test name, on a checks file whose summaries read
+``held cycles`` (nine unparsed lines) and on one without the ``ctx_ram``
+bind (232 summaries). The last two ran from a copy of the project's root.
+
+The checks do not cover the following. They read each gate at its output,
+and for the SRAMs at the macro pin as well, so a gated register wired back to
+``clk`` or to another gate's clock is not seen. The bench holds ``scan_en`` at
+0, so a test enable tied to 0 passes, and shift is left to the scan shift
+simulation. The loops are sized by the specification's counts, so a gate of
+these kinds beyond them would go unchecked. The queue and FIFO rules are off
+in reset, and no rule checks the last cycle of a run. They run on the RTL in
+the four-state simulator only. The ten copies are edits made by hand and not
+the mutants that sign-off draws.
+
 Choices where the documents are silent
 ======================================
 
