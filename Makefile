@@ -61,12 +61,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
 
-# The release 1.1 layout is the ECO variant made from base in the ECO section
-# below. The views and the own checks of the final layout judge RELEASE_RESULTS,
-# which can be pointed at base to judge release 1.0.
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco
-RELEASE_RESULTS ?= $(ECO_RESULTS)
-RELEASE_SDC_DIR ?= $(BUILD)/eco/src/constraints
+# The views and the own checks of the final layout judge RELEASE_RESULTS.
+RELEASE_RESULTS ?= $(FLOW_RESULTS)
+RELEASE_SDC_DIR ?= constraints
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
 LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
 
@@ -344,47 +341,40 @@ sim:
 # the count is whole, but a step that needs a failed one is counted as failed
 # without running.
 TEST_LOGS = $(BUILD)/test
-TEST_FIRST_STEPS := eco-src
 TEST_BENCH_STEPS := bench
-TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check-eco model eco-equiv counter-saturation-synth \
-    place flow-check layout-check
+TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check model \
+    place flow-check layout-check counter-saturation-synth
 TEST_PLACED_STEPS := early equiv
-TEST_STEPS := $(TEST_FIRST_STEPS) $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
+TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
 
 TEST_THREADS.bench := 11
 TEST_THREADS.xcheck := 4
 TEST_THREADS.counter-saturation-rtl := 4
-TEST_THREADS.clock-gate-check-eco := 4
-TEST_THREADS.eco-equiv := 4
+TEST_THREADS.clock-gate-check := 4
+TEST_THREADS.power-gate-check := 4
 TEST_THREADS.counter-saturation-synth := 4
 TEST_THREADS.place := 4
 TEST_THREADS.flow-check := 4
 TEST_THREADS.early := 3
 
 # Steps whose result a step needs
-TEST_ECO_STEPS := bench xcheck counter-saturation-rtl clock-gate-check-eco eco-equiv counter-saturation-synth
-TEST_AFTER_PLACE := flow-check layout-check $(TEST_PLACED_STEPS)
-$(foreach step,$(TEST_ECO_STEPS),$(eval TEST_NEEDS.$(step) := eco-src))
+TEST_AFTER_PLACE := flow-check layout-check counter-saturation-synth $(TEST_PLACED_STEPS)
 $(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_NEEDS.$(step) := place))
 
-# Steps that run side by side must not refresh the same content stamp, so
-# every step is told that the patched copy is up to date, and the steps after
-# place that the placed design is.
-TEST_ECO_BUILT = -o $(ECO_DESIGN)
+# Steps that run side by side must not refresh the same content stamp, so the
+# steps after place are told that the synthesized and placed design is up to date.
 TEST_PLACED_BUILT := $(foreach file,$(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.odb.def 3_place.odb.v),-o $(file))
-$(foreach step,$(filter-out $(TEST_FIRST_STEPS),$(TEST_STEPS)),$(eval TEST_ARGS.$(step) = $$(TEST_ECO_BUILT)))
-$(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_ARGS.$(step) += $(TEST_PLACED_BUILT)))
+$(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_ARGS.$(step) = $(TEST_PLACED_BUILT)))
 
-bench: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
 	python3 scripts/check_layout.py $(FLOW_RESULTS)/3_place.odb.def --netlist $(SYNTH_NETLIST)
 
 # Order of the lanes
 test_chain = $(if $(word 2,$(1)),$(eval $(TEST_LOGS)/$(word 2,$(1)).done: | $(TEST_LOGS)/$(word 1,$(1)).done)$(call test_chain,$(wordlist 2,$(words $(1)),$(1))))
-$(call test_chain,$(TEST_FIRST_STEPS) $(TEST_FLOW_STEPS))
-$(call test_chain,$(TEST_FIRST_STEPS) $(TEST_BENCH_STEPS))
+$(call test_chain,$(TEST_FLOW_STEPS))
 $(foreach step,$(TEST_PLACED_STEPS),$(eval $(TEST_LOGS)/$(step).done: | $(TEST_LOGS)/$(lastword $(TEST_FLOW_STEPS)).done))
 $(foreach step,$(TEST_STEPS),$(eval $(TEST_LOGS)/$(step).done: $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_NEEDS.$(step)))))
 
@@ -419,115 +409,6 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release 1.1 functional ECO
-# Release 1.0's database above is built from the frozen sources. The ECO copies
-# the sources into the build folder, applies the patches in eco/ to the copy,
-# synthesizes it, and brings the changed logic into the routed 1.0 database.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-ECO_DESIGN := $(ECO_SRC)/design.json
-
-.PHONY: eco-src eco-synth
-eco-src: $(ECO_DESIGN)
-
-$(STAMPS)/eco_src.sha256: FORCE
-	$(call refresh_stamp,design.json $(ECO_SOURCES) $(ECO_PATCHES),true)
-
-# The copy gets its own design.json, whose sources are the patched copies.
-$(ECO_DESIGN): $(STAMPS)/eco_src.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) > $@
-
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/srs_tracker.v
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(STAMPS)/eco_synth.sha256: $(ECO_DESIGN) FORCE
-	$(call refresh_stamp,$(ECO_RTL_FILES) $(ECO_SRC)/constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
-
-$(ECO_SYNTH_NETLIST): $(STAMPS)/eco_synth.sha256
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(SYNTH_RUN) $(ECO_SYNTH_DIR) $(ECO_SRC)/constraints/func.sdc $(ECO_RTL_FILES) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	if grep -E '$(SYNTH_LOG_FAULTS)' $(ECO_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
-	cat $(ECO_SYNTH_DIR)/cells_by_unit.txt
-
-# Patched RTL against its synthesized netlist
-ECO_EQUIV_DIR = $(shell mkdir -p $(ECO_DIR) && realpath $(ECO_DIR))/equiv
-
-.PHONY: eco-equiv
-eco-equiv: $(ECO_SYNTH_NETLIST)
-	$(call equiv_job,$(ECO_EQUIV_DIR),$(ECO_SYNTH_NETLIST),$(abspath $(ECO_SYNTH_DIR))/stages,$(ECO_RTL_FILES))
-
-# ECO layout
-# The change list comes from comparing the routed 1.0 netlist with the
-# synthesized patch. The layout variant eco starts from a copy of the routed
-# 1.0 database, takes the changes with every 1.0 cell locked, and is then
-# repaired by the same post-route ECO stage as 1.0 and finished as 1.0 was.
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-ECO_CHANGES := $(ECO_PATCH_DIR)/changes.tcl
-ECO_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/eco
-ECO_FLOW_MAKE = ECO_CHANGES=$(abspath $(ECO_CHANGES)) ECO_PROCS=$(CURDIR)/flow/eco/eco_procs.tcl \
-    $(FLOW_MAKE) FLOW_VARIANT=eco SDC_FILE=$(abspath $(ECO_SRC))/constraints/func.sdc \
-    SHIFT_SDC_FILE=$(abspath $(ECO_SRC))/constraints/shift.sdc
-
-.PHONY: eco-patch eco-layout eco-final
-eco-patch: $(ECO_CHANGES)
-
-$(STAMPS)/eco_patch.sha256: $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.gds FORCE
-	$(call refresh_stamp,eco/cone_copy.py $(ECO_SYNTH_NETLIST) $(FLOW_RESULTS)/6_final.v $(SLOW_LIBS),true)
-
-$(ECO_CHANGES): $(STAMPS)/eco_patch.sha256
-	rm -rf $(ECO_PATCH_DIR)
-	mkdir -p $(ECO_PATCH_DIR)
-	python3 eco/cone_copy.py --old $(FLOW_RESULTS)/6_final.v --new $(ECO_SYNTH_NETLIST) \
-	    $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --hold scan_en \
-	    --tcl $@.new --report $(ECO_PATCH_DIR)/report.txt --removed $(ECO_PATCH_DIR)/removed.txt
-	mv $@.new $@
-
-eco-layout: $(ECO_RESULTS)/5_4_eco.odb
-
-$(STAMPS)/eco_layout.sha256: $(ECO_CHANGES) FORCE
-	$(call refresh_stamp,$(ECO_CHANGES) eco/functional_eco.tcl $(wildcard flow/eco/*.tcl) flow/config.mk \
-	    $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc $(FLOW_RESULTS)/6_final.odb tools/tools.mk,$(PNR_VERSION))
-
-$(ECO_RESULTS)/5_3_fillcell.odb: $(STAMPS)/eco_layout.sha256
-	rm -rf $(FLOW_WORK)/{results,logs,reports,objects}/asap7/srs_tracker/eco
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/1_0_final.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/1_0_final.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl RUN_LOG_NAME_STEM=5_3_functional_eco
-	grep -q 'FLW-0983' $(ECO_LOGS)/5_3_functional_eco.log
-
-$(ECO_RESULTS)/5_4_eco.odb: $(ECO_RESULTS)/5_3_fillcell.odb
-	rm -f $@
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q 'FLW-0960' $(ECO_LOGS)/5_4_eco.log
-	cp $@ $(ECO_RESULTS)/5_route.odb
-
-eco-final: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_4_eco.odb
-	$(ECO_FLOW_MAKE) do-finish do-gds
-
-# The routed ECO netlist against the synthesized patch, register by register
-# A proof from reset against the patched RTL cannot tell a saturating counter
-# from a wrapping one, since they part only after 2^32 events: it passed the
-# 1.0 netlist too. Paired registers compare every next state at once.
-ECO_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_DIR) && realpath $(ECO_DIR))/routed_equiv
-
-.PHONY: eco-routed-equiv
-eco-routed-equiv: $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
-	$(call netlist_equiv_job,$(ECO_ROUTED_EQUIV_DIR),$(abspath $(ECO_SYNTH_NETLIST)),$(ECO_RESULTS)/6_final.v)
-
 # Full sign-off from a clean checkout
 # Own checks of what sign-off does not measure
 clock-report: $(RELEASE_RESULTS)/6_final.gds
@@ -546,24 +427,22 @@ scan-shift: $(RELEASE_RESULTS)/6_final.gds
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
 # four-state run: no control output unknown after reset
-# The four-state run plays the release 1.1 RTL, the patched copy.
-xcheck: $(ECO_DESIGN)
-	RTL_DIR=$(abspath $(ECO_SRC))/rtl WORK_DIR=$(abspath $(BUILD))/xcheck tools/xcheck.sh
+xcheck:
+	RTL_DIR=$(CURDIR)/rtl WORK_DIR=$(abspath $(BUILD))/xcheck tools/xcheck.sh
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
-    eco-routed-equiv counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
-    clock-gate-check-eco constraints-read-check
+    counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
+    clock-gate-check power-gate-check constraints-read-check power-equiv leakage-report ready-outputs
 
-# Release 1.1 is signed off on the ECO layout, with the ECO's configuration.
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
-# runs at a time. SIGNOFF_ARGS adds --release for a release run.
-ECO_SIGNOFF_CONFIG := signoff/srs_tracker_eco.toml
+# runs at a time. SIGNOFF_ARGS adds --release for a release run. The frozen
+# check compares pins and outline with the final DEF of release 1.1.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_eco
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker
 
-signoff: final eco-final views
-	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
+signoff: final views $(RELEASE_1V1_DEF)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
@@ -574,42 +453,41 @@ signoff: final eco-final views
 # Counter saturation case
 # Its own bench preloads each status counter just below the top from inside the
 # design, which sign-off's bench may not do, then drives the counter's event at
-# the ports. The routed netlist is made by the ECO layout run.
+# the ports.
 COUNTER_DIR ?= $(BUILD)/counter_saturation
-ECO_ROUTED_NETLIST ?= $(FLOW_WORK)/results/asap7/srs_tracker/eco/6_final.v
 
 .PHONY: counter-saturation counter-saturation-rtl counter-saturation-synth counter-saturation-routed
 counter-saturation: counter-saturation-rtl counter-saturation-synth
 
-counter-saturation-rtl: $(ECO_DESIGN)
-	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_SRC)/rtl
+counter-saturation-rtl:
+	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh rtl
 
-counter-saturation-synth: $(ECO_SYNTH_NETLIST)
-	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_SYNTH_NETLIST)
+counter-saturation-synth: $(SYNTH_NETLIST)
+	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(SYNTH_NETLIST)
 
-counter-saturation-routed: $(ECO_RESULTS)/6_final.gds
-	WORK_DIR=$(abspath $(COUNTER_DIR))/routed THREADS=$(THREADS) tools/counter_saturation.sh $(ECO_ROUTED_NETLIST)
+counter-saturation-routed: $(RELEASE_RESULTS)/6_final.gds
+	WORK_DIR=$(abspath $(COUNTER_DIR))/routed THREADS=$(THREADS) tools/counter_saturation.sh $(RELEASE_RESULTS)/6_final.v
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR) $(FLOW_CHECK_DIR) $(VIEWS) $(STAMPS)
 
 # Constraints read check
-# The frozen constraints and the copy patched for release 1.1 are read several
-# times into the final layout, in both modes, and must leave the same port
-# delays. The frozen set must warn that a second read drops the hclk delays on
-# the scan controls, and the patched set must read without a warning.
-CONSTRAINTS_PATCH := eco/constraints.patch
+# The constraints of release 1.0, taken from its commit, and the present ones,
+# which clear the hclk delays of the scan controls before the core lines, are
+# read several times into the final layout, in both modes, and must leave the
+# same port delays. The 1.0 set must warn that a second read drops the hclk
+# delays on the scan controls, and the present set must read without a warning.
+RELEASE_1V0_COMMIT := a5f277fcaf1afa530f6ad535f74bfc03d5b29133
 CONSTRAINTS_READ_DIR ?= $(BUILD)/constraints_read
 CONSTRAINTS_READ_THREADS ?= 2
 
 .PHONY: constraints-read-check
-constraints-read-check: $(CONSTRAINTS_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
-	rm -rf $(CONSTRAINTS_READ_DIR)/patched
-	mkdir -p $(CONSTRAINTS_READ_DIR)/patched
-	cp -r constraints $(CONSTRAINTS_READ_DIR)/patched/
-	patch -p1 --no-backup-if-mismatch -d $(CONSTRAINTS_READ_DIR)/patched < $(CONSTRAINTS_PATCH)
-	THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh constraints $(CONSTRAINTS_READ_DIR)/patched/constraints \
-	    $(CONSTRAINTS_READ_DIR)/sessions $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+constraints-read-check: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef
+	rm -rf $(CONSTRAINTS_READ_DIR)/release_1v0
+	mkdir -p $(CONSTRAINTS_READ_DIR)/release_1v0
+	git archive $(RELEASE_1V0_COMMIT) constraints | tar -x -C $(CONSTRAINTS_READ_DIR)/release_1v0
+	THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh $(CONSTRAINTS_READ_DIR)/release_1v0/constraints constraints \
+	    $(CONSTRAINTS_READ_DIR)/sessions $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef
 
 # Clock gate checks
 # Assertions bound into the RTL hold the bank, tap and loop update gates shut
@@ -620,9 +498,102 @@ constraints-read-check: $(CONSTRAINTS_PATCH) $(FLOW_RESULTS)/6_final.odb $(FLOW_
 CLOCK_GATE_DIR ?= $(BUILD)/clock_gates
 CLOCK_GATE_RTL ?= rtl
 
-.PHONY: clock-gate-check clock-gate-check-eco
+.PHONY: clock-gate-check
 clock-gate-check:
 	RTL_DIR=$(CLOCK_GATE_RTL) WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/rtl THREADS=$(THREADS) tools/clock_gate_check.sh
 
-clock-gate-check-eco: $(ECO_DESIGN)
-	RTL_DIR=$(ECO_SRC)/rtl WORK_DIR=$(abspath $(CLOCK_GATE_DIR))/eco THREADS=$(THREADS) tools/clock_gate_check.sh
+# Power gate checks
+# Assertions bound into the RTL hold each gate that version 1.2 adds for power
+# to its closing rule in both directions: an edge only at the end of a cycle
+# that the rule names, and an edge at the end of every such cycle.
+POWER_GATE_DIR ?= $(BUILD)/power_gates
+POWER_GATE_RTL ?= rtl
+
+.PHONY: power-gate-check
+power-gate-check:
+	RTL_DIR=$(POWER_GATE_RTL) WORK_DIR=$(abspath $(POWER_GATE_DIR))/rtl THREADS=$(THREADS) tools/power_gate_check.sh
+
+# Release 1.1, rebuilt from its commit
+# Version 1.2 keeps the pins and outline of 1.1, and sign-off's frozen check
+# compares them with the final DEF of 1.1. That DEF is rebuilt here from the
+# release commit of 1.1, in a build folder of its own, by that commit's own
+# Makefile.
+RELEASE_1V1_COMMIT := 53b994068d1243a917655b143daa32b5d24bc6d6
+RELEASE_1V1_DIR := $(BUILD)/release_1v1
+RELEASE_1V1_DEF := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker/eco/6_final.def
+RELEASE_1V1_THREADS := 8
+
+.PHONY: release-1v1
+release-1v1: $(RELEASE_1V1_DEF)
+
+$(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT):
+	rm -rf $(RELEASE_1V1_DIR)/src
+	mkdir -p $(RELEASE_1V1_DIR)/src
+	git archive $(RELEASE_1V1_COMMIT) | tar -x -C $(RELEASE_1V1_DIR)/src
+	touch $@
+
+$(RELEASE_1V1_DEF): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1V1_DIR)/src BUILD=$(abspath $(RELEASE_1V1_DIR))/build \
+	    THREADS=$(RELEASE_1V1_THREADS) eco-final
+
+RELEASE_1V1_RESULTS := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker
+ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Leakage at SS, release 1.1 against this layout
+# One script sums the Liberty leakage of every cell of each routed layout at
+# SS, in a session of its own, and this layout may leak no more than 1.1.
+LEAKAGE_DIR ?= $(BUILD)/leakage
+
+.PHONY: leakage-report
+leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
+	rm -rf $(LEAKAGE_DIR)
+	mkdir -p $(LEAKAGE_DIR)
+	for layout in release_1v1:$(RELEASE_1V1_RESULTS)/eco release_1v2:$(RELEASE_RESULTS); do \
+	    LEAKAGE_PLATFORM=$(ASAP7_PLATFORM) LEAKAGE_DB=$${layout#*:}/6_final.odb LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR))/$${layout%%:*}.txt \
+	        $(PNR_RUN) scripts/leakage.tcl > $(LEAKAGE_DIR)/$${layout%%:*}.log 2>&1 \
+	        || { tail -5 $(LEAKAGE_DIR)/$${layout%%:*}.log; exit 1; }; \
+	done
+	python3 scripts/compare_figures.py --at-most leakage_total_mw \
+	    $(LEAKAGE_DIR)/release_1v2.txt $(LEAKAGE_DIR)/release_1v1.txt
+
+# Reset-gated ready outputs in releases 1.0, 1.1 and this layout
+# s_axis_re_tready and cmd_ready are forced low by the core reset. The 1.1
+# ECO loaded that net and gave away about 50 ps of their margin, so their
+# setup slack at SS is read on all three layouts with the same constraints.
+READY_DIR ?= $(BUILD)/ready_outputs
+READY_PORTS := s_axis_re_tready cmd_ready
+
+.PHONY: ready-outputs
+ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
+	rm -rf $(READY_DIR)
+	mkdir -p $(READY_DIR)
+	for layout in release_1v0:$(RELEASE_1V1_RESULTS)/base release_1v1:$(RELEASE_1V1_RESULTS)/eco release_1v2:$(RELEASE_RESULTS); do \
+	    READY_PLATFORM=$(ASAP7_PLATFORM) READY_DB=$${layout#*:}/6_final.odb READY_SPEF=$${layout#*:}/6_final.spef \
+	    READY_SDC=constraints/func.sdc READY_PORTS='$(READY_PORTS)' READY_OUT=$(abspath $(READY_DIR))/$${layout%%:*}.txt \
+	        $(PNR_RUN) scripts/ready_outputs.tcl > $(READY_DIR)/$${layout%%:*}.log 2>&1 \
+	        || { tail -5 $(READY_DIR)/$${layout%%:*}.log; exit 1; }; \
+	    sed "s/^/$${layout%%:*} /" $(READY_DIR)/$${layout%%:*}.txt; \
+	done
+	python3 scripts/compare_figures.py --at-least slack \
+	    $(READY_DIR)/release_1v2.txt $(READY_DIR)/release_1v1.txt
+
+# Power changes against release 1.1
+# The synthesized netlist is proved equal to a synthesis of the 1.1 sources,
+# register by register, with clock gates taken as enables and the scan
+# controls at 0. The SRAM clock pins cannot be paired, because 1.1 clocks the
+# macros in every cycle and 1.2 only in the cycles with the chip enable set, so
+# the proof runs on a copy whose macro clock pins are joined to clk again, and
+# the power gate check stands in for them.
+RELEASE_1V1_SYNTH := $(RELEASE_1V1_DIR)/build/eco/synth/srs_tracker.v
+POWER_EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/power_equiv
+
+$(RELEASE_1V1_SYNTH): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1V1_DIR)/src BUILD=$(abspath $(RELEASE_1V1_DIR))/build \
+	    THREADS=$(RELEASE_1V1_THREADS) eco-synth
+
+.PHONY: power-equiv
+power-equiv: EQUIV_NETLISTS_JOB := tools/eqcheck_power.yaml
+power-equiv: $(SYNTH_NETLIST) $(RELEASE_1V1_SYNTH)
+	mkdir -p $(BUILD)/power_equiv_input
+	python3 scripts/join_sram_clocks.py $(SYNTH_NETLIST) -o $(BUILD)/power_equiv_input/srs_tracker.v
+	$(call netlist_equiv_job,$(POWER_EQUIV_DIR),$(abspath $(RELEASE_1V1_SYNTH)),$(abspath $(BUILD))/power_equiv_input/srs_tracker.v)
