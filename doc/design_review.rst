@@ -188,3 +188,124 @@ Second review
        the first symbol seen counts as started, so its commands are late.
      - ``reset_core``: reset in mid-symbol with the symbol's command held
        valid through the reset.
+
+Review of the power plan
+========================
+
+Version 1.2 changes the microarchitecture for power (see :doc:`spec`, "Clock,
+power and test"), so its plan was reviewed in the same way, by a reviewer with
+only the requirements, the specification and the plan. Cases P1 to P12 below
+were worked through the plan, and the plan was fixed before the RTL changed,
+except P11, which was taken into the RTL after the first four changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A table word's hold multiplexer is dropped, so with ``scan_en`` at 1
+       and no table write the word loads the write data, where 1.1 holds.
+       A proof against 1.1 that leaves ``scan_en`` free fails at all 3,600
+       table flops.
+     - breaks
+     - The proof against 1.1 holds ``scan_en`` and ``scan_mode`` at 0, and
+       the scan shift simulation covers shift.
+     - ``make power-equiv``; ``make scan-shift``.
+   * - P2
+     - Slot 5 holds a record when ``rst_n`` falls. If 1.1 reset the slot, the
+       gated slot would keep the record and differ from 1.1.
+     - risks
+     - The plan states which gated registers have a reset. The table words,
+       queue entries and FIFO slots have none in 1.1. The delay copies do, so
+       the core reset opens their gates.
+     - ``make power-equiv``; the delay copy rule of the power gate check;
+       ``reset_core``, ``reset_both``; the four-state run.
+   * - P3
+     - An ``ICGx1`` into an SRAM clock pin (about 30 fF) takes 168 ps at SS
+       with a 348 ps transition, against 43 ps for a leaf buffer, so the
+       macros' clocks lag the registers and their inputs need more hold.
+     - risks
+     - The SRAM clock gates take the place of the pin buffers of 1.1 and are
+       swapped for a cell as fast as a leaf (``ICGx8DC``) in the clock tree
+       step. The first layout, with ``ICGx1``, showed the pins 120 ps late
+       at SS.
+     - ``make clock-report`` (SRAM pin arrivals); sign-off clocks and slack.
+   * - P4
+     - 169 gated branches more in the tree, with no 1.1 figures in the plan
+       to judge the skew and port window margin against.
+     - risks
+     - The plan gives the 1.1 insertion, skew and port register figures and
+       the margin left.
+     - ``make clock-report``; sign-off clocks.
+   * - P5
+     - The SRAM Liberty charges per clock edge, not per access, and the
+       limits add 35.0 mW for the macros on top. 20.6 of the expected
+       saving is in a stand-in model's clock term, and on a per-access
+       reading the flop changes alone give 9.1 to 11.9 mW of 93.9 mW.
+     - risks
+     - The plan says where the SRAM saving lies and gives the saving
+       without it. The delay copies (P11) were added, so the flop side
+       alone is expected to give 11.0 to 14.3 mW, 12% to 15%.
+     - The 1.2 power breakdown by kind in runs/, against 1.1.
+   * - P6
+     - Without activity on the new gated nets the analysis would carry full
+       clock activity through the gates.
+     - minor
+     - Sign-off's power check simulates the final netlist and needs the
+       activity of 95% of the pins, clock pins included.
+     - Sign-off power; the SRAM clock edges in the 1.2 breakdown.
+   * - P7
+     - A queue enable made of the write pointer decode alone would load the
+       free entry in every cycle.
+     - minor
+     - Every enable is the write and the decode together, as the closing
+       rules state.
+     - The power gate check; ``make power-equiv``.
+   * - P8
+     - In shift every gate is open, and chains stitched by location cross
+       into and out of the gated groups, with up to 44 ps between branches
+       at FF against about 26 ps of hold margin on a scan link.
+     - minor
+     - The flow repairs hold in both modes at FF.
+     - Sign-off slack, shift at FF; ``make scan-shift`` on the routed netlist.
+   * - P9
+     - With the SRAM clock gated, a macro's read data holds instead of going
+       unknown after an idle edge, so a bank output register that loads a
+       cycle late would no longer fail the bench.
+     - minor
+     - The bank output register's gate rule (an edge only in the second
+       cycle after a read request) is already asserted.
+     - The clock gate check (bank output rule).
+   * - P10
+     - A table write in the cycle that a pass setup reads the same row has no
+       stated outcome.
+     - minor
+     - :doc:`interface` states it (the old word in that cycle, the new one
+       after). Gating does not change it.
+     - Not run: the bench writes the table before its short passes.
+   * - P11
+     - The delay copies change only at write-backs and reset, so a gate
+       keeps their 1.1 values and saves about 1.7 mW, which the plan had set
+       aside for the wrong reason.
+     - minor
+     - One gate for each of the 64 copies, opened by the core reset or a
+       write-back of its context.
+     - The power gate check; ``make power-equiv``.
+   * - P12
+     - The clock plan still listed gates only at the bank outputs, lanes,
+       taps and update, with SRAM pins on the register tree.
+     - minor
+     - The clock plan names every gated group and the SRAM gates.
+     - Not a run.
+
+The reviewer also worked the closing rules through back-to-back reads, a
+write then a read, a push and a pop of one entry in one cycle and a slot
+being read out, the enable paths at 941 ps and the four-state start-up, and
+found them sound. Not checked in that review: the RTL, the scripts and the
+testbench.
+

@@ -426,6 +426,10 @@ Where requests meet
        has read its last word
    * - a command and the first beat of its symbol in the same cycle
      - the command is late
+   * - a low-PAPR table write and a pass setup that reads the same row
+     - the write takes effect at the end of its cycle, so a setup that takes
+       the row in that cycle uses the old word and a later one the new word.
+       Firmware writes the table before it sends a command of a short length
    * - records of passes and errors
      - they leave in command order; a record is only issued with room for it
        in the result FIFO

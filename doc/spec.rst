@@ -602,7 +602,7 @@ Clock, power and test
 =====================
 
 The clock enters at the north centre. The SRAM clock pins hang on the
-register tree, not on a separate macro tree. Insertion delay is at most
+register tree through their clock gates, not on a separate macro tree. Insertion delay is at most
 350 ps and skew at most 80 ps for every sink, SRAM pins included, in each mode
 at SS and FF. Port budgets count from the mean clock arrival at the block's
 registers, and the port registers are ungated, so they stay within 30 ps of
@@ -616,7 +616,9 @@ The static IR drop is at most 3% on each rail, with 4 mW for each
 Flops are LVT, and SLVT cells are at most 32% of the routed netlist's standard
 cells. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``, at the bank output registers, each lane, each tap
-and the update pipeline. Flops are swapped to scan flops after the floorplan
+and the update pipeline, and from version 1.2 at each SRAM's clock pin, each
+low-PAPR table word, each command queue entry, each result FIFO slot and each
+delay copy (see the table of clock gates below). Flops are swapped to scan flops after the floorplan
 and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
 reset synchronizer stays out of the chains.
 
@@ -704,19 +706,48 @@ a port's timing or a value seen at the ports.
        written to that slot
      - 1,024 flops, 1.31 mW
      - 1.3 mW
-     - as for the queue
+     - the enable is a record write and a decode of the write count
+   * - one gate on each context's delay copy (64 gates), enabled by the
+       core reset or a write-back to that context
+     - 1,280 flops, 1.71 mW
+     - 1.7 mW
+     - the reset must open the gates, since the copies are cleared by it
    * - clock tree leaves behind the new gates
-     - 10.1 mW in 973 leaf buffers, 28% of whose flops are gated above
-     - up to 2.8 mW (estimate)
-     - insertion and skew with 169 new gates in the tree
+     - 10.1 mW in 973 leaf buffers, 33% of whose flops are gated above
+     - up to 3.3 mW (estimate)
+     - insertion and skew with 233 new gates in the tree
 
-The first change alone covers the target, and the four together are
-expected to give about 30 mW, for about 85 mW in all. The delay copies, the
-gather network's transport register (1,024 flops, 1.51 mW, changing in 7.6%
-of cycles) and the bank input data registers (1,024 flops, 1.58 mW) are
-further candidates that are not taken, because the transport and data
-registers would then hold values that differ from 1.1 in cycles whose value
-nothing uses, which a register-by-register proof cannot pair.
+The first change alone covers the target, and the five together are
+expected to give 32 to 35 mW, for 80 to 83 mW in all. Note that the SRAM
+saving lies in the clock term of the macros' Liberty, a stand-in model, while
+the 35.0 mW that the limits add for the macros stays. Without the SRAM term
+1.1 would read 93.9 mW, and the flop and leaf changes alone are expected to
+save 11.0 to 14.3 mW of it, 12% to 15%, so the plan meets the target on
+either reading. The gather network's transport register (1,024 flops,
+1.51 mW, changing in 7.6% of cycles) and the bank input data registers (1,024
+flops, 1.58 mW) are further candidates that are not taken, because they would
+then hold values that differ from 1.1 in cycles whose value nothing uses,
+which a register-by-register proof cannot pair.
+
+Every new gate opens exactly where 1.1 loads its registers, so the gated
+registers hold the same value as in 1.1 in every cycle with ``scan_en`` low.
+The table words, queue entries and FIFO slots have no reset in 1.1 (the queue
+and FIFO are cleared through their pointers, valid flags and status), and the
+delay copies are cleared by the core reset, which therefore opens their gates.
+In shift every gate is open, and a word whose hold multiplexer is gone then
+loads its data input, so the proof against 1.1 holds ``scan_en`` and
+``scan_mode`` at 0 and the scan shift simulation covers shift.
+
+The macros' clock pins no longer hang on the register tree through a buffer
+of their own. Their gates take the place of those buffers, driven from the
+input net of the nearest ungated leaf beside the macro's clock pin, and are
+sized like a leaf buffer in the clock tree step, because an ``ICGx1`` would
+take about 170 ps at SS into the pin's 25 fF. The other gates drive a root
+buffer of the branch that the tree builder makes below them. In 1.1 the tree
+had 232.9 to 275.4 ps of insertion and 42.5 ps of skew at SS (153.8 to
+189.1 ps and 35.3 ps at FF), and the port registers were within 16.9 ps of
+the mean, so the new gates have 37 ps of the skew cap and 13 ps of the port
+window to spend.
 
 Clock gates
 -----------
@@ -724,7 +755,7 @@ Clock gates
 With ``scan_en`` low, the bank, tap and update gates close whenever their unit
 has nothing to do. The table gives the cycles at whose end each gate passes
 an edge. Outside reset it passes no edge at the end of any other cycle. The
-last four rows are the gates that version 1.2 adds for power. Each of them
+last five rows are the gates that version 1.2 adds for power. Each of them
 passes exactly the edges at which its registers or its macro take a new value,
 so its registers hold the same values as in 1.1 in every cycle.
 
@@ -757,6 +788,9 @@ so its registers hold the same values as in 1.1 in every cycle.
        checks (its command, symbol and length; the status has its own clock)
    * - result FIFO slot, one for each of the eight slots
      - the cycle in which a result record is written into that slot
+   * - delay copy, one for each of the 64 contexts
+     - a cycle in which the core is in reset, or in which the update writes
+       that context back
 
 A lane's gate stays open for the eight cycles after each issue, while the
 lane's products are in flight. The lane's residues (the base-sequence residue
