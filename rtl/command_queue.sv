@@ -174,9 +174,12 @@ module command_queue (
   end
 
   // ring
-  command_t   entry_command [DEPTH];
-  logic [6:0] entry_symbol [DEPTH];
-  logic [2:0] entry_length [DEPTH];
+  // The gated entry fields are packed, so that their per-entry clocks do not
+  // make them a memory with 32 write clocks, which equivalence provers cannot
+  // model.
+  command_t [DEPTH-1:0] entry_command;
+  logic [DEPTH-1:0][6:0] entry_symbol;
+  logic [DEPTH-1:0][2:0] entry_length;
   logic [1:0] entry_status [DEPTH];
   logic [DEPTH-1:0] entry_valid;
   logic [DEPTH-1:0] entry_bound;

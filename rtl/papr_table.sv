@@ -17,7 +17,9 @@ module papr_table (
 
   localparam int ROWS = 30;
 
-  logic [119:0] table_row [ROWS];
+  // Packed, so that the per-word clocks do not make the table a memory with
+  // 120 write clocks, which equivalence provers cannot model.
+  logic [ROWS-1:0][119:0] table_row;
 
   // Rows are not reset: firmware fills the table before the first short sequence.
   // Each 32-bit word is clocked only by a write to it.

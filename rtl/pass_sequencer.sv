@@ -128,7 +128,9 @@ module pass_sequencer (
   end
 
   // delay copies
-  logic [19:0] delay_copy [CONTEXTS];
+  // Packed, so that the per-copy clocks do not make the copies a memory with
+  // 64 write clocks, which equivalence provers cannot model.
+  logic [CONTEXTS-1:0][19:0] delay_copy;
   logic [19:0] copy_read;
   logic [19:0] head_delay;
 

@@ -19,7 +19,9 @@ module result_stream (
 
   // Records arrive whole and are never refused: the sequencer holds a credit
   // for each one from pass issue.
-  logic [127:0] slot [SLOTS];
+  // Packed, so that the per-slot clocks do not make the slots a memory with
+  // eight write clocks, which equivalence provers cannot model.
+  logic [SLOTS-1:0][127:0] slot;
   logic [3:0]   write_count;
   logic [3:0]   read_count;
   logic         read_beat;
