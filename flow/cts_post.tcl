@@ -161,6 +161,48 @@ foreach gate [$block getInsts] {
 }
 puts "Gated roots moved beside their gates: $moved"
 
+# gated branches in LVT
+# The tree builder gives every gated branch a BUFx24 root and leaves of its
+# own, all SLVT, so the 233 gates of version 1.2, over groups of 20 to 128
+# flops, brought 1,900 buffers whose SS leakage put the block above 1.1's.
+# Below a gate the buffers turn LVT, which leaks a sixth as much, and a root
+# drives at most a few leaves, so a BUFx24 root becomes a BUFx12. The branch
+# gets later by the slower buffers, and the repair after this sees it.
+set db [ord::get_db]
+set swapped 0
+foreach gate [$block getInsts] {
+  if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} continue
+  set nets [list $gated_net]
+  set level 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        set name [[$buffer getMaster] getName]
+        if {![regexp {^(BUF[^_]*)_ASAP7_75t_(SL|L|R)$} $name -> size vt]} continue
+        if {$level == 0 && $size eq "BUFx24"} { set size BUFx12 }
+        set master [$db findMaster ${size}_ASAP7_75t_L]
+        if {$master eq "NULL"} {
+          utl::error FLW 947 "No LVT cell ${size}_ASAP7_75t_L for [$buffer getName]."
+        }
+        if {$master ne [$buffer getMaster]} {
+          $buffer swapMaster $master
+          incr swapped
+        }
+        lappend next [output_net $buffer]
+      }
+    }
+    set nets $next
+    incr level
+  }
+}
+puts "Buffers below clock gates made LVT: $swapped"
+
 # root nets at double spacing
 # Double width is no legal width on ASAP7 (the M4 width table goes 24, 120, 216 nm),
 # and the router draws such wires at the least width and without the rule's spacing.

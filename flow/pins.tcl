@@ -31,3 +31,30 @@ foreach {region patterns} [list \
   set names [lmap port [get_ports $patterns] { get_full_name $port }]
   set_io_pin_constraint -pin_names $names -region $region
 }
+
+# Pins of release 1.1
+# Version 1.2 is pin-compatible with 1.1, so every signal pin gets the layer and
+# rectangle that 1.1 has, from the list that make pin-list writes from the final
+# DEF of 1.1, and is fixed (FIRM). The pin placer then has no pin left to place.
+source [file join [file dirname [info script]] pins_1v1.tcl]
+set tech [[ord::get_db] getTech]
+foreach pin $released_pins {
+  lassign $pin name layer_name x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 948 "Port $name of release 1.1 is not in the design."
+  }
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer_name] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus FIRM
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
+}
+if {$signal_ports != [llength $released_pins]} {
+  utl::error FLW 949 "The design has $signal_ports signal ports and release 1.1 has [llength $released_pins]."
+}
+puts "Pins of release 1.1 placed: [llength $released_pins]"
