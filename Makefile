@@ -432,7 +432,7 @@ xcheck:
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
-    clock-gate-check power-gate-check constraints-read-check power-equiv leakage-report ready-outputs
+    clock-gate-check power-gate-check constraints-read-check power-equiv leakage-report ready-outputs pin-list-check
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time. SIGNOFF_ARGS adds --release for a release run. The frozen
@@ -584,7 +584,12 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
 # macros in every cycle and 1.2 only in the cycles with the chip enable set, so
 # the proof runs on a copy whose macro clock pins are joined to clk again, and
 # the power gate check stands in for them.
+# The arrays that 1.2 packs, so that their gated elements are no memory, keep
+# unpacked names in 1.1; a copy of its netlist takes the packed ones.
 RELEASE_1V1_SYNTH := $(RELEASE_1V1_DIR)/build/eco/synth/srs_tracker.v
+PACKED_ARRAYS := u_sequencer.u_papr.table_row=120 u_sequencer.u_queue.entry_command=64 \
+    u_sequencer.u_queue.entry_symbol=7 u_sequencer.u_queue.entry_length=3 u_results.slot=128 \
+    u_sequencer.delay_copy=20
 POWER_EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/power_equiv
 
 $(RELEASE_1V1_SYNTH): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
@@ -595,5 +600,21 @@ $(RELEASE_1V1_SYNTH): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
 power-equiv: EQUIV_NETLISTS_JOB := tools/eqcheck_power.yaml
 power-equiv: $(SYNTH_NETLIST) $(RELEASE_1V1_SYNTH)
 	mkdir -p $(BUILD)/power_equiv_input
+	python3 scripts/flatten_register_names.py $(RELEASE_1V1_SYNTH) -o $(BUILD)/power_equiv_input/release_1v1.v \
+	    $(foreach array,$(PACKED_ARRAYS),--array $(array))
 	python3 scripts/join_sram_clocks.py $(SYNTH_NETLIST) -o $(BUILD)/power_equiv_input/srs_tracker.v
-	$(call netlist_equiv_job,$(POWER_EQUIV_DIR),$(abspath $(RELEASE_1V1_SYNTH)),$(abspath $(BUILD))/power_equiv_input/srs_tracker.v)
+	$(call netlist_equiv_job,$(POWER_EQUIV_DIR),$(abspath $(BUILD))/power_equiv_input/release_1v1.v,$(abspath $(BUILD))/power_equiv_input/srs_tracker.v)
+
+# Pin list of release 1.1
+# flow/pins_1v1.tcl places every signal pin where release 1.1 has it. It is
+# written by scripts/pin_constraints.py from the final DEF of 1.1, which make
+# rebuilds from its commit; pin-list-check writes it again and fails if the
+# committed list differs.
+.PHONY: pin-list pin-list-check
+pin-list: $(RELEASE_1V1_DEF)
+	python3 scripts/pin_constraints.py $(RELEASE_1V1_DEF) --release 1.1 -o flow/pins_1v1.tcl
+
+pin-list-check: $(RELEASE_1V1_DEF)
+	mkdir -p $(BUILD)/pin_list
+	python3 scripts/pin_constraints.py $(RELEASE_1V1_DEF) --release 1.1 -o $(BUILD)/pin_list/pins_1v1.tcl
+	cmp flow/pins_1v1.tcl $(BUILD)/pin_list/pins_1v1.tcl

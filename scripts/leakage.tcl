@@ -27,6 +27,9 @@ read_db $::env(LEAKAGE_DB)
 # Cells with no signal pin and no Liberty view (the row-end taps) are physical
 # only and counted apart.
 set block [ord::get_db_block]
+set vt_cells [dict create SL 0 L 0 R 0]
+set vt_leakage [dict create SL 0.0 L 0.0 R 0.0]
+set kind_leakage [dict create sequential 0.0 combinational 0.0]
 set cells 0
 set physical 0
 set total 0.0
@@ -49,8 +52,14 @@ foreach inst [sta::network_leaf_instances] {
     exit 2
   }
   set total [expr {$total + $leakage}]
-  if {[string match fakeram* [get_property $inst ref_name]]} {
+  set master [get_property $inst ref_name]
+  if {[string match fakeram* $master]} {
     set macros [expr {$macros + $leakage}]
+  } elseif {[regexp {^([A-Za-z]+)[0-9a-z]*_ASAP7_75t_(SL|L|R)$} $master -> family vt]} {
+    dict incr vt_cells $vt
+    dict set vt_leakage $vt [expr {[dict get $vt_leakage $vt] + $leakage}]
+    set kind [expr {[regexp {^(DFF|SDF|ICG|DLL|DHL)} $family] ? "sequential" : "combinational"}]
+    dict set kind_leakage $kind [expr {[dict get $kind_leakage $kind] + $leakage}]
   }
   incr cells
 }
@@ -61,5 +70,12 @@ puts $out [format "physical_only %d" $physical]
 puts $out [format "leakage_total_mw %.4f" [expr {$total * 1e3}]]
 puts $out [format "leakage_macros_mw %.4f" [expr {$macros * 1e3}]]
 puts $out [format "leakage_cells_mw %.4f" [expr {($total - $macros) * 1e3}]]
+foreach {vt name} {L lvt R rvt SL slvt} {
+  puts $out [format "cells_%s %d" $name [dict get $vt_cells $vt]]
+  puts $out [format "leakage_%s_mw %.4f" $name [expr {[dict get $vt_leakage $vt] * 1e3}]]
+}
+dict for {kind value} $kind_leakage {
+  puts $out [format "leakage_%s_mw %.4f" $kind [expr {$value * 1e3}]]
+}
 close $out
 puts "leakage: [format %.4f [expr {$total * 1e3}]] mW in $::env(LEAKAGE_OUT)"
