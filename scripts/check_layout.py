@@ -10,8 +10,11 @@ import sys
 from collections import defaultdict
 
 # targets from the specification
+# The outline was sized for 46% at RTL freeze and is kept by later releases,
+# whose utilization may only fall as cells go.
 UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 0.25
+FROZEN_DIE = (0.0, 0.0, 309.204, 220.86)
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.005
 BANK_COUNT = 8
@@ -305,6 +308,8 @@ def check_outline(layout, masters, sites, cells, patterns, margin, report):
     report.check(abs(ratio / ASPECT_RATIO - 1) <= ASPECT_TOLERANCE,
                  "die: %.3f x %.3f um, ratio %.5f (%.1f within %.1f%%)"
                  % (width, height, ratio, ASPECT_RATIO, 100 * ASPECT_TOLERANCE))
+    report.check(all(abs(a - b) < 1e-6 for a, b in zip(die, FROZEN_DIE)),
+                 "die: (%.3f %.3f) to (%.3f %.3f), the outline frozen at RTL freeze" % tuple(die))
 
     core = core_box(layout, sites, margin, report)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -322,8 +327,8 @@ def check_outline(layout, masters, sites, cells, patterns, margin, report):
         size = masters[master]["size"]
         cell_area += size[0] * size[1]
     utilization = 100 * (cell_area + macro_area) / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "utilization: (%.1f cells with scan flops + %.1f macros) / %.1f core = %.2f%% (%.0f within %.2f)"
+    report.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                 "utilization: (%.1f cells with scan flops + %.1f macros) / %.1f core = %.2f%% (at most %.0f + %.2f)"
                  % (cell_area, macro_area, core_area, utilization, UTILIZATION, UTILIZATION_TOLERANCE))
     return core
 
