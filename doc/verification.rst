@@ -790,6 +790,33 @@ a mutated netlist with the unmutated one.
        flight, when the gate is open in both versions. Not every register of
        those modules was checked against this reading.
 
+Release 1.2 draw
+----------------
+
+Release 1.2 changes the lines of the table, queue, FIFO, delay copies and
+SRAM clocks, so the draw moves there. A first mutant check on the 1.2 RTL
+caught 25 of 30, one short of the bar. Its prover could not model the design,
+because the per-element clocks made the gated register arrays read as
+memories with many write clocks, so no survivor was proved equivalent or set
+aside. With those arrays packed (commit ``a92cfe1``), the mutant check
+(``make bench``, the sign-off command with lock, design, bench, coverage and
+mutants) caught 27 of 30 (90%) and 15 of 20 in control logic (75%), with one
+mutant proved equivalent and one set aside by rule (15, a table word gate's
+test enable stuck at 0, which shows only in scan mode). Coverage was 99.5% of
+lines and 97.4% of branches.
+
+Survivors 7, 19 and 24 and 91, 92 and 96 are the 1.1 survivors 7, 18 and 23
+and 91, 92 and 96 under new numbers, with the same state as in the tables
+above. Survivor 100 is 1.1's 99, which the counter saturation case catches.
+Survivor 99 is new in the draw, although ``pass_setup`` did not change: the
+reset of ``read_delay``, the three cycles in which reads stay outstanding
+after an issue, is lost. Without the reset the setup can report itself
+reading for up to three cycles after ``rst_n`` ends. After ``rst_n`` each
+antenna drops its beats until its first ``tlast``, so no capture can start
+in those cycles, and by reading the RTL the mutant changes no port. That
+reasoning is not proved, no test was added for it, and it stays listed as a
+survivor.
+
 Clock gate checks
 =================
 
