@@ -169,6 +169,64 @@ write_db $::env(RESULTS_DIR)/5_4_eco.odb
 # After the repair
 extract_to $::env(OBJECTS_DIR)/5_4_eco_after.spef
 check_scan_enable_case
+
+# Leakage recovery
+# Version 1.2 may leak no more than 1.1 at SS, and its 233 gates with their
+# branches leak more than the hold multiplexers that they replace. LVT and
+# SLVT logic cells move to RVT of the same size one at a time, most slack
+# first, on the extracted wires, and each swap stands only while the worst
+# path through the cell keeps the margin in either mode at either corner. The
+# three threshold voltages share one layout, so no wire changes. RVT is about
+# twice as slow as LVT at SS: swapping all cells with slack at once broke
+# setup by 118 ps, and a swap at the clock tree stage was undone by the later
+# repairs, which reached for SLVT. Flops, clock gates and clock and port
+# buffers keep their cells, and so does every cell between a port and its
+# registers, because a first pass gave 59 ps of cmd_ready's margin away.
+set leakage_margin $::env(LEAKAGE_SLACK_MARGIN)
+set port_cells {}
+foreach port [all_inputs] {
+  foreach cell [get_fanout -from $port -flat -only_cells] { dict set port_cells [get_full_name $cell] 1 }
+}
+foreach port [all_outputs] {
+  foreach cell [get_fanin -to $port -flat -only_cells] { dict set port_cells [get_full_name $cell] 1 }
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [dict exists $port_cells [$inst getName]]} continue
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base vt]} continue
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|TIE|TAP|FILL|DECAP)} $base]} continue
+  set output ""
+  set clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$clock || $output eq ""} continue
+  set pin [get_pins -quiet [$inst getName]/[[$output getMTerm] getName]]
+  if {$pin eq ""} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6 || $slack < $leakage_margin} continue
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$target eq "NULL"} continue
+  lappend candidates [list $inst $target $slack $pin]
+}
+set leakage_swaps 0
+foreach entry [lsort -real -decreasing -index 2 $candidates] {
+  lassign $entry inst target slack pin
+  set master [$inst getMaster]
+  $inst swapMaster $target
+  if {[get_property $pin slack_max] < $leakage_margin} {
+    $inst swapMaster $master
+    continue
+  }
+  incr leakage_swaps
+}
+utl::info FLW 964 "Logic cells moved to RVT for leakage: $leakage_swaps of [llength $candidates] with $leakage_margin ps of setup slack;\
+  [dict size $port_cells] cells on port paths kept."
+if {$leakage_swaps} {
+  write_db $::env(RESULTS_DIR)/5_4_eco.odb
+}
 set timing_after [scene_timing]
 log_timing "After the repair" $timing_after
 write_timing_report $reports/5_4_eco_after.rpt
@@ -209,6 +267,7 @@ puts $channel [format "  cells moved     %6d" [llength $moved]]
 puts $channel [format "  nets routed     %6d (%d new)" [dict size $touched] $new_nets]
 puts $channel [format "  router DRC      %6d" $drc_count]
 puts $channel [format "  antenna nets    %6s" $antenna_nets]
+puts $channel [format "  cells to RVT    %6d (leakage recovery, no wire changed)" $leakage_swaps]
 puts $channel "The electrical repair keeps 30% of each slew limit and 20% of each capacitance"
 puts $channel "limit in hand, so it can change nets that meet the limits."
 puts $channel "\nTiming in ps, before -> after (hold margin $hold_margin ps)"
