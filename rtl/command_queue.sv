@@ -9,6 +9,7 @@
 module command_queue (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  scan_en,
 
   input  logic [63:0]           cmd_data,
@@ -60,7 +61,7 @@ module command_queue (
   command_t  port_command;
   logic      accepted;
 
-  assign cmd_ready = ready_q & rst_n;
+  assign cmd_ready = ready_q & port_rst_n;
   assign accepted = port_valid & ready_shown;
 
   always_ff @(posedge clk) begin

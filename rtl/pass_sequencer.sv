@@ -10,6 +10,7 @@
 module pass_sequencer (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         port_rst_n,
   input  logic                         scan_en,
 
   input  logic [63:0]                  cmd_data,
@@ -73,6 +74,7 @@ module pass_sequencer (
   command_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .cmd_data       (cmd_data),
     .cmd_valid      (cmd_valid),

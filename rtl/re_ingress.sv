@@ -9,6 +9,7 @@
 module re_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   input  logic [127:0] s_axis_re_tdata,
   input  logic [7:0]   s_axis_re_tuser,
@@ -59,7 +60,7 @@ module re_ingress (
   logic [6:0]   skid_symbol;
   logic [6:0]   port_symbol;
 
-  assign s_axis_re_tready = ready_port & rst_n;
+  assign s_axis_re_tready = ready_port & port_rst_n;
 
   logic         head_valid;
   logic [127:0] head_data;

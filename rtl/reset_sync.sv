@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic port_rst_n
 );
 
   logic stage1;
@@ -32,6 +33,17 @@ module reset_sync (
     .B1(rst_n),
     .B2(scan_mode),
     .Y(rst_n_sync)
+  );
+
+  // A copy of the select drives only the gates of the ready and valid outputs.
+  // Tapped from the core reset's buffer tree, those outputs left five buffers
+  // deep and gave up to 50 ps of their budget away.
+  AO22x1_ASAP7_75t_L u_port_select (
+    .A1(stage2),
+    .A2(functional),
+    .B1(rst_n),
+    .B2(scan_mode),
+    .Y(port_rst_n)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module result_stream (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   input  logic         record_valid,
@@ -55,7 +56,7 @@ module result_stream (
   assign take = load & stored;
   assign head_beat = read_beat ? slot[read_count[2:0]][127:64] : slot[read_count[2:0]][63:0];
 
-  assign m_axis_res_tvalid = output_valid & rst_n;
+  assign m_axis_res_tvalid = output_valid & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (take) begin

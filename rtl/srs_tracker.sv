@@ -46,12 +46,14 @@ module srs_tracker (
 
   // core reset
   logic core_rst_n;
+  logic port_rst_n;
 
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
 
   // ingress and RE banks
@@ -79,6 +81,7 @@ module srs_tracker (
   re_ingress u_ingress (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .s_axis_re_tdata   (s_axis_re_tdata),
     .s_axis_re_tuser   (s_axis_re_tuser),
     .s_axis_re_tvalid  (s_axis_re_tvalid),
@@ -141,6 +144,7 @@ module srs_tracker (
   pass_sequencer u_sequencer (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .port_rst_n           (port_rst_n),
     .scan_en              (scan_en),
     .cmd_data             (cmd_data),
     .cmd_valid            (cmd_valid),
@@ -253,6 +257,7 @@ module srs_tracker (
   result_stream u_results (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .record_valid      (record_valid),
     .record            (record),
