@@ -100,6 +100,7 @@ export SHIFT_SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/shift.sdc)
 # Logic cells whose worst path keeps this much setup slack on the routed and
 # extracted layout may move to RVT for leakage in the post-route ECO stage.
 export LEAKAGE_SLACK_MARGIN = 40
+export LEAKAGE_SLACK_FLOOR = 15
 
 # Hold is repaired to 15 ps, because detailed routing takes about 6 ps of it at FF.
 export HOLD_SLACK_MARGIN = 15

@@ -211,7 +211,7 @@ foreach inst [$block getInsts] {
   if {$target eq "NULL"} continue
   lappend candidates [list $inst $target $slack $pin]
 }
-set leakage_swaps 0
+set swapped_from {}
 foreach entry [lsort -real -decreasing -index 2 $candidates] {
   lassign $entry inst target slack pin
   set master [$inst getMaster]
@@ -220,8 +220,32 @@ foreach entry [lsort -real -decreasing -index 2 $candidates] {
     $inst swapMaster $master
     continue
   }
-  incr leakage_swaps
+  dict set swapped_from [$inst getName] $master
 }
+
+# A swapped cell also loads its drivers with its own input pins, which slowed
+# paths that it is not on: the worst setup slack fell from 23 to 0.7 ps. So
+# every swapped cell in the fan-in of an endpoint below the floor goes back,
+# until no endpoint is below it.
+set leakage_floor $::env(LEAKAGE_SLACK_FLOOR)
+set reverted 0
+for {set round 0} {$round < 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $leakage_floor -group_path_count 100000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set before $reverted
+  foreach end $ends {
+    foreach cell [get_fanin -to [get_property $end endpoint] -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {![dict exists $swapped_from $name]} continue
+      [$block findInst $name] swapMaster [dict get $swapped_from $name]
+      dict unset swapped_from $name
+      incr reverted
+    }
+  }
+  if {$reverted == $before} break
+}
+set leakage_swaps [dict size $swapped_from]
+utl::info FLW 965 "Leakage recovery: $reverted swaps taken back in $round rounds for endpoints below $leakage_floor ps."
 utl::info FLW 964 "Logic cells moved to RVT for leakage: $leakage_swaps of [llength $candidates] with $leakage_margin ps of setup slack;\
   [dict size $port_cells] cells on port paths kept."
 if {$leakage_swaps} {
