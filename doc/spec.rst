@@ -104,7 +104,10 @@ The core is in reset from the second rising edge of ``clk`` after ``rst_n``
 falls until the second rising edge after it rises. The ready and valid
 outputs of the core ports (``s_axis_re_tready``, ``cmd_ready``,
 ``m_axis_res_tvalid``) are registered and forced low by the synchronized
-reset, so they change only on clock edges. A beat or command accepted in the
+reset, so they change only on clock edges. From version 1.2 they take that
+reset from a copy of the synchronizer's output select of their own, so that
+their path to the port does not pass the core reset's buffer tree. A beat or
+command accepted in the
 two cycles before the core reset takes effect is part of the block's state and
 is cleared with it.
 
@@ -598,6 +601,11 @@ south. The west and east pins lie on M6 over the banks, which block M1 to M4
 only. The alternative, all eight banks in four columns at the west edge, is
 compared at placement on read-bus wire length, congestion and slack.
 
+Version 1.2 keeps the outline, the pins, their shapes and their order of 1.1,
+so that a chip that holds 1.1 takes 1.2 unchanged. Each signal pin is placed
+where the final layout of 1.1 has it, and the utilization falls from the 46%
+that sized the outline as cells go (44.0% for the synthesized cells of 1.2).
+
 Clock, power and test
 =====================
 
@@ -614,12 +622,15 @@ The static IR drop is at most 3% on each rail, with 4 mW for each
 ``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256``.
 
 Flops are LVT, and SLVT cells are at most 32% of the routed netlist's standard
-cells. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
+cells. From version 1.2 the post-route stage moves logic cells whose worst
+path keeps 40 ps of setup slack at SS to RVT of the same size, for leakage,
+and keeps the cells of port paths, flops, clock gates and the clock tree as
+they are. The buffers below a clock gate are LVT. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``, at the bank output registers, each lane, each tap
 and the update pipeline, and from version 1.2 at each SRAM's clock pin, each
 low-PAPR table word, each command queue entry, each result FIFO slot and each
-delay copy (see the table of clock gates below). Flops are swapped to scan flops after the floorplan
-and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
+delay copy (see the table of clock gates below). Flops are swapped to scan
+flops after the floorplan and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
 reset synchronizer stays out of the chains.
 
 Power

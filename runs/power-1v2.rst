@@ -1,0 +1,135 @@
+=====================
+Power recovery in 1.2
+=====================
+
+Release 1.2 is a new implementation from the RTL, with the power plan of the
+specification ("Clock, power and test", section "Power"): clock gates on the
+nine SRAM clock pins, on each low-PAPR table word, command queue entry,
+result FIFO slot and delay copy, 233 gates in all, with the hold
+multiplexers of those registers dropped. The causes are in the record of
+where the power of 1.1 goes. This record gives the layout runs that led to
+the release layout, what each change saved against the plan's estimate, and
+what did not work.
+
+Runs
+====
+
+Every run below is ``make final`` at 8 threads on the commit named, and the
+figures are from the flow's reports, ``make clock-report``,
+``make leakage-report`` and ``make ready-outputs`` on its layout, unless a
+line names a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - A (``10994d1``)
+     - the gates in the RTL, the SRAM gates hung on the register tree as
+       ``ICGx1``
+     - SRAM clock pins at 369.8 to 411.1 ps at SS against 247.6 to 288.0 ps
+       for the registers, so skew 163.5 ps and insertion 411.1 ps, both over
+       their caps
+   * - B (``ec86b73``)
+     - the SRAM gates swapped for ``ICGx8DC`` in place of a leaf buffer
+     - skew 47.8 ps, insertion 247.4 to 295.1 ps at SS; sign-off's power
+       79.45 mW, setup +32.5 ps, hold +11.1 ps (partial sign-off run). Two
+       faults: the pin placer moved 232 of 387 pins (frozen pins and pin
+       order failed), and SS leakage was 2.961 mW against 2.398 mW in 1.1,
+       from 1,912 SLVT buffers below the gates (224 of them ``BUFx24``
+       roots)
+   * - C (``83dc7a9``)
+     - pins placed from the list of 1.1's final DEF; buffers below the gates
+       made LVT, ``BUFx24`` roots made ``BUFx12``
+     - pins equal to 1.1's; skew 40.6 ps at SS; leakage 2.465 mW, still
+       0.066 mW over 1.1
+   * - D
+     - the repair's own power recovery, then a swap of logic cells to RVT
+       by slack, both at the clock tree stage
+     - the repair's recovery changed no cell. The swap moved 7,337 cells,
+       and the later repairs fixed the slower paths with SLVT, so leakage
+       rose to 2.532 mW. Not kept
+   * - E
+     - the swap to RVT moved to the post-route ECO stage, one cell at a time
+       on the extracted wires, 40 ps of margin
+     - 10,575 cells swapped, leakage 2.283 mW; sign-off's power 79.45 mW,
+       setup +21.5 ps, hold +9.3 ps (partial sign-off run). ``cmd_ready``
+       fell to 52.1 ps of slack, against 111.1 ps in 1.1
+   * - F (``c8f926b``)
+     - cells on port paths kept out of the swap
+     - leakage 2.285 mW; ``cmd_ready`` 111.4 ps, ``s_axis_re_tready``
+       219.3 ps, against 159.1 and 156.1 ps in 1.0
+   * - G (``889acf8``)
+     - the ready and valid outputs gated by a copy of the synchronized reset
+       of their own
+     - ``cmd_ready`` 187.7 ps, ``s_axis_re_tready`` 182.5 ps; leakage
+       2.247 mW; the flow's worst setup slack fell from 23.4 to 0.7 ps in
+       the swap, because a swapped cell's input pins load its drivers on
+       paths that it is not on
+   * - H
+     - swaps in the fan-in of any endpoint below 15 ps taken back
+     - the release layout, figures below
+
+Savings against the plan
+========================
+
+.. list-table:: Sign-off's power at TT over the workload, by kind (mW)
+   :header-rows: 1
+
+   * - Kind
+     - 1.1
+     - 1.2
+     - Saved
+     - Plan's estimate
+   * - SRAM macros, from their Liberty
+     - 27.05
+     - 
+     - 
+     - 20.6
+   * - flops
+     - 27.48
+     - 
+     - 
+     - 11.0 (table 4.7, queue 3.1, FIFO 1.3, delay copies 1.7)
+   * - clock buffers and inverters
+     - 11.60
+     - 
+     - 
+     - up to 3.3
+   * - clock gates
+     - 0.03
+     - 
+     - 
+     - at most 0.7 more
+   * - datapath, control, repair buffers and multiplexers
+     - 13.31
+     - 
+     - 
+     -
+   * - the limits' fixed SRAM figure
+     - 35.0
+     - 35.0
+     - 0
+     -
+   * - total
+     - 114.47
+     - 
+     - 
+     - 32 to 35
+
+What did not work
+=================
+
+- An ``ICGx1`` at an SRAM clock pin: about 120 ps later than a leaf buffer
+  at SS, which alone broke the skew cap (run A).
+- Letting the pin placer place the pins of a netlist that changed: 232 pins
+  moved (run B). The pins are now placed from the 1.1 list, which
+  ``make pin-list-check`` holds to the rebuilt 1.1 DEF.
+- The tree builder's own cells below 233 gates: one ``BUFx24`` root and
+  SLVT leaves for every group of 20 to 128 flops (run B).
+- The repair's power recovery, which changed no cell, and a Vt swap ahead of
+  routing, which the later repairs undid (run D).
+- Unpacked register arrays with one gate per element: they read as memories
+  with many write clocks, which sign-off's mutation prover could not model,
+  so the mutant figure fell to 25 of 30 (see the verification plan).
