@@ -18,9 +18,12 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] { set_dont_touch [get_cells [[$iterm getInst] getName]] }
     continue
   }
+  # A bus bit's brackets would stand inside the buffer's name once the tool
+  # appends its number, and sign-off's parasitics then missed the net.
+  set buffer_name port_[string map {[ _ ] _} [$bterm getName]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
-    -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
-  set buffers [get_cells port_[$bterm getName]*]
+    -buffer_name $buffer_name -net_name $buffer_name
+  set buffers [get_cells $buffer_name*]
   set_dont_touch $buffers
   puts "Port buffer on [$bterm getName]: [get_full_name $buffers]"
 }
