@@ -107,6 +107,9 @@ Signal routing uses M1 to M7, and M8 and M9 are left to the chip grid.
 
 Pins on one edge stand at least 0.096 um apart (M5) or 0.128 um (M6), on the
 routing tracks. ``clk`` and ``hclk`` are near the middle of the north edge.
+Version 1.2 has the pins, pin shapes, pin order and outline of 1.1, which
+sign-off's frozen check compares with the final DEF of 1.1 rebuilt from its
+commit, so a chip that holds 1.1 takes 1.2 without a change.
 
 Supplies
 ========
@@ -118,35 +121,45 @@ feeds the grid at the crossings with M8 straps 40 um apart for each net
 (VDD at y = 20 + 40 j um, VSS at y = 40 + 40 j um, five of each), the points
 that ``scripts/power_sources.py`` writes from the final DEF.
 
-At the sustained workload the block drops 1.51% on VDD (10.6 mV) and 1.29%
-on VSS (9.0 mV), so it uses about half of each rail's 3% budget, and the chip
-grid down to M7 has the other half. The drop rests on the SRAM power below,
+At the sustained workload the block drops 1.03% (7.2 mV) on its worse rail,
+against 1.51% in 1.1, so it uses about a third of each rail's 3% budget, and the chip
+grid down to M7 has the rest. The drop rests on the SRAM power below,
 which is an estimate.
 
 Power
 =====
 
-Sign-off's power check gives 114.5 mW at TT in the ``func`` mode, over the
-``+test=workload`` run (30.2 us, 3,452 nJ), with activity from the RTL
-simulation without cell delays, so glitch power is left out.
+Sign-off's power check gives 78.9 mW at TT in the ``func`` mode, over the
+``+test=workload`` run (30 us), with activity from a simulation of the final
+netlist without cell delays, so glitch power is left out. Release 1.1 gave
+114.5 mW in the same check.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - mW
+     - 1.1 (mW)
+     - 1.2 (mW)
    * - SRAM macros, from their Liberty views and the requirements' 4 mW for each ``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256`` (estimate)
      - 62.0
+     - 41.4
    * - sequential cells
      - 27.5
+     - 16.4
    * - combinational cells
+     - 13.3
      - 13.3
    * - clock tree
      - 11.6
+     - 7.8
    * - leakage, included above
      - 1.3
+     - 1.3
 
-Leakage at SS is about seven times that at TT.
+Leakage at SS, summed from Liberty over every cell of the routed layout
+(``make leakage-report``), is 2.256 mW against 2.398 mW in 1.1, 1.160 mW of
+it the SRAM macros' Liberty figure. Leakage at SS is about seven times that
+at TT.
 
 Clocks
 ======
@@ -168,38 +181,41 @@ included, from the clock report. The figures are the same in ``func`` and
      - Skew
    * - ``clk``
      - SS
-     - 232.6 ps
-     - 232.9 to 275.4 ps
-     - 42.5 ps
+     - 254.5 ps
+     - 241.2 to 304.2 ps
+     - 63.0 ps
    * - ``clk``
      - TT
-     - 182.5 ps
-     - 183.4 to 218.6 ps
-     - 35.2 ps
+     - 197.3 ps
+     - 186.6 to 234.9 ps
+     - 48.3 ps
    * - ``clk``
      - FF
-     - 156.0 ps
-     - 153.8 to 189.1 ps
-     - 35.3 ps
+     - 166.5 ps
+     - 157.2 to 206.1 ps
+     - 48.8 ps
    * - ``hclk``
      - SS
-     - 107.5 ps
-     - 113.7 to 114.9 ps
-     - 1.2 ps
+     - 113.3 ps
+     - 116.0 to 120.0 ps
+     - 4.0 ps
    * - ``hclk``
      - TT
-     - 87.6 ps
-     - 92.0 to 93.3 ps
-     - 1.3 ps
+     - 90.8 ps
+     - 92.2 to 96.4 ps
+     - 4.3 ps
    * - ``hclk``
      - FF
-     - 76.7 ps
-     - 80.2 to 81.6 ps
-     - 1.4 ps
+     - 78.6 ps
+     - 79.0 to 83.6 ps
+     - 4.6 ps
 
-The port registers lie within 16.9 ps (SS), 13.9 ps (TT) and 12.5 ps (FF) of
-the mean of ``clk``. The six flops that version 1.1 added hang on existing
-leaf nets and moved these figures by 0.1 ps at most.
+Version 1.2 adds 233 clock gates. Each SRAM's clock pin hangs on the register
+tree through its own gate, which arrives at 252.9 to 288.6 ps at SS, and the
+gated register groups arrive at 241.2 to 304.2 ps, so they set both ends of
+the range. The port registers lie within 19.9 ps (SS), 18.2 ps (TT) and
+16.9 ps (FF) of the mean of ``clk`` by the clock report, and within 21.9 ps
+at SS by sign-off's own measure, against 30 ps allowed.
 
 Port timing
 ===========
@@ -222,64 +238,64 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - Clock to output, max / min (ps)
    * - ``s_axis_re_tdata``
      - ``clk``
-     - -19.8
-     - 156.6
+     - 48.3
+     - 142.9
      -
    * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
      - ``clk``
-     - 0.3
-     - 133.8
+     - -13.4
+     - 139.9
      -
    * - ``s_axis_re_tready``
      - ``clk``
      -
      -
-     - 643.1 / 365.9
+     - 588.0 / 440.8
    * - ``cmd_data``, ``cmd_valid``
      - ``clk``
-     - -6.8
-     - 138.1
+     - 26.1
+     - 126.7
      -
    * - ``cmd_ready``
      - ``clk``
      -
      -
-     - 597.9 / 336.7
+     - 542.8 / 403.7
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      - ``clk``
      -
      -
-     - 550.6 / 336.4
+     - 547.6 / 353.5
    * - ``m_axis_res_tready``
      - ``clk``
-     - 61.2
-     - 136.4
+     - 53.6
+     - 140.1
      -
    * - ``rst_n``
      - ``clk``
-     - -42.4
+     - 28.6
      - none (asynchronous)
      -
    * - ``ahb_haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hready``
      - ``hclk``
-     - 516.5
-     - -23.3
+     - 457.3
+     - -20.1
      -
    * - ``ahb_hwdata``
      - ``hclk``
-     - 135.1
-     - 13.4
+     - 116.3
+     - 34.5
      -
    * - ``hresetn``
      - ``hclk``
-     - 402.6
-     - -146.9
+     - 313.5
+     - -103.0
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      -
      -
-     - 577.4 / 270.6
+     - 551.1 / 264.0
 
 .. list-table:: TT and FF
    :header-rows: 1
@@ -289,60 +305,63 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - Hold TT / FF (ps)
      - Clock to output max TT / FF, min TT / FF (ps)
    * - ``s_axis_re_tdata``
-     - -41.2 / -51.9
-     - 136.9 / 127.6
+     - -0.7 / -27.1
+     - 126.7 / 120.0
      -
    * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
-     - -24.2 / -38.3
-     - 116.8 / 110.0
+     - -36.5 / -49.6
+     - 126.0 / 121.0
      -
    * - ``s_axis_re_tready``
      -
      -
-     - 483.0 / 394.3, 277.6 / 227.6
+     - 447.9 / 370.2, 332.2 / 270.4
    * - ``cmd_data``, ``cmd_valid``
-     - -34.3 / -48.0
-     - 125.3 / 118.6
+     - -15.0 / -35.7
+     - 115.6 / 113.4
      -
    * - ``cmd_ready``
      -
      -
-     - 442.1 / 356.8, 253.1 / 207.4
+     - 402.0 / 329.0, 299.8 / 243.0
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      -
      -
-     - 412.7 / 337.0, 255.5 / 210.8
+     - 409.6 / 336.8, 267.5 / 218.8
    * - ``m_axis_res_tready``
-     - 29.1 / 12.5
-     - 116.4 / 106.5
+     - 24.2 / 6.8
+     - 120.6 / 111.2
      -
    * - AHB-Lite address phase
-     - 343.1 / 246.7
-     - -4.7 / 8.8
+     - 305.1 / 222.8
+     - -3.0 / 9.8
      -
    * - ``ahb_hwdata``
-     - 75.8 / 45.6
-     - 20.6 / 27.9
+     - 63.2 / 36.8
+     - 37.0 / 42.8
      -
    * - ``hresetn``
-     - 259.6 / 179.9
-     - -81.9 / -42.3
+     - 198.1 / 136.1
+     - -56.3 / -28.3
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      -
      -
-     - 393.0 / 290.6, 203.3 / 166.2
+     - 376.2 / 277.4, 198.0 / 161.7
 
-Version 1.1 moved the clock to output of the three valid and ready outputs,
-which pass the core reset's gate: by 50.3 ps for ``s_axis_re_tready``, 48.1
-ps for ``cmd_ready`` and at least 12 ps for ``m_axis_res_tvalid`` at SS. The
-ECO's new logic clears with the core reset and adds loads to the net of the
-reset synchronizer's output that drives that gate. These outputs still meet
-their budgets, and sign-off's port timing passes. Every other figure moved by
-under 1 ps.
+The figures are those of ``make liberty-check`` on the 1.2 layout, whose
+Liberty views agree with flat timing within 2.75 ps at SS, 2.52 ps at TT and
+1.30 ps at FF over 1,478 arcs a corner. In 1.2 the ready and valid outputs
+take the core reset from a copy of the synchronizer's output select, not
+from a leaf of the core reset's buffer tree, which had cost them up to 50 ps
+in 1.1. At SS ``cmd_ready`` keeps 187.7 ps of setup slack and
+``s_axis_re_tready`` 182.5 ps, against 159.1 and 156.1 ps in 1.0 and 111.1
+and 105.9 ps in 1.1 (``make ready-outputs``, with the same constraints on
+all three layouts). The RE ingress data needs about 70 ps more setup at the
+pin than in 1.1, within its budget.
 
 The core's inputs need about 130 ps of hold at SS because ``clk`` reaches
-the registers 232 ps after the port. A chip tree that delivers the
+the registers about 254 ps after the port. A chip tree that delivers the
 neighbours' clock at the mean arrival above turns that into the usual few
 ps. ``cmd_ready``, ``s_axis_re_tready`` and ``m_axis_res_tvalid`` leave
 their registers through the core reset's gate (the valid and ready outputs
@@ -366,8 +385,9 @@ with 3,544 or 3,545 flops each and chain 7 on ``hclk`` with 85 flops, from
 output, so every chain inverts at each flop, and a pattern comes out
 inverted when its chain has an odd length (``make scan-shift`` gives each
 chain's parity). The reset synchronizer's two flops are not in a chain.
-Release 1.1 added six flops for the counters' top segment flags and put them
-on chains 0, 3, 4 and 5, so four chains are one flop longer than in 1.0.
+In 1.2 the chains are stitched anew by location, with the same lengths as in
+1.1. The 233 clock gates are open in shift, since their test enable is
+``scan_en``.
 
 Processing latency
 ==================

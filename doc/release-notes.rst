@@ -2,6 +2,90 @@
 srs_tracker release notes
 ===========================
 
+Version 1.2
+===========
+
+Version 1.2 lowers the block's power at the sustained workload by clock
+gating, with the function, cycle counts, ports, pins, pin order and outline of
+1.1. A chip that holds 1.1 takes 1.2 without a change. It is a new
+implementation from the RTL, not an ECO. Its release run has not been made
+yet, so 1.1 stays the signed-off version until it is.
+
+What changed
+------------
+
+* The nine SRAM macros' clock pins each get a clock gate, enabled by the chip
+  enable register at the macro's pins, so a macro sees a clock edge only when
+  it reads or writes. The macros' Liberty charges their clock pins at every
+  edge, 25.8 mW in 1.1, while the banks are enabled in 22% of the workload's
+  cycles and the context RAM in 0.3%.
+* Each low-PAPR table word (120), command queue entry (32), result FIFO slot
+  (8) and delay copy (64) gets a clock gate that opens only when the register
+  loads, and the hold multiplexers of those registers are gone. These 8,272
+  flops took 11.0 mW in 1.1 and none of them changes in the workload.
+* The ready and valid outputs take the synchronized core reset from a copy of
+  the synchronizer's output select of their own, which gives back the clock
+  to output that 1.1 had lost.
+* The gated register arrays are packed vectors, because with one clock per
+  element an unpacked array reads as a memory with many write clocks.
+* In the layout, each SRAM's gate takes the place of the buffer that hung its
+  clock pin on the register tree, the buffers below clock gates are LVT, and
+  the post-route stage moves logic cells with 40 ps of setup slack to RVT to
+  recover leakage. The pins are placed where 1.1 has them.
+* The 1.1 ECO stages left the tree. ``rtl/`` holds the 1.1 counters, and
+  release 1.1 builds from its own commit (see the README).
+
+Figures
+-------
+
+.. list-table:: 1.1 against 1.2
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - power at TT over the workload (sign-off)
+     - 114.47 mW
+     - 78.89 mW
+   * - SS leakage of the routed layout (``make leakage-report``)
+     - 2.398 mW
+     - 2.256 mW
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +23.9 ps, +8.6 ps
+     - +15.6 ps, +4.4 ps
+   * - clock skew at SS, insertion (``make clock-report``)
+     - 42.5 ps, 275.4 ps
+     - 63.0 ps, 304.2 ps
+   * - synthesized cells, utilization
+     - 105,846, 45.98%
+     - 90,529, 44.02%
+   * - static IR drop
+     - 1.51%
+     - 1.03%
+
+How it was signed off
+---------------------
+
+Not yet. The whole sign-off run with ``--record`` on ``b6fe24c`` passed 25
+checks and failed four (parasitics, power, drop and goals), because its
+parasitics did not name one port buffer whose name held a bus bit's
+brackets. Commit ``3912734`` renames it, the layout is otherwise the same
+file, and those four checks then passed on it. Every own check that
+``make signoff`` runs passed on the ``b6fe24c`` layout. A whole run and the
+release run on the current commit remain to be made.
+
+What is known and listed
+------------------------
+
+* Hold at FF is +4.4 ps, against +8.6 ps in 1.1.
+* The SRAM saving of 20.7 mW lies in the clock term of the macros' stand-in
+  Liberty. The flop, clock tree and gate changes save 14.9 mW on their own.
+* Mutants. The 1.2 draw leaves new survivors 99 (the reset of
+  ``read_delay``) and 28 (the scan bypass input of the ready outputs' reset
+  copy), traced in :doc:`verification` and not proved.
+* SRAM timing, power and IR drop remain estimates, as in 1.1.
+
+
 Version 1.1
 ===========
 

@@ -67,9 +67,16 @@ line names a sign-off run.
        2.247 mW; the flow's worst setup slack fell from 23.4 to 0.7 ps in
        the swap, because a swapped cell's input pins load its drivers on
        paths that it is not on
-   * - H
-     - swaps in the fan-in of any endpoint below 15 ps taken back
-     - the release layout, figures below
+   * - H (``3912734``)
+     - swaps in the fan-in of any endpoint below 15 ps taken back (10,026
+       swaps stand), and the port buffers named without brackets
+     - the release layout. Whole sign-off run with ``--record`` on ``b6fe24c``: setup
+       +15.6 ps at SS, hold +4.4 ps at FF, every check passed but
+       parasitics, power, drop and goals, which could not find the port
+       buffer ``port_s_axis_re_tdata[16]9315`` in the parasitics. The
+       buffer was renamed, the layout came out the same file but for that
+       name, and those checks then passed (78.89 mW, drop 1.03%).
+       Leakage 2.256 mW at SS against 2.398 mW
 
 Savings against the plan
 ========================
@@ -84,28 +91,28 @@ Savings against the plan
      - Plan's estimate
    * - SRAM macros, from their Liberty
      - 27.05
-     - 
-     - 
+     - 6.37
+     - 20.68
      - 20.6
    * - flops
      - 27.48
-     - 
-     - 
+     - 16.41
+     - 11.07
      - 11.0 (table 4.7, queue 3.1, FIFO 1.3, delay copies 1.7)
    * - clock buffers and inverters
      - 11.60
-     - 
-     - 
+     - 7.66
+     - 3.94
      - up to 3.3
    * - clock gates
      - 0.03
-     - 
-     - 
+     - 0.18
+     - -0.15
      - at most 0.7 more
    * - datapath, control, repair buffers and multiplexers
      - 13.31
-     - 
-     - 
+     - 13.26
+     - 0.05
      -
    * - the limits' fixed SRAM figure
      - 35.0
@@ -114,8 +121,8 @@ Savings against the plan
      -
    * - total
      - 114.47
-     - 
-     - 
+     - 78.89
+     - 35.59 (31.1%)
      - 32 to 35
 
 What did not work
@@ -133,3 +140,13 @@ What did not work
 - Unpacked register arrays with one gate per element: they read as memories
   with many write clocks, which sign-off's mutation prover could not model,
   so the mutant figure fell to 25 of 30 (see the verification plan).
+
+The 1.2 figures come from sign-off's power check on layout H, run with
+``--only parasitics,power,ir,goals --record`` after the rename, and split by
+``scripts/power_breakdown.py`` as for 1.1. The SRAM macros now see 7,056 to
+7,182 clock edges each over the run instead of 31,881, and the context RAM
+96. Sign-off's own split gives 16.41 mW sequential, 13.26 mW combinational,
+7.84 mW clock and 1.29 mW leakage at TT. The SRAM saving lies in the clock
+term of the macros' stand-in Liberty. Without it, the flop, clock tree and
+gate changes saved 14.9 mW, 16% of the 93.9 mW that 1.1 would read.
+

@@ -10,132 +10,130 @@ ASAP7 hard macro of 309.204 x 220.860 um with nine SRAM macros, closed at
 
 ![Routed layout: RE banks at the west and east edges, context RAM east of centre](doc/layout.png)
 
-The picture is the routed layout of version 1.1 (green flops, blue logic,
+The picture is the routed layout of version 1.2 (green flops, blue logic,
 orange buffers, dark grey SRAMs, red pins), drawn by
 `scripts/layout_picture.py` from its DEF.
 
-**Status: version 1.1 signed off.** Version 1.1 makes the six status
-counters hold at 0xFFFFFFFF instead of wrapping. It is a functional ECO on
-the signed-off 1.0 layout: `rtl/`, `constraints/` and `flow/` are those of
-`v1.0`, the changes are patches in `eco/`, and the ECO adds 82 cells and
-removes 2 with no 1.0 cell moved but one resized buffer
-(`runs/eco-1v1.rst`, `doc/release-notes.rst`). The release run
-(`signoff run --release` with `signoff/srs_tracker_eco.toml`, by
-`make signoff` in a fresh clone with an empty build folder) on commit
-`a324711` ended in SIGNOFF PASS with nothing open and the record compared,
-and every own check passed (`runs/release-1v1.rst`).
+**Status: version 1.2 built, its release run not yet made.** Version 1.2 lowers the power at the sustained workload
+from 114.47 mW to 78.89 mW with clock gates on the SRAM clock pins and on
+the register groups that hold still, with the function, cycle counts, pins
+and outline of 1.1 (`doc/release-notes.rst`, `runs/power-1v2.rst`). It is a
+new implementation from the RTL.
+
+## Releases
+
+Tags do not reach every copy of the repository, so each release is named by
+its commits. A release builds and signs off from its release commit with
+`git checkout COMMIT` and `make signoff`; the release run is the run that
+signed it off.
+
+| Release | Release commit | Release run's commit | What it is |
+|---|---|---|---|
+| 1.2 | not yet released | not yet made | power recovery, pin-compatible with 1.1 (this commit) |
+| 1.1 | `53b9940` | `a324711` | saturating status counters, a functional ECO on 1.0 |
+| 1.0 | `a5f277f` | `684cad3` | first release |
 
 ## Targets and results
 
-Figures are from the release run on commit `a324711` and from the own checks
-that `make signoff` runs after it on the same layout. The whole run with
-`--record` on `aac6a5f` gave the same figures. Bench figures come from
-`+test=workload` on the 1.1 sources.
+Figures are from the whole sign-off run with `--record` on commit `b6fe24c`
+(`make signoff`, 8 threads, 6 jobs) and the own checks that `make signoff`
+ran after it, and from a run of the parasitics, power, drop and goal checks
+on commit `3912734`, whose layout is the same file but for one renamed port
+buffer. Bench figures come from `+test=workload`.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| setup slack, `func`, SS | at least 0 | +23.9 ps | sign-off slack |
-| hold slack, both modes, SS, TT and FF | at least 0 | +8.6 ps at FF | sign-off slack |
-| recovery, removal, gating, pulse width, output paths | no negative slack | 36 of 36 items pass | sign-off slack |
-| clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 pass, skew 31.0 ps, slew 47.2 ps | sign-off clocks |
-| clock insertion delay, `clk`, both modes | at most 350 ps | SS 232.9 to 275.4 ps, FF 153.8 to 189.1 ps | own, `make clock-report` |
-| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 42.5 ps, TT 35.2 ps, FF 35.3 ps | own, `make clock-report` |
-| port registers from their mean arrival | at most 30 ps | SS 16.9 ps, FF 12.5 ps | own, `make clock-report` |
-| slew, capacitance | Liberty and SDC limits | 13 of 13 pass | sign-off electrical |
-| pass lane cycles (comb 2, 272 RBs) | at most 1,637 | 1,632 (544 cycles at 3 lanes) | sign-off goals, bench |
-| all 16 passes after a symbol's last RE | at most 9,000 cycles | 8,767 | sign-off goals, bench |
-| context read to write-back | at most 20 cycles | 17 | sign-off goals, bench |
-| die area, aspect ratio | 68,290 to 68,292 um2, 1.3995 to 1.4005 | 68,290.8 um2 (309.204 x 220.860 um), 1.4 | sign-off goals |
-| utilization, synthesized area with scan flops plus macros | 46% | 45.98% (1.0 synthesis, which set the outline) | own, `make layout-final-check` |
-| standard cells | at most 212,000 | 105,357 logic cells (1.1 synthesis) | sign-off size |
-| ECO: cells added, removed | at most 1,500 each | 82, 2 (1 resized, 1 moved, 195 nets rerouted) | sign-off frozen and goals |
-| ECO: ports, pins, pin order, outline, clock tree, placement frozen | unchanged but the listed exceptions | 7 of 7 pass | sign-off frozen |
-| ECO netlist against the synthesized patch and the patched RTL | equal | equiv 6 of 6, rtl 6 of 6; paired proof EQUIVALENT | sign-off, own `make eco-routed-equiv` |
-| static IR drop | at most 3% per rail | VDD 1.51% at 114.5 mW (estimate: SRAM power from the limits) | sign-off power and ir |
-| signal routing | M1 to M7 | M1 to M7, 0 router violations, 0 opens, 0 shorts | sign-off routing and lvs |
-| DRC, LVS | no marker beyond a stock block's | DRC 0 violations (68,085 stock markers), LVS 7 of 7 | sign-off drc and lvs |
-| SLVT share of routed cells | at most 32% | 4.45% | own, `make slvt-share` |
-| scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,545 flops on `clk`, 85 on `hclk`, shift passes | own, `make scan-shift` |
-| line and branch coverage | at least 90% | 99.5% lines, 97.5% branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (87%), 16 of 20 (80%) | sign-off mutants |
-| saturating counters | hold at the top, a write clears | pass on the patched RTL and both netlists, fails on 1.0 | own, `make counter-saturation` |
-| LEF abstract | pins reachable from outside | 0 faults, 387 of 387 nets routed in the trial top | own, `make lef-check`, `make lef-route` |
-| Liberty views against flat timing | a few ps | within 4.4 / 3.8 / 2.8 ps at SS / TT / FF | own, `make liberty-check` |
+| Target | Limit | 1.1 | 1.2 | Source |
+|---|---|---|---|---|
+| power at TT, `func`, workload | at most 103.0 mW (1.2 goal) | 114.47 mW | 78.89 mW | sign-off power |
+| SS leakage of the routed layout | at most 1.1's | 2.398 mW | 2.256 mW | own, `make leakage-report` |
+| setup slack, `func`, SS | at least 0 | +23.9 ps | +15.6 ps | sign-off slack |
+| hold slack, both modes, all corners | at least 0 | +8.6 ps at FF | +4.4 ps at FF | sign-off slack |
+| clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 | 16 of 16, skew 60.3 ps, slew 37.3 ps | sign-off clocks |
+| clock insertion delay, `clk` | at most 350 ps | SS 232.9 to 275.4 ps | SS 241.2 to 304.2, FF 157.2 to 206.1 ps | own, `make clock-report` |
+| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 42.5 ps | SS 63.0, TT 48.3, FF 48.8 ps | own, `make clock-report` |
+| port registers from their mean arrival | at most 30 ps | SS 16.9 ps | SS 19.9, FF 16.9 ps | own, `make clock-report` |
+| ready outputs' setup slack at SS (`cmd_ready`, `s_axis_re_tready`) | at least 1.1's | 111.1, 105.9 ps (1.0: 159.1, 156.1) | 187.7, 182.5 ps | own, `make ready-outputs` |
+| slew, capacitance | Liberty and SDC limits | 13 of 13 | 13 of 13 | sign-off electrical |
+| pass lane cycles, symbol cycles, update latency | 1,637, 9,000, 20 | 1,632, 8,767, 17 | 1,632, 8,767, 17 | sign-off goals, bench |
+| ports, pin shapes, pin order, outline against 1.1 | unchanged | | 4 of 4 | sign-off frozen |
+| die, aspect ratio | 68,290 to 68,292 um2, 1.4 | 68,290.8 um2, 1.4 | 68,290.8 um2, 1.4 | sign-off goals |
+| utilization, synthesized area with scan flops plus macros | 46% at RTL freeze, then falling | 45.98% | 44.02% | own, `make layout-check` |
+| standard cells | at most 212,000 | 105,846 synthesized | 90,529 synthesized | sign-off size |
+| static IR drop | at most 3% per rail | 1.51% | 1.03% (estimate: SRAM power from the limits) | sign-off ir |
+| DRC, LVS, routing | no marker beyond a stock block's | pass | pass | sign-off drc, lvs, routing |
+| SLVT share of routed cells | at most 32% | 4.45% | 2.80% | own, `make slvt-share` |
+| scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,545 and 85 | 3,544 to 3,545 and 85, shift passes | own, `make scan-shift` |
+| line and branch coverage | at least 90% | 99.5%, 97.5% | 99.5%, 97.4% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 26, 16 | 26 of 30, 16 of 20 (whole run) | sign-off mutants |
+| same function as 1.1 | registers paired, gates as enables | | EQUIVALENT | own, `make power-equiv` |
+| new clock gates' closing rules | both directions | | 233 gates, 12 runs, pass | own, `make power-gate-check` |
+| LEF abstract, route trial, Liberty views | as 1.1 | pass | 0 faults, 387 of 387 nets, within 2.75 ps | own checks |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the bit-exact reference
-model and its vectors, the RTL at three lanes (frozen at `dfaf0bb` for 1.0)
-with the 1.1 patch, the self-checking testbench (twelve runs on the RTL and
-on the synthesized and routed netlists), the counter saturation case, the
-clock gate checks, the constraints of both modes with the 1.1 patch that
-reads without a warning, the floorplan, the power grid, eight scan chains,
-the clock tree, routing to GDS with the post-route ECO stage, the functional
-ECO of 1.1, equivalence, the clock-domain crossings, the hand-off views with
-their own checks and a LEF abstract whose pins a chip router reaches, and
-the integration notes (`doc/integration.rst`).
+Closed: the power plan with its measurement of 1.1 (`runs/power-1v1.rst`)
+and its design review (`doc/design_review.rst`, cases P1 to P12); the RTL
+of 1.2 with 233 clock gates and the ready outputs' own reset copy; the locked
+bench on the RTL and both netlists; the power gate checks; the paired proof
+against 1.1; the layout with the pins of 1.1, LVT branches below the gates
+and the leakage swap; every own check; the integration notes; CI (`.ci/run`
+in a fresh clone of `3912734` with an empty HOME: 12 passed, 0 failed in
+10.4 minutes).
 
-Open: nothing in `signoff/pending`.
+Open: version 1.2 is not signed off yet. The whole run on `b6fe24c` passed
+25 checks and failed parasitics, power, drop and goals only because the
+parasitics did not name one port buffer (`port_s_axis_re_tdata[16]9315`);
+after the rename those four passed on the same layout, but no whole run
+has been made on `3912734`, and the release run (`make signoff
+SIGNOFF_ARGS=--release` in a fresh clone) has not been made. Until it is,
+release 1.1 (`53b9940`) is the signed-off version. Nothing stands in
+`signoff/pending`.
 
-Known and listed, not open: eight mutant survivors of the 1.1 draw, traced
-in `doc/verification.rst`. Two lie in the new hold logic, which only the
-counter case reaches, and six are those of 1.0, five of which the clock gate
-checks catch, all outside sign-off's figure. Also SRAM timing, power and
-IR drop that rest on typical-only views and the requirements' power figures
-(estimates); Liberty views within 4.4 ps of flat timing; and the later clock
-to output of the reset-gated ready and valid outputs in 1.1 (+50 ps at SS,
-within budget). `doc/release-notes.rst` gives each of them.
-
-The planned size was corrected at trial synthesis from about 50,000 to about
-106,000 logic cells (`runs/trial-synthesis.rst`). The estimate left out the
-output inverter of each ASAP7 flop, the firmware-written low-PAPR table and
-the command queue, which are held in registers, and the operations in flight
-in the loop update.
+Known and listed: the mutant survivors traced in `doc/verification.rst`
+(new in 1.2: 99, the reset of `read_delay`, and 28, the scan bypass input of
+the ready outputs' reset copy); hold at FF is +4.4 ps, against +8.6 ps in 1.1;
+SRAM timing, power and IR drop rest on typical-only views and the
+requirements' power figures (estimates); the SRAM saving lies in the clock
+term of the macros' stand-in Liberty (`runs/power-1v2.rst`).
 
 ## Building and testing
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`), the `signoff` command, Python 3 (with numpy to regenerate
-the vectors) and `patch`, and the four tools described in
+the vectors), `patch` and `git`, and the four tools described in
 [tools/README.rst](tools/README.rst), which also gives their versions and
 which tool runs each step.
 
 ```
-make test            # what CI runs: the 1.1 bench with coverage and mutants beside the 1.0 flow to
+make test            # what CI runs: the bench with coverage and mutants beside the flow to
                      # placement with its checks, equivalence, early sign-off, model checks, own cases
-make final           # release 1.0's database: synthesis to GDS, with the post-route ECO stage (make eco)
-make eco-final       # release 1.1: the functional ECO on the 1.0 database, its repair and finish
-make views           # hand-off views of the 1.1 layout in build/views: GDS, LEF, Liberty at SS, TT and FF,
+make final           # synthesis to GDS, with the post-route ECO stage (make eco)
+make release-1v1     # release 1.1 rebuilt from its commit in build/release_1v1, for the frozen pins
+make views           # hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF,
                      # netlist, SPEF, SDC
-make lef-check       # the LEF abstract against the routed DEF
-make lef-route       # a trial top that routes to every signal pin of the abstract
-make liberty-check   # each Liberty view against flat timing of the routed layout
-make signoff         # everything from a clean checkout: 1.0 database, ECO, views, sign-off, own checks
+make power-equiv     # the synthesized netlist against a synthesis of the 1.1 sources, registers paired
+make leakage-report  # SS leakage of this layout against 1.1's
+make signoff         # everything from a clean checkout: 1.1 rebuild, layout, views, sign-off, own checks
 make model           # the reference model's own checks
 ```
 
-`make signoff` took 75 minutes on 15 cores for the 1.1 release run in a fresh clone (`THREADS=8`, `SIGNOFF_JOBS=6`), 62 of them in the sign-off run. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record` by default and `--release` for a release run. Stages rerun only when the content of their inputs changes.
-Results go to `build/`, which is not committed. CI (`.ci/run`, which calls
-`make test`) runs the bench lane beside the flow lane; `.ci/run` took 10.3 minutes in a fresh clone of the release commit on the idle machine (`runs/ci-time.rst`).
-
-Release 1.0 builds from its tag: `git checkout v1.0` and `make signoff`
-there rebuild and sign off the 1.0 layout. In this version `rtl/`,
-`constraints/` and `flow/` are exactly those of `v1.0`, and the 1.1 changes
-are the patches in `eco/`, which make applies to a copy in the build folder.
+The whole sign-off run took about 70 minutes at six jobs beside other runs. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record`
+by default and `--release` for a release run. Stages rerun only when the
+content of their inputs changes. Results go to `build/`, which is not
+committed. CI (`.ci/run`, which calls `make test`) runs the bench lane beside
+the flow lane (`runs/ci-time.rst`).
 
 ## Repository
 
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, verification plan, model notes, integration notes, release notes |
-| `rtl/` | SystemVerilog of release 1.0, one module per file; `srs_pkg.sv` holds sizes and layouts |
-| `eco/` | release 1.1: the RTL and constraints patches, the change-list script and the database script of the ECO |
+| `rtl/` | SystemVerilog, one module per file; `srs_pkg.sv` holds sizes and layouts |
 | `models/` | simulation models of the SRAM macros and the kit cells that the RTL instantiates |
 | `model/` | bit-exact reference model, vector generator and model checks |
-| `tb/`, `tests/` | top-level testbench, counter saturation bench, clock gate checks, generated vectors in `tests/cases/` |
+| `tb/`, `tests/` | top-level testbench, counter saturation bench, clock gate and power gate checks, generated vectors in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout configuration and hook scripts by stage, and the post-route ECO stage in `flow/eco/` |
-| `scripts/` | layout, view, LEF, scan chain, clock, Vt, power source and picture scripts |
-| `signoff/` | sign-off configurations of 1.0 and of the 1.1 ECO, locked limits and open items |
+| `flow/` | layout configuration and hook scripts by stage, the pin list of 1.1, and the post-route ECO stage in `flow/eco/` |
+| `scripts/` | layout, view, LEF, scan chain, clock, Vt, leakage, power and picture scripts |
+| `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, records of the runs that decided something, and the sign-off figures (`signoff.csv`) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
