@@ -146,3 +146,30 @@ give the cause and fix of each run that decided something.
      - 0
      - 19,380
      - eco-1v1
+   * - 1.2 run B, SRAM gates sized as leaves, pins by the pin placer
+     - GDS, partial sign-off run
+     - +32.5 ps (sign-off)
+     - 0
+     - +11.1 ps (sign-off)
+     - not read
+     - 0
+     - not read
+     - power-1v2
+   * - 1.2 run E, pins of 1.1, LVT gated branches, RVT swap after routing
+     - GDS, partial sign-off run
+     - +21.5 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - not read
+     - 0
+     - not read
+     - power-1v2
+   * - 1.2 run H, swaps taken back below 15 ps, ready outputs' own reset copy
+     - GDS, whole sign-off run (four checks failed on one buffer name, passed after the rename)
+     - +15.6 ps (sign-off)
+     - 0
+     - +4.4 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 19,171
+     - power-1v2
