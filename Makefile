@@ -342,7 +342,7 @@ sim:
 # without running.
 TEST_LOGS = $(BUILD)/test
 TEST_BENCH_STEPS := bench
-TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check model \
+TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check model \
     place flow-check layout-check counter-saturation-synth
 TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
@@ -352,6 +352,7 @@ TEST_THREADS.xcheck := 4
 TEST_THREADS.counter-saturation-rtl := 4
 TEST_THREADS.clock-gate-check := 4
 TEST_THREADS.power-gate-check := 4
+TEST_THREADS.scan-reset-check := 4
 TEST_THREADS.counter-saturation-synth := 4
 TEST_THREADS.place := 4
 TEST_THREADS.flow-check := 4
@@ -432,7 +433,8 @@ xcheck:
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
-    clock-gate-check power-gate-check constraints-read-check power-equiv leakage-report ready-outputs pin-list-check
+    clock-gate-check power-gate-check scan-reset-check constraints-read-check power-equiv leakage-report ready-outputs \
+    pin-list-check
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time. SIGNOFF_ARGS adds --release for a release run. The frozen
@@ -512,6 +514,17 @@ POWER_GATE_RTL ?= rtl
 .PHONY: power-gate-check
 power-gate-check:
 	RTL_DIR=$(POWER_GATE_RTL) WORK_DIR=$(abspath $(POWER_GATE_DIR))/rtl THREADS=$(THREADS) tools/power_gate_check.sh
+
+# Core reset in scan mode
+# Sign-off's bench never sets scan_mode, where the core reset and the ready and
+# valid outputs' copy of it follow rst_n without the synchronizer, so a run of
+# its own drives the reset in both modes and watches those outputs.
+SCAN_RESET_DIR ?= $(BUILD)/scan_reset
+SCAN_RESET_RTL ?= rtl
+
+.PHONY: scan-reset-check
+scan-reset-check:
+	RTL_DIR=$(SCAN_RESET_RTL) WORK_DIR=$(abspath $(SCAN_RESET_DIR)) THREADS=$(THREADS) tools/scan_reset.sh
 
 # Release 1.1, rebuilt from its commit
 # Version 1.2 keeps the pins and outline of 1.1, and sign-off's frozen check

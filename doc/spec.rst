@@ -117,7 +117,10 @@ to the ``hclk`` registers with the AHB-Lite input delay of 1.1 ns, and every
 ``hclk`` register uses it as a synchronous reset.
 
 In ``scan_mode`` the synchronizer is bypassed and the core reset follows
-``rst_n`` directly. The synchronizer flops are not in a scan chain.
+``rst_n`` directly. The ready and valid outputs' copy is bypassed the same way,
+so in scan mode these outputs fall as soon as ``rst_n`` falls, between clock
+edges, and the readies return one edge after ``rst_n`` rises, against three
+edges in functional mode. The synchronizer flops are not in a scan chain.
 
 .. list-table:: What each reset does
    :header-rows: 1

@@ -810,12 +810,24 @@ and 91, 92 and 96 under new numbers, with the same state as in the tables
 above. Survivor 100 is 1.1's 99, which the counter saturation case catches.
 Survivor 99 is new in the draw, although ``pass_setup`` did not change: the
 reset of ``read_delay``, the three cycles in which reads stay outstanding
-after an issue, is lost. Without the reset the setup can report itself
-reading for up to three cycles after ``rst_n`` ends. After ``rst_n`` each
-antenna drops its beats until its first ``tlast``, so no capture can start
-in those cycles, and by reading the RTL the mutant changes no port. That
-reasoning is not proved, no test was added for it, and it stays listed as a
-survivor.
+after an issue, is lost. The register shifts in ``issue``, which is itself
+reset, so three edges into any core reset it holds 0 whether or not it is
+reset, and the core reset lasts at least eight cycles. The mutant therefore
+changes nothing after a reset of the specified length. With it written into a
+copy of ``rtl/`` the four-state run passed, with every control output known
+for 2,839 cycles. No test can fail it within the interface, and it stays a
+survivor of the bench.
+
+The reset copy for the ready outputs (commit ``889acf8``) changed the draw
+again. The whole sign-off run on commit ``8629e06`` (the RTL of ``889acf8``)
+caught 26 of 30 (86.7%) and 16 of 20 in control logic (80%). Mutant 21 was
+proved equivalent, and 15 and 99 were set aside by rule. The survivors are
+7, 19, 24 and 28 in the whole draw and 91, 92, 96 and 100 in control logic.
+Mutant 28 ties ``rst_n`` at input ``B1`` of the ready outputs' reset select
+(``u_port_select``) to 0, which shows only with ``scan_mode`` at 1, where the
+bench never goes. The `Scan-mode reset`_ test fails on it, as on the other
+ties of both selects but one, and the other seven are the survivors of the
+tables above.
 
 Clock gate checks
 =================
@@ -1146,6 +1158,77 @@ in reset, and no rule checks the last cycle of a run. They run on the RTL in
 the four-state simulator only. The ten copies are edits made by hand and not
 the mutants that sign-off draws.
 
+Scan-mode reset
+===============
+
+Sign-off's bench holds ``scan_mode`` at 0, so it never sees the reset
+synchronizer bypassed, and the mutants drawn in that bypass survive it (see
+`Release 1.2 draw`_). ``tests/scan/scan_reset_tb.sv`` drives the RTL with
+``scan_en`` at 0, the AHB port idle and no beats or commands, through a
+functional reset, scan mode entered with ``rst_n`` high, a reset in scan mode
+(``rst_n`` falls 0.3 of a period after an edge and stays low for eight
+cycles) and a second functional reset once ``scan_mode`` is 0 again. It fails
+when any of these does not hold:
+
+* both readies are 1 at idle in either mode, and ``m_axis_res_tvalid`` stays
+  0 throughout;
+* in scan mode all three outputs are 0 in the same cycle as ``rst_n`` falls,
+  while in functional mode the readies stay 1 until the second edge;
+* the readies return three edges after the release in functional mode, both
+  times, and one edge after it in scan mode.
+
+``tools/scan_reset.sh`` runs it once in the four-state simulator and prints
+the edge counts. It fails on a missing RTL folder or file, a simulator that
+does not start, a run over 600 s, an exit other than 0, any error line in the
+log or a missing pass line. ``make scan-reset-check`` runs it on ``rtl/`` or
+on the folder that ``SCAN_RESET_RTL`` names, and CI runs it in ``make test``.
+A run takes under a second.
+
+On ``rtl/`` it passed with 3, 1 and 3 edges. Each input of the two reset
+selects in ``reset_sync`` was then tied to a constant in a copy of ``rtl/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Copy
+     - Result
+     - First failure
+   * - ``u_port_select``, ``B1`` at 0
+     - fails
+     - ``scan mode entered, same cycle``: readies 0, 1 expected
+   * - ``u_port_select``, ``B1`` at 1
+     - fails
+     - ``scan mode, rst_n low, same cycle``: readies 1, 0 expected
+   * - ``u_port_select``, ``B2`` at 0
+     - fails
+     - ``scan mode entered, same cycle``: readies 0, 1 expected
+   * - ``u_port_select``, ``B2`` at 1
+     - passes
+     -
+   * - ``u_select``, ``B1`` at 0
+     - fails
+     - ``scan mode idle``: readies 0, 1 expected
+   * - ``u_select``, ``B1`` at 1
+     - fails
+     - ``scan release, before the next edge``: readies 1, 0 expected
+   * - ``u_select``, ``B2`` at 0
+     - fails
+     - ``scan mode idle``: readies 0, 1 expected
+   * - ``u_select``, ``B2`` at 1
+     - fails
+     - ``functional release``: readies 1 after 2 edges, at least 3 expected
+
+The copy with the port select's ``B2`` at 1 is not caught. In scan mode it
+gives ``rst_n`` as the good one does. In functional mode it differs only in
+the two cycles after ``rst_n`` rises, while the synchronizer's output is still
+0, and in those cycles the output registers are still held at 0 by the core
+reset, so no port changes. This follows from reading the select and the
+output gates. It is not proved. The ``A1`` and ``A2`` inputs were not tied in
+any copy. The script was also seen to fail on an RTL folder that does not
+exist, on a copy without ``sync_bit.sv``, with no simulator on the path and
+with a limit of 0.05 s.
+
 Choices where the documents are silent
 ======================================
 
@@ -1181,8 +1264,8 @@ Not checked
   at 0 and does not look at ``scan_out``, which is low in the RTL and carries
   the ends of the stitched chains in a routed netlist. The scan ports are
   checked by the scan shift simulation of the routed netlist
-  (``tools/scan_shift.sh`` with ``scripts/scan_chains.py``), not by this
-  bench.
+  (``tools/scan_shift.sh`` with ``scripts/scan_chains.py``) and the reset in
+  scan mode by the `Scan-mode reset`_ test, not by this bench.
 * The ``hresetn`` sweep covers twelve cycles of one access. The phase of
   ``hclk`` against ``clk`` is not swept beyond its natural drift.
 * The ``rst_n`` sweep puts one access at each position, a table write at
