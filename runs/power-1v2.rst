@@ -125,6 +125,26 @@ Savings against the plan
      - 35.59 (31.1%)
      - 32 to 35
 
+A second whole run with ``--record`` was made on commit ``8629e06``, whose
+layout is that of ``3912734``, in the main checkout at ``THREADS=8`` and six
+sign-off jobs. Every stage was current, so ``make signoff`` rebuilt only the
+views. It took 68 minutes, and every own check after it passed.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 338 s
+   PASS  slack        36 of 36 items passed, 1440 s
+   PASS  power        4 of 4 items passed, 2424 s
+   PASS  ir           2 of 2 items passed, 2801 s
+   PASS  mutants      2 of 2 items passed, 3685 s
+   SIGNOFF PASS srs_tracker: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its 19 recorded figures equal those already in ``runs/signoff.csv``, so the
+file did not change (setup +15.6 ps at SS, hold +4.4 ps at FF, 78.89 mW).
+The mutant check caught 26 of 30 and 16 of 20, with survivor 28 new in the
+reset select of the ready outputs, for which the verification plan now has a
+scan-mode reset test.
+
 What did not work
 =================
 

@@ -173,3 +173,12 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 19,171
      - power-1v2
+   * - 1.2 run H again, on ``8629e06``, layout of ``3912734``
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +15.6 ps (sign-off)
+     - 0
+     - +4.4 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 19,171
+     - power-1v2

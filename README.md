@@ -14,7 +14,7 @@ The picture is the routed layout of version 1.2 (green flops, blue logic,
 orange buffers, dark grey SRAMs, red pins), drawn by
 `scripts/layout_picture.py` from its DEF.
 
-**Status: version 1.2 built, its release run not yet made.** Version 1.2 lowers the power at the sustained workload
+**Status: version 1.2 passes a whole sign-off run; its release run is still to be made.** Version 1.2 lowers the power at the sustained workload
 from 114.47 mW to 78.89 mW with clock gates on the SRAM clock pins and on
 the register groups that hold still, with the function, cycle counts, pins
 and outline of 1.1 (`doc/release-notes.rst`, `runs/power-1v2.rst`). It is a
@@ -35,11 +35,9 @@ signed it off.
 
 ## Targets and results
 
-Figures are from the whole sign-off run with `--record` on commit `b6fe24c`
-(`make signoff`, 8 threads, 6 jobs) and the own checks that `make signoff`
-ran after it, and from a run of the parasitics, power, drop and goal checks
-on commit `3912734`, whose layout is the same file but for one renamed port
-buffer. Bench figures come from `+test=workload`.
+Figures are from the whole sign-off run with `--record` on commit `8629e06`
+(`make signoff`, 8 threads, 6 jobs, SIGNOFF PASS) and the own checks that
+`make signoff` ran after it. Bench figures come from `+test=workload`.
 
 | Target | Limit | 1.1 | 1.2 | Source |
 |---|---|---|---|---|
@@ -63,9 +61,10 @@ buffer. Bench figures come from `+test=workload`.
 | SLVT share of routed cells | at most 32% | 4.45% | 2.80% | own, `make slvt-share` |
 | scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,545 and 85 | 3,544 to 3,545 and 85, shift passes | own, `make scan-shift` |
 | line and branch coverage | at least 90% | 99.5%, 97.5% | 99.5%, 97.4% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 26, 16 | 26 of 30, 16 of 20 (whole run) | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | 26, 16 | 26 of 30, 16 of 20 | sign-off mutants |
 | same function as 1.1 | registers paired, gates as enables | | EQUIVALENT | own, `make power-equiv` |
 | new clock gates' closing rules | both directions | | 233 gates, 12 runs, pass | own, `make power-gate-check` |
+| core reset and ready outputs in scan mode | as the specification | | pass | own, `make scan-reset-check` |
 | LEF abstract, route trial, Liberty views | as 1.1 | pass | 0 faults, 387 of 387 nets, within 2.75 ps | own checks |
 
 ## What is closed and what is open
@@ -79,18 +78,15 @@ and the leakage swap; every own check; the integration notes; CI (`.ci/run`
 in a fresh clone of `3912734` with an empty HOME: 12 passed, 0 failed in
 10.4 minutes).
 
-Open: version 1.2 is not signed off yet. The whole run on `b6fe24c` passed
-25 checks and failed parasitics, power, drop and goals only because the
-parasitics did not name one port buffer (`port_s_axis_re_tdata[16]9315`);
-after the rename those four passed on the same layout, but no whole run
-has been made on `3912734`, and the release run (`make signoff
-SIGNOFF_ARGS=--release` in a fresh clone) has not been made. Until it is,
-release 1.1 (`53b9940`) is the signed-off version. Nothing stands in
-`signoff/pending`.
+Open: the release run of 1.2 (`make signoff SIGNOFF_ARGS=--release` in a
+fresh clone) has not been made. Until it is, release 1.1 (`53b9940`) is the
+signed-off version. Nothing stands in `signoff/pending`.
 
 Known and listed: the mutant survivors traced in `doc/verification.rst`
-(new in 1.2: 99, the reset of `read_delay`, and 28, the scan bypass input of
-the ready outputs' reset copy); hold at FF is +4.4 ps, against +8.6 ps in 1.1;
+(new in 1.2: 28, the scan bypass input of the ready outputs' reset copy,
+which the scan-mode reset test catches, and 99, the reset of `read_delay`,
+which sign-off now sets aside and which changes nothing after a reset of the
+specified length); hold at FF is +4.4 ps, against +8.6 ps in 1.1;
 SRAM timing, power and IR drop rest on typical-only views and the
 requirements' power figures (estimates); the SRAM saving lies in the clock
 term of the macros' stand-in Liberty (`runs/power-1v2.rst`).
@@ -130,7 +126,7 @@ the flow lane (`runs/ci-time.rst`).
 | `rtl/` | SystemVerilog, one module per file; `srs_pkg.sv` holds sizes and layouts |
 | `models/` | simulation models of the SRAM macros and the kit cells that the RTL instantiates |
 | `model/` | bit-exact reference model, vector generator and model checks |
-| `tb/`, `tests/` | top-level testbench, counter saturation bench, clock gate and power gate checks, generated vectors in `tests/cases/` |
+| `tb/`, `tests/` | top-level testbench, counter saturation bench, clock gate and power gate checks, scan shift and scan-mode reset tests, generated vectors in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout configuration and hook scripts by stage, the pin list of 1.1, and the post-route ECO stage in `flow/eco/` |
 | `scripts/` | layout, view, LEF, scan chain, clock, Vt, leakage, power and picture scripts |
