@@ -219,3 +219,53 @@ show. For the layout, ``make eco-routed-equiv`` (in ``make signoff``, not in
 CI) therefore pairs the registers of the routed ECO netlist with those of the
 synthesized patch, which does tell them apart, and sign-off's equiv and rtl
 checks compare register by register too.
+
+Release 1.2
+-----------
+
+With 1.2 the ECO steps left CI. The bench lane runs the bench of ``rtl/``
+and the flow lane gained the power gate checks and the scan-mode reset test,
+so ``make test`` has 13 steps. ``.ci/run`` in a fresh clone of ``769a3b8``
+with an empty HOME, on a machine where no other run was going, passed 13 of
+13 in 10.2 minutes::
+
+   === early passed: 407.68 s wall, 649.69 s user, 16.06 s sys
+   === bench passed: 609.61 s wall, 2938.33 s user, 60.36 s sys
+   13 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Lane
+     - Threads
+     - Wall (s)
+   * - bench
+     - bench
+     - 11
+     - 610
+   * - xcheck, counter-saturation-rtl, clock-gate-check, power-gate-check,
+       scan-reset-check, model
+     - flow
+     - 4 or 1
+     - 34 together
+   * - place
+     - flow
+     - 4
+     - 82
+   * - flow-check, layout-check, counter-saturation-synth
+     - flow
+     - 4 or 1
+     - 17 together
+   * - early
+     - flow, side by side
+     - 3
+     - 408
+   * - equiv
+     - flow, side by side
+     - 1
+     - 74
+
+The bench ends last, and the flow lane about a minute before it. An earlier
+``.ci/run`` on ``3912734``, before the scan-mode reset test joined, passed 12
+of 12 in 10.4 minutes.
