@@ -9,6 +9,14 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/srs_tracker.toml
 
+# Release 1.1, rebuilt from its commit for the frozen check
+# Set here, ahead of every rule that names its DEF, because make expands a
+# rule's prerequisites as it reads the rule.
+RELEASE_1V1_COMMIT := 53b994068d1243a917655b143daa32b5d24bc6d6
+RELEASE_1V1_DIR := $(BUILD)/release_1v1
+RELEASE_1V1_DEF := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker/eco/6_final.def
+RELEASE_1V1_THREADS := 8
+
 # Slow-corner Liberty of every threshold voltage, and of the SRAM macros
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
@@ -531,10 +539,6 @@ scan-reset-check:
 # compares them with the final DEF of 1.1. That DEF is rebuilt here from the
 # release commit of 1.1, in a build folder of its own, by that commit's own
 # Makefile.
-RELEASE_1V1_COMMIT := 53b994068d1243a917655b143daa32b5d24bc6d6
-RELEASE_1V1_DIR := $(BUILD)/release_1v1
-RELEASE_1V1_DEF := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker/eco/6_final.def
-RELEASE_1V1_THREADS := 8
 
 .PHONY: release-1v1
 release-1v1: $(RELEASE_1V1_DEF)
