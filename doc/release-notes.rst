@@ -2,14 +2,38 @@
 srs_tracker release notes
 ===========================
 
+Releases
+========
+
+Each release is named by its commits, because tags do not reach every copy
+of the repository. ``git checkout COMMIT`` followed by ``make signoff``
+rebuilds a release and signs it off. The release run's commit is the one on
+which the release run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Release commit
+     - Release run's commit
+   * - 1.2
+     - the commit that adds the 1.2 release run's record
+     - ``e54cd89``
+   * - 1.1
+     - ``53b9940``
+     - ``a324711``
+   * - 1.0
+     - ``a5f277f``
+     - ``684cad3``
+
 Version 1.2
 ===========
 
 Version 1.2 lowers the block's power at the sustained workload by clock
 gating, with the function, cycle counts, ports, pins, pin order and outline of
 1.1. A chip that holds 1.1 takes 1.2 without a change. It is a new
-implementation from the RTL, not an ECO. Its release run has not been made
-yet, so 1.1 stays the signed-off version until it is.
+implementation from the RTL, not an ECO. The release run was made on commit
+``e54cd89``.
 
 What changed
 ------------
@@ -66,13 +90,17 @@ Figures
 How it was signed off
 ---------------------
 
-Not yet. The whole sign-off run with ``--record`` on ``b6fe24c`` passed 25
-checks and failed four (parasitics, power, drop and goals), because its
-parasitics did not name one port buffer whose name held a bus bit's
-brackets. Commit ``3912734`` renames it, the layout is otherwise the same
-file, and those four checks then passed on it. Every own check that
-``make signoff`` runs passed on the ``b6fe24c`` layout. A whole run and the
-release run on the current commit remain to be made.
+The release run was ``make signoff`` with ``SIGNOFF_ARGS=--release`` in a
+fresh clone of commit ``e54cd89`` with an empty build folder, at
+``THREADS=8`` and six sign-off jobs. It built 1.2 from the RTL and 1.1 from
+its own commit, and the sign-off command ended in SIGNOFF PASS with nothing
+open, the lock compared, the frozen pins and outline held against 1.1, and
+the figures equal to the record of the whole run with ``--record`` on
+``8629e06``. Every own check that ``make signoff`` runs after it passed. It
+took 89 minutes (``runs/release-1v2.rst``). A first release run, on
+``769a3b8``, had failed the frozen check only, because ``make signoff`` did
+not rebuild 1.1 ahead of the sign-off run in a clean checkout. Commit
+``e54cd89`` mends the Makefile.
 
 What is known and listed
 ------------------------
@@ -80,9 +108,12 @@ What is known and listed
 * Hold at FF is +4.4 ps, against +8.6 ps in 1.1.
 * The SRAM saving of 20.7 mW lies in the clock term of the macros' stand-in
   Liberty. The flop, clock tree and gate changes save 14.9 mW on their own.
-* Mutants. The 1.2 draw leaves new survivors 99 (the reset of
-  ``read_delay``) and 28 (the scan bypass input of the ready outputs' reset
-  copy), traced in :doc:`verification` and not proved.
+* Mutants. The mutant check catches 26 of 30 and 16 of 20 in control
+  logic. Survivor 28, new in 1.2, ties the scan bypass input of the ready
+  outputs' reset copy, which the bench never reaches. The scan-mode reset
+  test (``make scan-reset-check``) catches it. The other seven survivors are
+  those of 1.1 under new numbers, traced in :doc:`verification` and not
+  proved.
 * SRAM timing, power and IR drop remain estimates, as in 1.1.
 
 

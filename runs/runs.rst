@@ -182,3 +182,21 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 19,171
      - power-1v2
+   * - 1.2 release run, fresh clone of ``769a3b8``
+     - GDS, sign-off with ``--release``, SIGNOFF FAIL (frozen: the 1.1 DEF was not built first)
+     - +15.6 ps (sign-off)
+     - 0
+     - +4.4 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 19,171
+     - release-1v2
+   * - 1.2 release run, fresh clone of ``e54cd89``
+     - GDS, sign-off with ``--release``, SIGNOFF PASS
+     - +15.6 ps (sign-off)
+     - 0
+     - +4.4 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 19,171
+     - release-1v2

@@ -14,7 +14,7 @@ The picture is the routed layout of version 1.2 (green flops, blue logic,
 orange buffers, dark grey SRAMs, red pins), drawn by
 `scripts/layout_picture.py` from its DEF.
 
-**Status: version 1.2 passes a whole sign-off run; its release run is still to be made.** Version 1.2 lowers the power at the sustained workload
+**Status: version 1.2 is signed off (release run on `e54cd89`, SIGNOFF PASS).** Version 1.2 lowers the power at the sustained workload
 from 114.47 mW to 78.89 mW with clock gates on the SRAM clock pins and on
 the register groups that hold still, with the function, cycle counts, pins
 and outline of 1.1 (`doc/release-notes.rst`, `runs/power-1v2.rst`). It is a
@@ -29,15 +29,18 @@ signed it off.
 
 | Release | Release commit | Release run's commit | What it is |
 |---|---|---|---|
-| 1.2 | not yet released | not yet made | power recovery, pin-compatible with 1.1 (this commit) |
+| 1.2 | the commit that adds `runs/release-1v2.rst` (`git log -1 --format=%h -- runs/release-1v2.rst`) | `e54cd89` | power recovery, pin-compatible with 1.1 |
 | 1.1 | `53b9940` | `a324711` | saturating status counters, a functional ECO on 1.0 |
 | 1.0 | `a5f277f` | `684cad3` | first release |
 
 ## Targets and results
 
-Figures are from the whole sign-off run with `--record` on commit `8629e06`
-(`make signoff`, 8 threads, 6 jobs, SIGNOFF PASS) and the own checks that
-`make signoff` ran after it. Bench figures come from `+test=workload`.
+Figures are from the release run on commit `e54cd89` (`make signoff
+SIGNOFF_ARGS=--release` in a fresh clone, 8 threads, 6 jobs, SIGNOFF PASS
+with the record compared, `runs/release-1v2.rst`) and the own checks that
+`make signoff` ran after it, all of which passed. They equal those of the
+whole run with `--record` on `8629e06`, whose final DEF is the same file.
+Bench figures come from `+test=workload`.
 
 | Target | Limit | 1.1 | 1.2 | Source |
 |---|---|---|---|---|
@@ -74,13 +77,11 @@ and its design review (`doc/design_review.rst`, cases P1 to P12); the RTL
 of 1.2 with 233 clock gates and the ready outputs' own reset copy; the locked
 bench on the RTL and both netlists; the power gate checks; the paired proof
 against 1.1; the layout with the pins of 1.1, LVT branches below the gates
-and the leakage swap; every own check; the integration notes; CI (`.ci/run`
-in a fresh clone of `3912734` with an empty HOME: 12 passed, 0 failed in
-10.4 minutes).
+and the leakage swap; every own check; the scan-mode reset test; the integration notes; the
+release run (`runs/release-1v2.rst`); CI (`.ci/run` in a fresh clone of
+`769a3b8` with an empty HOME: 13 passed, 0 failed in 10.2 minutes).
 
-Open: the release run of 1.2 (`make signoff SIGNOFF_ARGS=--release` in a
-fresh clone) has not been made. Until it is, release 1.1 (`53b9940`) is the
-signed-off version. Nothing stands in `signoff/pending`.
+Open: nothing. Nothing stands in `signoff/pending`.
 
 Known and listed: the mutant survivors traced in `doc/verification.rst`
 (new in 1.2: 28, the scan bypass input of the ready outputs' reset copy,
@@ -112,7 +113,8 @@ make signoff         # everything from a clean checkout: 1.1 rebuild, layout, vi
 make model           # the reference model's own checks
 ```
 
-The whole sign-off run took about 70 minutes at six jobs beside other runs. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record`
+`make signoff` took 89 minutes on 15 cores for the 1.2 release run in a
+fresh clone (`THREADS=8`, `SIGNOFF_JOBS=6`), 62 of them in the sign-off run. `SIGNOFF_JOBS` is 4 by default, and `SIGNOFF_ARGS` is `--record`
 by default and `--release` for a release run. Stages rerun only when the
 content of their inputs changes. Results go to `build/`, which is not
 committed. CI (`.ci/run`, which calls `make test`) runs the bench lane beside
