@@ -17,7 +17,7 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.2
-     - the commit that adds the 1.2 release run's record
+     - ``c6d96c3``
      - ``e54cd89``
    * - 1.1
      - ``53b9940``
