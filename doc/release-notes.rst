@@ -17,7 +17,7 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.2
-     - ``c6d96c3``
+     - ``6d9c5e9``
      - ``e54cd89``
    * - 1.1
      - ``53b9940``
