@@ -56,6 +56,9 @@ endef
 # Make an eqcheck job in $(1) that proves netlist $(3) equal to netlist $(2)
 # register by register. Both lose scan_out, and scan_en is held at 0.
 EQUIV_NETLISTS_JOB ?= tools/eqcheck_netlists.yaml
+
+# Job of the proof against release 1.1, with clock gates taken as enables
+POWER_EQUIV_JOB := tools/eqcheck_power.yaml
 REMOVE_SCAN_OUT = python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
     end = text.index(");", text.index("module srs_tracker")); \
     text = re.sub(r",\s*scan_out\b", "", text[:end]) + text[end:]; \
