@@ -614,7 +614,7 @@ $(RELEASE_1V1_SYNTH): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
 	    THREADS=$(RELEASE_1V1_THREADS) eco-synth
 
 .PHONY: power-equiv
-power-equiv: EQUIV_NETLISTS_JOB := tools/eqcheck_power.yaml
+power-equiv: EQUIV_NETLISTS_JOB := $(POWER_EQUIV_JOB)
 power-equiv: $(SYNTH_NETLIST) $(RELEASE_1V1_SYNTH)
 	mkdir -p $(BUILD)/power_equiv_input
 	python3 scripts/flatten_register_names.py $(RELEASE_1V1_SYNTH) -o $(BUILD)/power_equiv_input/release_1v1.v \

@@ -121,7 +121,7 @@ the context RAM, by the counters, and a few north-east of it.
 
 .. image:: eco-layout.png
 
-eqcheck proved the routed ECO netlist equal to the synthesized patch with
+The equivalence checker proved the routed ECO netlist equal to the synthesized patch with
 registers paired one to one (``make eco-routed-equiv``: EQUIVALENT, exit 0,
 scan_en held at 0). It gave NOT-EQUIVALENT on a copy with one copied AND gate
 turned into an OR, and no answer (exit 2, a fail) on the 1.0 routed netlist.
