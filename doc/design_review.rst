@@ -287,7 +287,9 @@ except P11, which was taken into the RTL after the first four changes.
      - minor
      - :doc:`interface` states it (the old word in that cycle, the new one
        after). Gating does not change it.
-     - Not run: the bench writes the table before its short passes.
+     - ``make papr-collision-check``
+       (``tests/papr/papr_collision_tb.sv``): writes swept over a setup of
+       the same row, the old word in the write's cycle and the new one after.
    * - P11
      - The delay copies change only at write-backs and reset, so a gate
        keeps their 1.1 values and saves about 1.7 mW, which the plan had set

@@ -826,8 +826,8 @@ proved equivalent, and 15 and 99 were set aside by rule. The survivors are
 Mutant 28 ties ``rst_n`` at input ``B1`` of the ready outputs' reset select
 (``u_port_select``) to 0, which shows only with ``scan_mode`` at 1, where the
 bench never goes. The `Scan-mode reset`_ test fails on it, as on the other
-ties of both selects but one, and the other seven are the survivors of the
-tables above.
+ties of both selects but one, which the `Scan mode changed near a release`_
+test catches. The other seven are the survivors of the tables above.
 
 Clock gate checks
 =================
@@ -1219,15 +1219,264 @@ selects in ``reset_sync`` was then tied to a constant in a copy of ``rtl/``:
      - fails
      - ``functional release``: readies 1 after 2 edges, at least 3 expected
 
-The copy with the port select's ``B2`` at 1 is not caught. In scan mode it
-gives ``rst_n`` as the good one does. In functional mode it differs only in
-the two cycles after ``rst_n`` rises, while the synchronizer's output is still
-0, and in those cycles the output registers are still held at 0 by the core
-reset, so no port changes. This follows from reading the select and the
-output gates. It is not proved. The ``A1`` and ``A2`` inputs were not tied in
-any copy. The script was also seen to fail on an RTL folder that does not
-exist, on a copy without ``sync_bit.sv``, with no simulator on the path and
+The copy with the port select's ``B2`` at 1 is not caught by this test. With
+``scan_mode`` held at 1 it gives ``rst_n`` as the good one does. With
+``scan_mode`` held at 0 it differs only in the two cycles after ``rst_n``
+rises, while the synchronizer's output is still 0, and in those cycles the
+output registers are still held at 0 by the core reset, so no port changes.
+Both claims were proved for resets of the specified length (see `Reset select
+proof`_). The proof also found where the copy does change a port, a change of
+``scan_mode`` within two edges of a release, and the `Scan mode changed near a
+release`_ test fails on the copy there. The ``A1`` and ``A2`` inputs were not
+tied in any copy. The script was also seen to fail on an RTL folder that does
+not exist, on a copy without ``sync_bit.sv``, with no simulator on the path and
 with a limit of 0.05 s.
+
+Reset select proof
+------------------
+
+The proof compares ``reset_sync`` of a copy of the RTL with that of
+``rtl/``, from power-up, together with the three output registers that the
+port reset gates. ``tests/scan/reset_select_miter.sv`` holds both
+synchronizers and one register for each of ``cmd_ready``,
+``s_axis_re_tready`` and ``m_axis_res_tvalid``. Each register is cleared by
+the core reset and otherwise loads a free input, which stands for any value
+the rest of the core can give it. At every instant the two core resets must
+be equal, and so must the three outputs as each copy's port reset gates them.
+
+This scope covers every port of ``srs_tracker``. Outside ``reset_sync`` the
+two designs are the same, and they see the synchronizer only through the core
+reset and the port reset. The port reset drives only the three output gates,
+and the rest of the core reads those gates' outputs alone (``cmd_ready`` also
+comes back as ``ready_shown``). So while the core resets and the three outputs
+agree, both designs pass through the same states and every port agrees. The
+script refuses a copy that differs from ``rtl/`` in any other file of
+``design.json``, and RTL in which ``port_rst_n`` reaches anything but the three
+gates.
+
+``clk``, ``rst_n`` and ``scan_mode`` may change at any instant in the model,
+and registers load only at rising ``clk`` edges, so the asynchronous release
+and the paths from ``rst_n`` and ``scan_mode`` to the ports are covered between
+edges. ``rst_n`` is low from power-up for at least 8 edges, and the outputs are
+compared from the second edge on, when both synchronizers hold 0. Before it
+each design shows its flops' power-up values. Where the table says so, every
+later reset also lasts at least 8 edges, the minimum in :doc:`spec` (section
+"Resets"). A run is taken as equal only when PDR proves the assertions for
+every depth and a bounded cover search (80 steps) reaches a second reset with
+the three outputs at 1 after it, which shows that the assumptions leave such
+runs. A difference must come with a trace from power-up.
+
+``make reset-select-proof`` makes the two copies with one input of
+``u_port_select`` tied to 1, runs the six proofs below through
+``tools/reset_select_proof.sh`` and fails unless each ends as listed. It took
+7 s on ``rtl/`` of commit ``889acf8``, at most 2 s a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - Copy
+     - ``scan_mode``
+     - Resets after power-up
+     - Result
+   * - ``B2`` at 1
+     - held at 0
+     - at least 8 edges
+     - equal, proved
+   * - ``B2`` at 1
+     - held at 1
+     - any length
+     - equal, proved
+   * - ``B2`` at 1
+     - free
+     - at least 8 edges
+     - differs, in the cycle after the first edge after the release
+   * - ``B2`` at 1
+     - held at 0
+     - any length
+     - differs, after a reset of one edge
+   * - ``rtl/`` itself
+     - free
+     - at least 8 edges
+     - equal, proved
+   * - ``B1`` at 1
+     - held at 1
+     - any length
+     - differs, while ``rst_n`` is low
+
+In the trace with ``scan_mode`` free, ``rst_n`` rises after the power-up
+reset, ``scan_mode`` rises before the next edge and falls again just after it.
+In scan mode the core reset follows ``rst_n``, so an output register loads 1
+at that edge, while the synchronizer's second stage is still 0. Once
+``scan_mode`` is 0 again the good select gives the synchronizer's 0, so the
+core is back in reset until the second edge and the output is 0, while the
+copy passes ``rst_n`` and shows the register's 1 at the port (``registers``
+gives the three output registers):
+
+.. code-block:: text
+
+   step  clk  rst_n  scan_mode  stage1  stage2  core_rst_n  registers  port_rst_n  candidate
+     14    0      0          0       0       0           0        000           0          0
+     15    1      1          0       0       0           0        000           0          1
+     16    0      1          1       0       0           1        000           1          1
+     17    1      1          0       1       0           0        100           0          1
+
+Reading the select gives the general case, which was not proved beyond the
+trace. The copy differs only when ``scan_mode`` is 1 at the first edge after
+``rst_n`` rises and falls before the second edge. :doc:`interface` leaves open when ``scan_mode`` may change,
+so this is a difference at the ports within the documents, and it is caught
+by the test below. A reset shorter than the specified 8 cycles shows the
+copy too, which the specification rules out.
+
+The script fails on a missing tool, folder or file, on a proof that ends
+other than as expected, undecided or over its limit (``PROOF_TIMEOUT``, 300 s)
+included, on a cover that is not reached and on a difference without a trace.
+It was seen to fail with the ``B1`` copy in scan mode taken as equal (PDR gave
+the trace), with the ``B2`` copy in functional mode taken as different, on a
+copy that also changes ``papr_table.sv``, on RTL in which ``accepted`` in
+``command_queue`` also reads ``port_rst_n``, on an RTL folder that does not
+exist and with no proof tools on the path. The proof covers the RTL only, and
+the cell models of ``models/`` stand for the kit's ``AO22x1`` and ``INVx1``.
+
+Scan mode changed near a release
+--------------------------------
+
+``tests/scan/scan_exit_tb.sv`` drives the RTL at idle, as the scan-mode reset
+test does, through a reset in scan mode followed by a change to functional
+mode, and a functional reset followed by a change to scan mode. Each is
+repeated with the change 0.3 of a period into each of the first four cycles
+after the release, where cycle 0 is the release's own. The bench models the
+core reset as :doc:`spec` gives it (from the second edge after ``rst_n`` falls
+until the second edge after it rises, or following ``rst_n`` in scan mode).
+Both readies must be 1 exactly when the core is out of reset and was out of
+reset in the cycle that the last edge ended, and ``m_axis_res_tvalid`` must
+stay 0. The ports are checked in the middle of every cycle and 0.1 of a period
+after each change of ``rst_n`` or ``scan_mode``, 273 times in all.
+
+``tools/scan_exit.sh`` runs it in the four-state simulator with the same
+failure rules as ``tools/scan_reset.sh``, and ``make scan-exit-check`` runs it
+on ``rtl/`` or on the folder that ``SCAN_EXIT_RTL`` names. On ``rtl/`` it
+passed in under a second. It failed on each of the eight ties of the table in
+`Scan-mode reset`_, the ``B2`` tie of ``u_port_select`` at its first check
+after the change in cycle 1:
+
+.. code-block:: text
+
+   scan reset, scan mode left in cycle 1 after the release, same cycle, 70.555 ns:
+   s_axis_re_tready 1 cmd_ready 1 m_axis_res_tvalid 0, expected 0 0 0
+
+It was also seen to fail on an RTL folder that does not exist, on a copy
+without ``papr_table.sv``, with no simulator on the path and with a limit of
+0.05 s. CI's ``make test`` does not run it yet.
+
+Low-PAPR table write against a pass setup
+=========================================
+
+:doc:`interface` (section "Where requests meet") states what happens when a
+table write and a pass setup that reads the same row fall in one cycle. The
+write takes effect at the end of its cycle, so a setup in that cycle takes the
+old word and a later one the new word. Sign-off's bench writes the table
+before its short passes and never brings the two together (case P10 of
+:doc:`design_review`), so ``tests/papr/papr_collision_tb.sv`` does it at the
+ports and watches the pass sequencer inside.
+
+After power-up the bench writes the whole table over AHB-Lite. Then for each
+of the four short lengths (6, 12, 18 and 24, from comb 8 over 4, 8, 12 and 16
+resource blocks) it writes the complement into one word of a row that holds
+the length's codes, words 0 to 3 in turn, and offers a command for that row 2
+to 22 ``clk`` edges after the write's address phase starts. The ``clk`` cycle
+in which a write reaches the table depends on where the ``hclk`` edge that
+starts it falls in the ``clk`` cycle, so every offset is tried from an edge at
+1/6, 1/2 and 5/6 of the cycle, placed by stretching one low phase of ``hclk``.
+Once the write is done a second command for the same row follows. That makes
+252 tries and 504 commands. Every command names symbol 14, a bad field, so it
+is issued as an error at once and frees the pass register for the next. The
+pass register loads the codes whenever it is empty and the queue has a head,
+whatever the command's status, so an error takes the row as a measurement
+does.
+
+The bench keeps its own copy of the table, in which each bus write lands at
+the end of the cycle where the table port (``table_write``) writes it. The run
+fails when any of these does not hold:
+
+* at each load of the pass register (``setup_load``), the codes loaded
+  (``setup_codes``) are those of the command's length in the bench's copy
+  before that cycle's write;
+* the codes handed to the pass setup at the issue are the same again;
+* the table port writes the word and data of the bus write, and every command
+  gives a record at the port;
+* for each length at least one setup falls in the cycle of the write on the
+  same row, and at least one before and one after it.
+
+``tools/papr_collision.sh`` runs it once in the four-state simulator. It fails
+on a missing RTL folder or file, a simulator that does not start, a run over
+600 s (``PAPR_COLLISION_TIMEOUT``), an exit other than 0, any error line in
+the log, a missing pass line, and unless it finds the four summary lines below.
+``make papr-collision-check`` runs it on ``rtl/`` or on the folder that
+``PAPR_COLLISION_RTL`` names. On ``rtl/`` of commit ``889acf8`` it passed in
+under 2 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length
+     - Word written
+     - Setups before the write
+     - In its cycle
+     - After it
+   * - 6
+     - 0
+     - 24
+     - 3
+     - 36
+   * - 12
+     - 1
+     - 24
+     - 3
+     - 36
+   * - 18
+     - 2
+     - 24
+     - 3
+     - 36
+   * - 24
+     - 3
+     - 24
+     - 3
+     - 36
+
+Every setup in the cycle of the write came at offset 10, one at each phase.
+All 252 later setups took the new word, and the 504 issues and records were
+checked. The script runs the bench at its default period of 0.941 ns. By hand
+it was also run at 0.7, 0.833 and 1.0 ns, and it met the cycle of the write at
+every phase there too.
+
+``tests/papr/write_first_bypass.patch`` is a deliberate fault that passes a
+write to the selected row through the table's row multiplexer in its own
+cycle, so a setup in that cycle takes the new word. On a copy of ``rtl/`` the
+script failed at all 12 setups in the cycle of the write and at their 12
+issues, and at no other setup:
+
+.. code-block:: sh
+
+   mkdir -p build/papr_fault
+   cp -r rtl build/papr_fault/
+   patch -d build/papr_fault -p1 < tests/papr/write_first_bypass.patch
+   make papr-collision-check PAPR_COLLISION_RTL=build/papr_fault/rtl PAPR_COLLISION_DIR=build/papr_fault/run
+
+.. code-block:: text
+
+   setup in the cycle of the write (row 18, length 6, offset 10, phase 0, cycle 5905):
+   loaded codes 0x000000000a67, 0x000000000598 expected
+
+The script was also seen to fail on an RTL folder that does not exist, on a
+copy without ``papr_table.sv``, with no simulator on the path and with a limit
+of 0.05 s. A copy of the bench whose offsets stop at 8 failed for all four
+lengths, with no setup in the cycle of the write. The codes are followed into
+the pass register and the pass, not into the lanes or a record, because the
+commands are errors. A table read, which borrows the row multiplexer for a
+cycle, is not tried against a setup. CI's ``make test`` does not run the
+check yet.
 
 Choices where the documents are silent
 ======================================
@@ -1247,6 +1496,9 @@ stated in :doc:`interface` and could be read another way.
   :doc:`spec` gives.
 * A context that is not valid, on a command without restart, starts from
   delay 0, because ``rst_n`` clears the delay copies.
+* ``scan_mode`` may change at any time, and the ready and valid outputs are 0
+  while the core is in reset whichever mode gave the reset. The `Scan mode
+  changed near a release`_ test rests on this.
 * A register access whose address phase ended before ``rst_n`` fell is
   answered OKAY. A read that crosses ``rst_n`` may return the value before
   the reset or the reset value, because the documents only say that the
