@@ -171,8 +171,8 @@ extract_to $::env(OBJECTS_DIR)/5_4_eco_after.spef
 check_scan_enable_case
 
 # Leakage recovery
-# Version 1.2 may leak no more than 1.1 at SS, and its 233 gates with their
-# branches leak more than the hold multiplexers that they replace. LVT and
+# The modem's standby budget counts SS leakage, and the timing repairs of the
+# 1.2 GHz grade reach for LVT and SLVT wherever they gain a picosecond. LVT and
 # SLVT logic cells move to RVT of the same size one at a time, most slack
 # first, on the extracted wires, and each swap stands only while the worst
 # path through the cell keeps the margin in either mode at either corner. The
