@@ -7,7 +7,10 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
-SIGNOFF_CONFIG := signoff/srs_tracker.toml
+# The 1.2 GHz grade is the layout's own, and the 1.0625 GHz grade is signed
+# off on the same layout.
+SIGNOFF_CONFIG := signoff/srs_tracker_1200.toml
+SIGNOFF_CONFIG_1062 := signoff/srs_tracker.toml
 
 # Release 1.1, rebuilt from its commit for the frozen check
 # Set here, ahead of every rule that names its DEF, because make expands a
@@ -16,6 +19,14 @@ RELEASE_1V1_COMMIT := 53b994068d1243a917655b143daa32b5d24bc6d6
 RELEASE_1V1_DIR := $(BUILD)/release_1v1
 RELEASE_1V1_DEF := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker/eco/6_final.def
 RELEASE_1V1_THREADS := 8
+
+# Release 1.2, rebuilt from its commit for the frozen check of 1.3
+RELEASE_1V2_COMMIT := 6d9c5e959fe66be519e413dddad07cb481cede25
+RELEASE_1V2_DIR := $(BUILD)/release_1v2
+RELEASE_1V2_RESULTS := $(RELEASE_1V2_DIR)/build/flow/results/asap7/srs_tracker/base
+RELEASE_1V2_DEF := $(RELEASE_1V2_RESULTS)/6_final.def
+RELEASE_1V2_SYNTH := $(RELEASE_1V2_DIR)/build/synth/srs_tracker.v
+RELEASE_1V2_THREADS := 8
 
 # Slow-corner Liberty of every threshold voltage, and of the SRAM macros
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -27,6 +38,7 @@ include tools/tools.mk
 # Sources, in the order of design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+CORE_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_MODELS := $(wildcard models/*.v)
 
@@ -239,9 +251,13 @@ EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/equiv
 equiv: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
 	$(call equiv_job,$(EQUIV_DIR),$(FLOW_RESULTS)/3_place.odb.v,$(abspath $(SYNTH_DIR))/stages)
 
-# Sign-off's early checks on the placed layout
+# Sign-off's early checks on the placed layout, for each speed grade
+.PHONY: early-1062
 early: $(FLOW_RESULTS)/3_place.odb.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early
+
+early-1062: $(FLOW_RESULTS)/3_place.odb.def
+	signoff run $(SIGNOFF_CONFIG_1062) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early_1062
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, from the final SDC
@@ -336,7 +352,7 @@ model:
 sim:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	while read -r plusargs; do \
-	    $(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=0.941; \
+	    $(SIM_RUN) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs +period_ns=$(CORE_PERIOD_NS); \
 	done
 
 # CI steps
@@ -350,9 +366,10 @@ sim:
 # without running.
 TEST_LOGS = $(BUILD)/test
 TEST_BENCH_STEPS := bench
-TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check model \
+TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check \
+    papr-collision-check scan-exit-check reset-select-proof model \
     place flow-check layout-check counter-saturation-synth
-TEST_PLACED_STEPS := early equiv
+TEST_PLACED_STEPS := early equiv early-1062
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
 
 TEST_THREADS.bench := 11
@@ -365,6 +382,7 @@ TEST_THREADS.counter-saturation-synth := 4
 TEST_THREADS.place := 4
 TEST_THREADS.flow-check := 4
 TEST_THREADS.early := 3
+TEST_THREADS.early-1062 := 3
 
 # Steps whose result a step needs
 TEST_AFTER_PLACE := flow-check layout-check counter-saturation-synth $(TEST_PLACED_STEPS)
@@ -385,6 +403,9 @@ layout-check: $(FLOW_RESULTS)/3_place.odb.def
 test_chain = $(if $(word 2,$(1)),$(eval $(TEST_LOGS)/$(word 2,$(1)).done: | $(TEST_LOGS)/$(word 1,$(1)).done)$(call test_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call test_chain,$(TEST_FLOW_STEPS))
 $(foreach step,$(TEST_PLACED_STEPS),$(eval $(TEST_LOGS)/$(step).done: | $(TEST_LOGS)/$(lastword $(TEST_FLOW_STEPS)).done))
+# The early checks of the 1.0625 GHz grade follow those of the 1.2 GHz grade,
+# so that the threads of the steps that run at once stay within 15.
+$(TEST_LOGS)/early-1062.done: | $(TEST_LOGS)/early.done
 $(foreach step,$(TEST_STEPS),$(eval $(TEST_LOGS)/$(step).done: $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_NEEDS.$(step)))))
 
 # One step in a make of its own, with its log, time and result
@@ -441,23 +462,28 @@ xcheck:
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
-    clock-gate-check power-gate-check scan-reset-check constraints-read-check power-equiv leakage-report ready-outputs \
-    pin-list-check
+    clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
+    constraints-read-check speed-equiv leakage-report ready-outputs path-classes hold-report pin-list-check
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
-# runs at a time. SIGNOFF_ARGS adds --release for a release run. The frozen
-# check compares pins and outline with the final DEF of release 1.1.
+# runs at a time: the 1.2 GHz grade first, then the 1.0625 GHz grade on the
+# same layout. SIGNOFF_ARGS adds --release for a release run. The frozen
+# checks compare pins and outline with the final DEF of release 1.2.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1200
+SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker
 
-signoff: final views $(RELEASE_1V1_DEF)
+signoff: final views $(RELEASE_1V2_DEF)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
+	signoff run $(SIGNOFF_CONFIG_1062) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1062) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
-	    $(SIGNOFF_OUT)/report.json || { failed=1; echo "=== sign-off verdict is not PASS"; }; \
+	for report in $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT_1062)/report.json; do \
+	    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
+	        $$report || { failed=1; echo "=== sign-off verdict in $$report is not PASS"; }; \
+	done; \
 	test $$failed -eq 0
 
 # Counter saturation case
@@ -485,8 +511,10 @@ clean:
 # The constraints of release 1.0, taken from its commit, and the present ones,
 # which clear the hclk delays of the scan controls before the core lines, are
 # read several times into the final layout, in both modes, and must leave the
-# same port delays. The 1.0 set must warn that a second read drops the hclk
-# delays on the scan controls, and the present set must read without a warning.
+# same port delays. Release 1.0 had only the 1.0625 GHz grade, so the present
+# set is read at that grade's period. The 1.0 set must warn that a second read
+# drops the hclk delays on the scan controls, and the present set must read
+# without a warning.
 RELEASE_1V0_COMMIT := a5f277fcaf1afa530f6ad535f74bfc03d5b29133
 CONSTRAINTS_READ_DIR ?= $(BUILD)/constraints_read
 CONSTRAINTS_READ_THREADS ?= 2
@@ -496,7 +524,7 @@ constraints-read-check: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_fina
 	rm -rf $(CONSTRAINTS_READ_DIR)/release_1v0
 	mkdir -p $(CONSTRAINTS_READ_DIR)/release_1v0
 	git archive $(RELEASE_1V0_COMMIT) constraints | tar -x -C $(CONSTRAINTS_READ_DIR)/release_1v0
-	THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh $(CONSTRAINTS_READ_DIR)/release_1v0/constraints constraints \
+	CORE_PERIOD_PS=941 THREADS=$(CONSTRAINTS_READ_THREADS) tools/constraints_read.sh $(CONSTRAINTS_READ_DIR)/release_1v0/constraints constraints \
 	    $(CONSTRAINTS_READ_DIR)/sessions $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef
 
 # Clock gate checks
@@ -534,6 +562,27 @@ SCAN_RESET_RTL ?= rtl
 scan-reset-check:
 	RTL_DIR=$(SCAN_RESET_RTL) WORK_DIR=$(abspath $(SCAN_RESET_DIR)) THREADS=$(THREADS) tools/scan_reset.sh
 
+# Release 1.2, rebuilt from its commit
+# Version 1.3 keeps the pins and outline of 1.2, and sign-off's frozen checks
+# compare them with the final DEF of 1.2. That DEF is rebuilt here from the
+# release commit of 1.2, in a build folder of its own, by that commit's own
+# Makefile. Its synthesized netlist is the reference of the proof against 1.2.
+
+.PHONY: release-1v2
+release-1v2: $(RELEASE_1V2_DEF)
+
+$(RELEASE_1V2_DIR)/src/$(RELEASE_1V2_COMMIT):
+	rm -rf $(RELEASE_1V2_DIR)/src
+	mkdir -p $(RELEASE_1V2_DIR)/src
+	git archive $(RELEASE_1V2_COMMIT) | tar -x -C $(RELEASE_1V2_DIR)/src
+	touch $@
+
+$(RELEASE_1V2_DEF): $(RELEASE_1V2_DIR)/src/$(RELEASE_1V2_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1V2_DIR)/src BUILD=$(abspath $(RELEASE_1V2_DIR))/build \
+	    THREADS=$(RELEASE_1V2_THREADS) final
+
+$(RELEASE_1V2_SYNTH): $(RELEASE_1V2_DEF)
+
 # Release 1.1, rebuilt from its commit
 # Version 1.2 keeps the pins and outline of 1.1, and sign-off's frozen check
 # compares them with the final DEF of 1.1. That DEF is rebuilt here from the
@@ -556,35 +605,37 @@ $(RELEASE_1V1_DEF): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
 RELEASE_1V1_RESULTS := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Leakage at SS, release 1.1 against this layout
+# Leakage at SS, release 1.2 against this layout
 # One script sums the Liberty leakage of every cell of each routed layout at
-# SS, in a session of its own, and this layout may leak no more than 1.1.
+# SS, in a session of its own. The faster grade takes more low-threshold cells,
+# so the figure is reported against 1.2 and bound by no limit.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 
 .PHONY: leakage-report
-leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
+leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
 	rm -rf $(LEAKAGE_DIR)
 	mkdir -p $(LEAKAGE_DIR)
-	for layout in release_1v1:$(RELEASE_1V1_RESULTS)/eco release_1v2:$(RELEASE_RESULTS); do \
+	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
 	    LEAKAGE_PLATFORM=$(ASAP7_PLATFORM) LEAKAGE_DB=$${layout#*:}/6_final.odb LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/leakage.tcl > $(LEAKAGE_DIR)/$${layout%%:*}.log 2>&1 \
 	        || { tail -5 $(LEAKAGE_DIR)/$${layout%%:*}.log; exit 1; }; \
 	done
-	python3 scripts/compare_figures.py --at-most leakage_total_mw \
-	    $(LEAKAGE_DIR)/release_1v2.txt $(LEAKAGE_DIR)/release_1v1.txt
+	python3 scripts/compare_figures.py --report leakage_total_mw \
+	    $(LEAKAGE_DIR)/release_1v3.txt $(LEAKAGE_DIR)/release_1v2.txt
 
-# Reset-gated ready outputs in releases 1.0, 1.1 and this layout
-# s_axis_re_tready and cmd_ready are forced low by the core reset. The 1.1
-# ECO loaded that net and gave away about 50 ps of their margin, so their
-# setup slack at SS is read on all three layouts with the same constraints.
+# Reset-gated ready outputs in release 1.2 and this layout
+# s_axis_re_tready and cmd_ready are forced low by the core reset, which the
+# 1.1 ECO once loaded at the cost of their margin. Their setup slack at SS is
+# read on both layouts with the constraints of the 1.2 GHz grade, and this
+# layout may keep no less than 1.2.
 READY_DIR ?= $(BUILD)/ready_outputs
 READY_PORTS := s_axis_re_tready cmd_ready
 
 .PHONY: ready-outputs
-ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
+ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
 	rm -rf $(READY_DIR)
 	mkdir -p $(READY_DIR)
-	for layout in release_1v0:$(RELEASE_1V1_RESULTS)/base release_1v1:$(RELEASE_1V1_RESULTS)/eco release_1v2:$(RELEASE_RESULTS); do \
+	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
 	    READY_PLATFORM=$(ASAP7_PLATFORM) READY_DB=$${layout#*:}/6_final.odb READY_SPEF=$${layout#*:}/6_final.spef \
 	    READY_SDC=constraints/func.sdc READY_PORTS='$(READY_PORTS)' READY_OUT=$(abspath $(READY_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/ready_outputs.tcl > $(READY_DIR)/$${layout%%:*}.log 2>&1 \
@@ -592,7 +643,49 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V1_DEF)
 	    sed "s/^/$${layout%%:*} /" $(READY_DIR)/$${layout%%:*}.txt; \
 	done
 	python3 scripts/compare_figures.py --at-least slack \
-	    $(READY_DIR)/release_1v2.txt $(READY_DIR)/release_1v1.txt
+	    $(READY_DIR)/release_1v3.txt $(READY_DIR)/release_1v2.txt
+
+# Setup endpoints by path class at SS
+# Each routed layout, 1.2 and this one, is timed with the constraints of the
+# 1.2 GHz grade on its extracted wires, and the endpoints within 50 ps of
+# failing are grouped by path class with the make-up of the worst paths.
+PATH_CLASSES_DIR ?= $(BUILD)/path_classes
+
+.PHONY: path-classes
+path-classes: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
+	rm -rf $(PATH_CLASSES_DIR)
+	mkdir -p $(PATH_CLASSES_DIR)
+	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
+	    PATH_CLASSES_PLATFORM=$(ASAP7_PLATFORM) PATH_CLASSES_DB=$${layout#*:}/6_final.odb \
+	    PATH_CLASSES_SPEF=$${layout#*:}/6_final.spef PATH_CLASSES_SDC=$(CURDIR)/constraints/func.sdc \
+	    PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_DIR))/$${layout%%:*}.txt \
+	        $(PNR_RUN) scripts/path_classes.tcl > $(PATH_CLASSES_DIR)/$${layout%%:*}.log 2>&1 \
+	        || { tail -5 $(PATH_CLASSES_DIR)/$${layout%%:*}.log; exit 1; }; \
+	    head -20 $(PATH_CLASSES_DIR)/$${layout%%:*}.txt | sed "s/^/$${layout%%:*} /"; \
+	done
+
+# Hold buffers by the endpoints that they serve
+# The hold repair's buffers of this layout are classed by the pins that they
+# reach, with their area, and with their power from the sign-off run of the
+# 1.2 GHz grade, whose netlist and instance names they share.
+HOLD_REPORT_DIR ?= $(BUILD)/hold_report
+
+.PHONY: hold-report
+hold-report: $(RELEASE_RESULTS)/6_final.gds
+	rm -rf $(HOLD_REPORT_DIR)
+	mkdir -p $(HOLD_REPORT_DIR)
+	python3 scripts/hold_report.py $(SIGNOFF_OUT)/power/instances.tsv --netlist $(RELEASE_RESULTS)/6_final.v \
+	    -o $(HOLD_REPORT_DIR)/release_1v3.txt
+	cat $(HOLD_REPORT_DIR)/release_1v3.txt
+
+# Speed changes against release 1.2
+# The synthesized netlist is proved equal to the synthesized netlist of the
+# 1.2 sources, register by register, with the scan controls at 0.
+SPEED_EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/speed_equiv
+
+.PHONY: speed-equiv
+speed-equiv: $(SYNTH_NETLIST) $(RELEASE_1V2_SYNTH)
+	$(call netlist_equiv_job,$(SPEED_EQUIV_DIR),$(abspath $(RELEASE_1V2_SYNTH)),$(abspath $(SYNTH_NETLIST)))
 
 # Power changes against release 1.1
 # The synthesized netlist is proved equal to a synthesis of the 1.1 sources,
@@ -622,16 +715,70 @@ power-equiv: $(SYNTH_NETLIST) $(RELEASE_1V1_SYNTH)
 	python3 scripts/join_sram_clocks.py $(SYNTH_NETLIST) -o $(BUILD)/power_equiv_input/srs_tracker.v
 	$(call netlist_equiv_job,$(POWER_EQUIV_DIR),$(abspath $(BUILD))/power_equiv_input/release_1v1.v,$(abspath $(BUILD))/power_equiv_input/srs_tracker.v)
 
-# Pin list of release 1.1
-# flow/pins_1v1.tcl places every signal pin where release 1.1 has it. It is
-# written by scripts/pin_constraints.py from the final DEF of 1.1, which make
+# Pin list of release 1.2
+# flow/pins_1v2.tcl places every signal pin where release 1.2 has it. It is
+# written by scripts/pin_constraints.py from the final DEF of 1.2, which make
 # rebuilds from its commit; pin-list-check writes it again and fails if the
 # committed list differs.
 .PHONY: pin-list pin-list-check
-pin-list: $(RELEASE_1V1_DEF)
-	python3 scripts/pin_constraints.py $(RELEASE_1V1_DEF) --release 1.1 -o flow/pins_1v1.tcl
+pin-list: $(RELEASE_1V2_DEF)
+	python3 scripts/pin_constraints.py $(RELEASE_1V2_DEF) --release 1.2 -o flow/pins_1v2.tcl
 
-pin-list-check: $(RELEASE_1V1_DEF)
+pin-list-check: $(RELEASE_1V2_DEF)
 	mkdir -p $(BUILD)/pin_list
-	python3 scripts/pin_constraints.py $(RELEASE_1V1_DEF) --release 1.1 -o $(BUILD)/pin_list/pins_1v1.tcl
-	cmp flow/pins_1v1.tcl $(BUILD)/pin_list/pins_1v1.tcl
+	python3 scripts/pin_constraints.py $(RELEASE_1V2_DEF) --release 1.2 -o $(BUILD)/pin_list/pins_1v2.tcl
+	cmp flow/pins_1v2.tcl $(BUILD)/pin_list/pins_1v2.tcl
+
+# Low-PAPR table write against a pass setup
+# A table write and a setup that takes the same row meet in one cycle, which
+# sign-off's bench never brings about, so a run of its own sweeps the write
+# over the setup and checks the codes in the pass register. PAPR_COLLISION_RTL
+# can name another copy of the RTL.
+PAPR_COLLISION_DIR ?= $(BUILD)/papr_collision
+PAPR_COLLISION_RTL ?= rtl
+
+.PHONY: papr-collision-check
+papr-collision-check:
+	RTL_DIR=$(PAPR_COLLISION_RTL) WORK_DIR=$(abspath $(PAPR_COLLISION_DIR)) THREADS=$(THREADS) tools/papr_collision.sh
+
+# Scan mode changed close to a release of rst_n
+# Sign-off's bench never sets scan_mode, so a run of its own leaves and enters
+# scan mode in each cycle around a release of rst_n and holds the ready and
+# valid outputs to the core reset that the specification gives. SCAN_EXIT_RTL
+# can name another copy of the RTL.
+SCAN_EXIT_DIR ?= $(BUILD)/scan_exit
+SCAN_EXIT_RTL ?= rtl
+
+.PHONY: scan-exit-check
+scan-exit-check:
+	RTL_DIR=$(SCAN_EXIT_RTL) WORK_DIR=$(abspath $(SCAN_EXIT_DIR)) THREADS=$(THREADS) tools/scan_exit.sh
+
+# Ties of the ready and valid outputs' reset select
+# Each copy of RESET_SELECT_RTL has one input of u_port_select tied, and the
+# proofs compare its reset synchronizer with the one of RESET_SELECT_RTL, with
+# the three output registers. The B2 tie must be equal in each mode and differ
+# where scan_mode changes or a reset is shorter than specified, the B1 tie
+# must differ in scan mode, and RESET_SELECT_RTL must equal itself.
+RESET_SELECT_DIR ?= $(BUILD)/reset_select
+RESET_SELECT_RTL ?= rtl
+RESET_SELECT_RUN = WORK_DIR=$(abspath $(RESET_SELECT_DIR))/proofs tools/reset_select_proof.sh
+
+# copy of RESET_SELECT_RTL with input $(1) of u_port_select tied to $(2)
+define port_select_tie
+	mkdir -p $(RESET_SELECT_DIR)/port_$(1)_at_$(2)
+	cp -r $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_$(1)_at_$(2)/rtl
+	sed -i "/u_port_select (/,/);/ s/\.$(1)([a-z_0-9]*)/.$(1)(1'b$(2))/" $(RESET_SELECT_DIR)/port_$(1)_at_$(2)/rtl/reset_sync.sv
+	grep -q "\.$(1)(1'b$(2))" $(RESET_SELECT_DIR)/port_$(1)_at_$(2)/rtl/reset_sync.sv
+endef
+
+.PHONY: reset-select-proof
+reset-select-proof:
+	rm -rf $(RESET_SELECT_DIR)
+	$(call port_select_tie,B2,1)
+	$(call port_select_tie,B1,1)
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B2_at_1/rtl functional equal
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B2_at_1/rtl scan equal
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B2_at_1/rtl switching differ
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B2_at_1/rtl short-resets differ
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_RTL) switching equal
+	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B1_at_1/rtl scan differ

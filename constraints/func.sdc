@@ -1,7 +1,13 @@
 # srs_tracker functional mode (ps, fF)
 
 # Clocks
-set core_period 941
+# The layout is built for the 1.2 GHz grade. Sign-off of the 1.0625 GHz grade
+# on the same layout sets CORE_PERIOD_PS to 941 in the environment.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 833
+}
 set fabric_period 2500
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period $fabric_period [get_ports hclk]
@@ -29,6 +35,13 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 
+# Core port budgets
+# Each core port keeps the share of the period that it has at 941 ps (380, 420
+# and 470 ps), rounded up to the picosecond.
+set ingress_budget [expr {(380 * $core_period + 940) / 941}]
+set command_budget [expr {(420 * $core_period + 940) / 941}]
+set result_budget [expr {(470 * $core_period + 940) / 941}]
+
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
@@ -36,23 +49,23 @@ set fabric [at_mean_arrival hclk]
 
 # RE ingress
 set ingress_inputs [get_ports {s_axis_re_tdata* s_axis_re_tuser* s_axis_re_tvalid s_axis_re_tlast}]
-set_input_delay {*}$core -max 380 $ingress_inputs
+set_input_delay {*}$core -max $ingress_budget $ingress_inputs
 set_input_delay {*}$core -min 0 $ingress_inputs
-set_output_delay {*}$core -max 380 [get_ports s_axis_re_tready]
+set_output_delay {*}$core -max $ingress_budget [get_ports s_axis_re_tready]
 set_output_delay {*}$core -min 0 [get_ports s_axis_re_tready]
 
 # Occasion commands
 set command_inputs [get_ports {cmd_data* cmd_valid}]
-set_input_delay {*}$core -max 420 $command_inputs
+set_input_delay {*}$core -max $command_budget $command_inputs
 set_input_delay {*}$core -min 0 $command_inputs
-set_output_delay {*}$core -max 420 [get_ports cmd_ready]
+set_output_delay {*}$core -max $command_budget [get_ports cmd_ready]
 set_output_delay {*}$core -min 0 [get_ports cmd_ready]
 
 # Result stream
 set result_outputs [get_ports {m_axis_res_tdata* m_axis_res_tvalid m_axis_res_tlast}]
-set_output_delay {*}$core -max 470 $result_outputs
+set_output_delay {*}$core -max $result_budget $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
-set_input_delay {*}$core -max 470 [get_ports m_axis_res_tready]
+set_input_delay {*}$core -max $result_budget [get_ports m_axis_res_tready]
 set_input_delay {*}$core -min 0 [get_ports m_axis_res_tready]
 
 # AHB-Lite slave and its reset

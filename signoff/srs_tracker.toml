@@ -1,5 +1,5 @@
 include = ["signoff/srs_tracker.limits.toml", "signoff/srs_tracker.common.toml"]
-design = "design.json"
+design = "designs/srs_tracker_1062.json"
 
 # Build folder, the Makefile's BUILD
 [vars]
@@ -11,25 +11,27 @@ def = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
 gds = "$build/flow/results/asap7/srs_tracker/base/6_final.gds"
 
 # Timing modes
+# The 1.0625 GHz grade is signed off on the layout of the 1.2 GHz grade, with
+# the functional constraints at its own period.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pin-compatible with release 1.1
-# Version 1.2 is laid out anew from its RTL, with the ports, pin shapes, pin
-# order and outline of 1.1, so that a chip that holds 1.1 takes 1.2 without
-# a change. The start is the final DEF of 1.1, which make rebuilds from the
-# 1.1 release commit in its own build folder.
+# Pin-compatible with release 1.2
+# Both grades of 1.3 are one layout, with the ports, pin shapes, pin order and
+# outline of 1.2. The start is the final DEF of 1.2, which make rebuilds from
+# the 1.2 release commit in its own build folder.
 [frozen]
-start = "$build/release_1v1/build/flow/results/asap7/srs_tracker/eco/6_final.def"
+start = "$build/release_1v2/build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new implementation of the same block for power, pin-compatible with release 1.1"
+reason = "the 1.0625 GHz grade of a faster implementation of the same block, pin-compatible with release 1.2"
 
-# Power, 10% under the 114.47 mW of release 1.1
+# Power, as the goal of release 1.2
 [[goal]]
 figure = "power_mw"
 max = 103.0
