@@ -85,7 +85,7 @@ fi
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
 timeout 3600 poppy sim -f "$work/files.f" +incdir+"$work" --top counter_saturation_tb --seed 1 \
-  --threads "$threads" --build-threads "$threads" $netlist_options "$@" +period_ns=0.941 > "$work/sim.log" 2>&1
+  --threads "$threads" --build-threads "$threads" $netlist_options "$@" +period_ns=0.833 > "$work/sim.log" 2>&1
 status=$?
 seconds=$(python3 -c "import sys; print(f\"{float(sys.argv[2]) - float(sys.argv[1]):.1f}\")" "$start" "$(date +%s.%N)")
 

@@ -39,7 +39,7 @@ EOF
 log=$work/papr_collision.log
 start=$(date +%s)
 timeout "$run_limit" poppy sim -f "$work/files.f" --top papr_collision_tb --seed 1 \
-  --threads "$threads" --build-threads "$threads" < /dev/null > "$log" 2>&1
+  --threads "$threads" --build-threads "$threads" +period_ns=0.833 < /dev/null > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 

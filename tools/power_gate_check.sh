@@ -77,7 +77,7 @@ while read -r plusargs; do
   log=$work/$test.log
   start=$(date +%s)
   timeout "$run_limit" poppy sim -f "$work/files.f" --top srs_tracker_tb --seed 1 --threads "$threads" \
-    $plusargs +period_ns=0.941 < /dev/null > "$log" 2>&1
+    $plusargs +period_ns=0.833 < /dev/null > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))
 

@@ -19,7 +19,7 @@ mkdir -p "$work"
 # the bench reads its vectors relative to the project root
 cd "$root"
 timeout 1800 poppy sim -f "$work/files.f" --top srs_tracker_tb --seed 1 --threads 4 \
-  +test=xcheck +period_ns=0.941 > "$work/xcheck.log" 2>&1
+  +test=xcheck +period_ns=0.833 > "$work/xcheck.log" 2>&1
 status=$?
 
 last=$(grep -v '^[[:space:]]*$' "$work/xcheck.log" | tail -n 1)
