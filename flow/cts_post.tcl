@@ -36,6 +36,168 @@ proc buffered_port {inst} {
   }
 }
 
+# scan chains by clock leaf
+# The chains were stitched by location before the tree stood, so most chain
+# neighbours ended on different leaves, and the skew between the leaves cost
+# hold on a path that has no logic. In the first 1.3 layout 81% of the 17,352
+# such hops got a hold buffer, against 9% of the 7,162 hops within a leaf,
+# which is 18,000 buffers in all. Each chain keeps its flops, its first and
+# its last flop, and is walked again one leaf at a time, leaves in the order
+# of a nearest-neighbour walk and flops within a leaf likewise.
+proc chain_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return {} }
+    if {[regexp {^SDF} [[$driver getMaster] getName]]} { return [list flop $driver] }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return {} }
+    set net [[input_iterm $driver] getNet]
+  }
+  return {}
+}
+
+proc flop_centre {flop} {
+  set box [$flop getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_walk {start items} {
+  set order {}
+  lassign $start x y
+  while {[llength $items]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+      lassign [lindex $item 1] item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    lappend order [lindex $item 0]
+    lassign [lindex $item 1] x y
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+# Drops a buffer or inverter that drives nothing, and the ones before it.
+proc remove_unloaded {inst} {
+  set output [output_net $inst]
+  if {$output ne "NULL"} {
+    if {[llength [$output getBTerms]]} return
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} return
+    }
+  }
+  set input [input_iterm $inst]
+  set input_net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  odb::dbInst_destroy $inst
+  incr ::scan_cells_removed
+  if {$output ne "NULL"} { odb::dbNet_destroy $output }
+  if {$input_net eq "NULL"} return
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      remove_unloaded [$iterm getInst]
+    }
+  }
+}
+
+set successor [dict create]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  set source [chain_source $inst]
+  if {$source eq ""} {
+    utl::error FLW 970 "The scan input of [$inst getName] comes from no flop or port."
+  }
+  lassign $source kind from
+  if {$kind eq "port"} {
+    dict set heads $from $inst
+  } else {
+    dict set successor [$from getName] $inst
+  }
+}
+set hops_before 0
+set hops_after 0
+set ::scan_cells_removed 0
+foreach scan_in [lsort -dictionary [dict keys $heads]] {
+  set chain [list [dict get $heads $scan_in]]
+  while {[dict exists $successor [[lindex $chain end] getName]]} {
+    lappend chain [dict get $successor [[lindex $chain end] getName]]
+  }
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set leaves [dict create]
+  foreach flop [lrange $chain 1 end-1] {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  foreach flop [lrange $chain 1 end] previous [lrange $chain 0 end-1] {
+    if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr hops_before }
+  }
+
+  # leaves in walk order, the first flop's leaf first and the last flop's last
+  set first_leaf [[$first findITerm CLK] getNet]
+  set last_leaf [[$last findITerm CLK] getNet]
+  set groups {}
+  dict for {leaf flops} $leaves {
+    if {$leaf eq $first_leaf || $leaf eq $last_leaf} continue
+    set xs [lmap flop $flops { lindex [flop_centre $flop] 0 }]
+    set ys [lmap flop $flops { lindex [flop_centre $flop] 1 }]
+    lappend groups [list $leaf [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+  }
+  set leaf_order [nearest_walk [flop_centre $first] $groups]
+  if {[dict exists $leaves $first_leaf]} { set leaf_order [linsert $leaf_order 0 $first_leaf] }
+  if {$last_leaf ne $first_leaf && [dict exists $leaves $last_leaf]} { lappend leaf_order $last_leaf }
+  set order [list $first]
+  set position [flop_centre $first]
+  foreach leaf $leaf_order {
+    set members [lmap flop [dict get $leaves $leaf] { list $flop [flop_centre $flop] }]
+    set walked [nearest_walk $position $members]
+    lappend order {*}$walked
+    set position [flop_centre [lindex $walked end]]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $chain]} {
+    utl::error FLW 971 "Chain from $scan_in: [llength $chain] flops, [llength $order] after the leaf walk."
+  }
+
+  # stitch again
+  set old_drivers {}
+  foreach flop [lrange $order 1 end] previous [lrange $order 0 end-1] {
+    set si [$flop findITerm SI]
+    set old_net [$si getNet]
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend old_drivers [[$iterm getInst] getName] }
+      }
+    }
+    $si disconnect
+    $si connect [[$previous findITerm QN] getNet]
+    if {[[$flop findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} { incr hops_after }
+  }
+  foreach name [lsort -unique $old_drivers] {
+    set driver [$block findInst $name]
+    if {$driver ne "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      remove_unloaded $driver
+    }
+  }
+  puts "Scan chain from $scan_in: [llength $order] flops, [$first getName] to [$last getName]"
+}
+utl::info FLW 972 "Scan hops between leaves: $hops_before before the leaf walk, $hops_after after;\
+  $::scan_cells_removed buffers and inverters that drove only scan inputs removed."
+
 # ungated leaf buffers
 # A leaf drives register clock pins, and reaches its port through buffers alone.
 set leaves {}
