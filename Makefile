@@ -681,11 +681,13 @@ hold-report: $(RELEASE_RESULTS)/6_final.gds
 # Speed changes against release 1.2
 # The synthesized netlist is proved equal to the synthesized netlist of the
 # 1.2 sources, register by register, with the scan controls at 0.
+# SPEED_EQUIV_NETLIST can name another netlist, to see the proof fail.
 SPEED_EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/speed_equiv
+SPEED_EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: speed-equiv
-speed-equiv: $(SYNTH_NETLIST) $(RELEASE_1V2_SYNTH)
-	$(call netlist_equiv_job,$(SPEED_EQUIV_DIR),$(abspath $(RELEASE_1V2_SYNTH)),$(abspath $(SYNTH_NETLIST)))
+speed-equiv: $(SPEED_EQUIV_NETLIST) $(RELEASE_1V2_SYNTH)
+	$(call netlist_equiv_job,$(SPEED_EQUIV_DIR),$(abspath $(RELEASE_1V2_SYNTH)),$(abspath $(SPEED_EQUIV_NETLIST)))
 
 # Power changes against release 1.1
 # The synthesized netlist is proved equal to a synthesis of the 1.1 sources,

@@ -10,8 +10,8 @@ foreach name {PLATFORM DB SPEF SDC OUT} {
 set platform $::env(PATH_CLASSES_PLATFORM)
 set check [expr {[info exists ::env(PATH_CLASSES_CHECK)] ? $::env(PATH_CLASSES_CHECK) : "setup"}]
 switch $check {
-  setup { set corner SS; set delay_type max; set slack_window 50.0 }
-  hold { set corner FF; set delay_type min; set slack_window 20.0 }
+  setup { set corner SS; set delay_type max; set slack_window 1000.0 }
+  hold { set corner FF; set delay_type min; set slack_window 1000.0 }
   default {
     puts stderr "path_classes: PATH_CLASSES_CHECK is setup or hold, not $check"
     exit 2
@@ -46,6 +46,7 @@ read_spef $::env(PATH_CLASSES_SPEF)
 # the endpoint's kind, bank reads and context RAM reads by the startpoint, and
 # the rest by the unit of the endpoint register.
 proc pin_master {pin} {
+  if {[string first / [get_full_name $pin]] < 0} { return "" }
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} { return "" }
   return [get_property $cell ref_name]
@@ -73,6 +74,7 @@ proc path_class {start end} {
     u_ingress.* "ingress"
     u_results.* "result stream"
     u_ahb.* "fabric registers"
+    g_bank*.u_bank.* "bank writes"
   } {
     if {[string match $pattern $end_name]} { return $class }
   }
@@ -137,9 +139,9 @@ foreach path $paths {
 puts $out "check $check corner $corner"
 puts $out [format "worst_slack_ps %.1f" $worst]
 puts $out [format "total_negative_slack_ps %.1f" $total]
-puts $out [format "endpoints_below_%.0f_ps %d" $slack_window [llength $paths]]
+puts $out [format "endpoints %d" [llength $paths]]
 puts $out ""
-puts $out [format "%-30s %8s %8s %10s %7s %7s %7s" class worst failing tns below0 below-30 below-60]
+puts $out [format "%-30s %8s %8s %10s %7s %7s %7s %7s" class worst endpoints tns below0 below-30 below-60 below50]
 set order {}
 dict for {class entries} $classes {
   set sorted [lsort -real -index 0 $entries]
@@ -150,15 +152,15 @@ foreach item [lsort -real -index 0 $order] {
   set class [lindex $item 1]
   set entries [dict get $classes $class]
   set tns 0.0
-  set bins {0 0 0}
+  set bins {0 0 0 0}
   foreach entry $entries {
     set slack [lindex $entry 0]
     if {$slack < 0} { set tns [expr {$tns + $slack}] }
-    foreach limit {0 -30 -60} index {0 1 2} {
+    foreach limit {0 -30 -60 50} index {0 1 2 3} {
       if {$slack < $limit} { lset bins $index [expr {[lindex $bins $index] + 1}] }
     }
   }
-  puts $out [format "%-30s %8.1f %8d %10.1f %7d %7d %7d" $class [lindex $entries 0 0] [lindex $bins 0] $tns {*}$bins]
+  puts $out [format "%-30s %8.1f %8d %10.1f %7d %7d %7d %7d" $class [lindex $entries 0 0] [llength $entries] $tns {*}$bins]
 }
 
 # worst paths of each class
