@@ -119,12 +119,23 @@ proc path_makeup {path} {
 
 set paths [find_timing_paths -path_delay $delay_type -group_path_count 500000 -endpoint_path_count 1 \
   -slack_max $slack_window]
+# SLVT cells on the worst path of each endpoint, each counted once, in the
+# class of the first such path that holds it (the worst paths come first)
 set classes [dict create]
+set slvt_class [dict create]
 foreach path $paths {
   set slack [get_property $path slack]
   set class [path_class [get_property $path startpoint] [get_property $path endpoint]]
   dict lappend classes $class [list $slack $path]
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match *_ASAP7_75t_SL [get_property $cell ref_name]]} continue
+    set name [get_full_name $cell]
+    if {![dict exists $slvt_class $name]} { dict set slvt_class $name $class }
+  }
 }
+set slvt_counts [dict create]
+dict for {name class} $slvt_class { dict incr slvt_counts $class }
 
 set out [open $::env(PATH_CLASSES_OUT) w]
 set period [get_property [get_clocks clk] period]
@@ -141,7 +152,9 @@ puts $out [format "worst_slack_ps %.1f" $worst]
 puts $out [format "total_negative_slack_ps %.1f" $total]
 puts $out [format "endpoints %d" [llength $paths]]
 puts $out ""
-puts $out [format "%-30s %8s %8s %10s %7s %7s %7s %7s" class worst endpoints tns below0 below-30 below-60 below50]
+puts $out [format "slvt_cells_on_worst_paths %d" [dict size $slvt_class]]
+puts $out ""
+puts $out [format "%-30s %8s %8s %10s %7s %7s %7s %7s %6s" class worst endpoints tns below0 below-30 below-60 below50 slvt]
 set order {}
 dict for {class entries} $classes {
   set sorted [lsort -real -index 0 $entries]
@@ -160,7 +173,8 @@ foreach item [lsort -real -index 0 $order] {
       if {$slack < $limit} { lset bins $index [expr {[lindex $bins $index] + 1}] }
     }
   }
-  puts $out [format "%-30s %8.1f %8d %10.1f %7d %7d %7d %7d" $class [lindex $entries 0 0] [llength $entries] $tns {*}$bins]
+  set slvt [expr {[dict exists $slvt_counts $class] ? [dict get $slvt_counts $class] : 0}]
+  puts $out [format "%-30s %8.1f %8d %10.1f %7d %7d %7d %7d %6d" $class [lindex $entries 0 0] [llength $entries] $tns {*}$bins $slvt]
 }
 
 # worst paths of each class
