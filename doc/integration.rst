@@ -3,18 +3,21 @@ Integration notes
 =================
 
 ``srs_tracker`` is handed over as a flat ASAP7 hard macro of 309.204 x
-220.860 um with nine SRAM macros inside. It runs ``clk`` at 1.0625 GHz
-(0.941 ns) and ``hclk`` at 400 MHz (2.5 ns). This page gives what the chip
-integration needs: the views, pins, supplies, clock latencies, port timing,
-power, resets and scan. Unless a figure names another run, it comes from the
-final layout (see the README for the commit and the sign-off run) and from
+220.860 um with nine SRAM macros inside. One macro serves two speed grades,
+with ``clk`` at 1.2 GHz (833 ps) or at 1.0625 GHz (941 ps), and ``hclk`` at
+400 MHz (2.5 ns) in both. The functional SDC (``constraints/func.sdc``) gives
+the 1.2 GHz grade, and the 1.0625 GHz grade when the environment sets
+``CORE_PERIOD_PS=941``. This page gives what the chip integration needs: the
+views, pins, supplies, clock latencies, port timing, power, resets and scan.
+Unless a figure names another run, it comes from the final layout of release
+1.3 (see the README for the commit and the sign-off runs) and from
 ``make clock-report`` and ``make liberty-check`` on that layout.
 
 Views
 =====
 
 ``make views`` builds the views from the final database into
-``build/views``. They are not committed.
+``build/views``. They are not committed. Both grades take the same files.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,10 @@ Views
 Each Liberty view is written in a session of its own corner, from the final
 SDC without its driving-cell lines. With several corners loaded a view takes
 the slow clock-to-output, and a driving cell on the clock port is counted
-into every arc.
+into every arc. The views define no clock period. Each carries a minimum
+period check, of 830.7 ps on ``clk`` and 524.8 ps on ``hclk`` at SS, which
+both grades meet. ``srs_tracker_func.sdc`` is the functional SDC itself, so
+it takes 833 ps unless ``CORE_PERIOD_PS=941`` is set.
 
 The abstract covers M1 to M7 with obstructions, except around the pins.
 Each pin shape is kept clear by its layer's spacing (0.024 um on M5, 0.032 um
@@ -61,20 +67,20 @@ trial's ports face their pins, so it shows that each pin can be reached,
 not how the chip's own routing fares.
 
 ``make liberty-check`` times the routed layout flat at each corner and
-compares every port arc with the view of that corner. All 1,478 arcs of each
-corner agree within 4.4 ps at SS, 3.8 ps at TT and 2.8 ps at FF. The view
-takes an ideal edge at the pin, while flat timing has the SDC's driver drive
-the wire from the pin to the first cell, so the ports whose first cell
-stands far inside differ most: ``ahb_hwrite`` (first cell 78 um from the
-pin) needs 3.9 ps more hold flat than its view states at SS, and the RE
-ingress controls (``s_axis_re_tvalid``, ``s_axis_re_tlast``,
-``s_axis_re_tuser``, about 90 um across the west bank column) up to 3.3 ps
-less setup. Keep at least 5 ps of hold margin on those ports at the chip
+compares every port arc with the view of that corner. On the 1.3 layout all
+1,478 arcs of each corner agree within 4.5 ps at SS, 3.8 ps at TT and 2.5 ps
+at FF. The view takes an ideal edge at the pin, while flat timing has the
+SDC's driver drive the wire from the pin to the first cell, so the ports
+whose first cell stands far inside differ most. At SS ``ahb_hwrite`` (first
+cell about 75 um from the pin) and ``s_axis_re_tdata[118]`` (about 90 um in
+from the west edge) need up to 3.8 ps more hold flat than their views state,
+and ``s_axis_re_tvalid`` needs 1.7 ps more setup flat (2.1 ps at FF). Keep
+at least 5 ps of margin on the AHB-Lite and RE ingress inputs at the chip
 level, or time them with the netlist and SPEF. The views' setup and hold
 tables include the block's derates, and their clock-to-output tables do not,
 so a chip-level timer applies its own cell derate to those. An output pin's
-capacitance in a view is the block's own wire to that pin (up to 25.5 fF on
-``ahb_hrdata``), which the chip-level timer adds to the load.
+capacitance in a view is the block's own wire to that pin (up to 28.3 fF on
+``ahb_hrdata[24]``), which the chip-level timer adds to the load.
 
 Pins
 ====
@@ -107,9 +113,10 @@ Signal routing uses M1 to M7, and M8 and M9 are left to the chip grid.
 
 Pins on one edge stand at least 0.096 um apart (M5) or 0.128 um (M6), on the
 routing tracks. ``clk`` and ``hclk`` are near the middle of the north edge.
-Version 1.2 has the pins, pin shapes, pin order and outline of 1.1, which
-sign-off's frozen check compares with the final DEF of 1.1 rebuilt from its
-commit, so a chip that holds 1.1 takes 1.2 without a change.
+Release 1.3 has the pins, pin shapes, pin order and outline of 1.2, which are
+those of 1.1. Sign-off's frozen check compares them with the final DEF of 1.2
+rebuilt from its commit, so a chip that holds 1.1 or 1.2 takes 1.3 without a
+change.
 
 Supplies
 ========
@@ -121,13 +128,15 @@ feeds the grid at the crossings with M8 straps 40 um apart for each net
 (VDD at y = 20 + 40 j um, VSS at y = 40 + 40 j um, five of each), the points
 that ``scripts/power_sources.py`` writes from the final DEF.
 
-At the sustained workload the block drops 1.03% (7.2 mV) on its worse rail,
-against 1.51% in 1.1, so it uses about a third of each rail's 3% budget, and the chip
-grid down to M7 has the rest. The drop rests on the SRAM power below,
+At the sustained workload the 1.2 layout drops 1.03% (7.2 mV) on its worse
+rail, against 1.51% in 1.1, so it uses about a third of each rail's 3% budget,
+and the chip grid down to M7 has the rest. The drop rests on the SRAM power below,
 which is an estimate.
 
 Power
 =====
+
+.. power figures of 1.3 follow from the sign-off runs of both grades
 
 Sign-off's power check gives 78.9 mW at TT in the ``func`` mode, over the
 ``+test=workload`` run (30 us), with activity from a simulation of the final
@@ -167,9 +176,10 @@ Clocks
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip clock tree should deliver the neighbours' clocks to match these
 arrivals. The mean arrival is sign-off's, over every register. The insertion
-range and skew are the late arrivals of every sink, SRAM clock pins
-included, from the clock report. The figures are the same in ``func`` and
-``shift``, which share one tree.
+range and skew are the late arrivals of every sink, SRAM clock pins included,
+from the clock report on the 1.3 layout. The figures are the same in ``func``
+and ``shift``, which share one tree, and in both grades, since the period
+does not enter a clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -181,41 +191,44 @@ included, from the clock report. The figures are the same in ``func`` and
      - Skew
    * - ``clk``
      - SS
-     - 254.5 ps
-     - 241.2 to 304.2 ps
-     - 63.0 ps
+     -
+     - 249.1 to 300.6 ps
+     - 51.5 ps
    * - ``clk``
      - TT
-     - 197.3 ps
-     - 186.6 to 234.9 ps
-     - 48.3 ps
+     -
+     - 192.0 to 228.9 ps
+     - 36.9 ps
    * - ``clk``
      - FF
-     - 166.5 ps
-     - 157.2 to 206.1 ps
-     - 48.8 ps
+     -
+     - 161.4 to 196.4 ps
+     - 34.9 ps
    * - ``hclk``
      - SS
-     - 113.3 ps
-     - 116.0 to 120.0 ps
-     - 4.0 ps
+     -
+     - 127.9 to 129.7 ps
+     - 1.8 ps
    * - ``hclk``
      - TT
-     - 90.8 ps
-     - 92.2 to 96.4 ps
-     - 4.3 ps
+     -
+     - 102.2 to 104.0 ps
+     - 1.8 ps
    * - ``hclk``
      - FF
-     - 78.6 ps
-     - 79.0 to 83.6 ps
-     - 4.6 ps
+     -
+     - 88.7 to 90.4 ps
+     - 1.6 ps
 
-Version 1.2 adds 233 clock gates. Each SRAM's clock pin hangs on the register
-tree through its own gate, which arrives at 252.9 to 288.6 ps at SS, and the
-gated register groups arrive at 241.2 to 304.2 ps, so they set both ends of
-the range. The port registers lie within 19.9 ps (SS), 18.2 ps (TT) and
-16.9 ps (FF) of the mean of ``clk`` by the clock report, and within 21.9 ps
-at SS by sign-off's own measure, against 30 ps allowed.
+.. note:: The mean arrivals are entered from the sign-off run.
+
+Each SRAM's clock pin hangs on the register tree through its own gate and
+arrives at 260.9 to 282.6 ps at SS, 200.2 to 223.8 ps at TT and 167.8 to
+194.1 ps at FF, inside the range. The registers behind the clock gates set
+both ends of the range at SS and TT. At FF the latest sink is a register on a
+leaf in an SRAM channel. The port registers lie within 22.1 ps (SS), 15.7 ps
+(TT) and 12.0 ps (FF) of the mean of ``clk`` by the clock report, and within
+0.9 ps of the mean of ``hclk``, against 30 ps allowed.
 
 Port timing
 ===========
@@ -226,7 +239,7 @@ output, all measured from the edge at the block's clock port, flat, with the
 SDC's driver (``BUFx2``) and load (10 fF). The views agree with these within
 the differences given above. A negative hold means that data may change that
 long before the clock edge at the port. The scan ports are timed in ``shift``
-at 100 MHz; their ``func`` figures are given for completeness.
+at 100 MHz and are not listed.
 
 .. list-table:: SS
    :header-rows: 1
@@ -238,64 +251,64 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - Clock to output, max / min (ps)
    * - ``s_axis_re_tdata``
      - ``clk``
-     - 48.3
-     - 142.9
+     - -5.3
+     - 163.8
      -
    * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
      - ``clk``
-     - -13.4
-     - 139.9
+     - -47.0
+     - 154.3
      -
    * - ``s_axis_re_tready``
      - ``clk``
      -
      -
-     - 588.0 / 440.8
+     - 575.5 / 418.8
    * - ``cmd_data``, ``cmd_valid``
      - ``clk``
-     - 26.1
-     - 126.7
+     - 24.6
+     - 111.7
      -
    * - ``cmd_ready``
      - ``clk``
      -
      -
-     - 542.8 / 403.7
+     - 516.5 / 369.3
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      - ``clk``
      -
      -
-     - 547.6 / 353.5
+     - 529.5 / 389.0
    * - ``m_axis_res_tready``
      - ``clk``
-     - 53.6
-     - 140.1
+     - 23.9
+     - 132.2
      -
    * - ``rst_n``
      - ``clk``
-     - 28.6
+     - -42.0
      - none (asynchronous)
      -
    * - ``ahb_haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hready``
      - ``hclk``
-     - 457.3
-     - -20.1
+     - 478.1
+     - -28.4
      -
    * - ``ahb_hwdata``
      - ``hclk``
-     - 116.3
-     - 34.5
+     - 150.7
+     - 45.4
      -
    * - ``hresetn``
      - ``hclk``
-     - 313.5
-     - -103.0
+     - 305.0
+     - -71.8
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      - ``hclk``
      -
      -
-     - 551.1 / 264.0
+     - 586.9 / 275.7
 
 .. list-table:: TT and FF
    :header-rows: 1
@@ -305,68 +318,113 @@ at 100 MHz; their ``func`` figures are given for completeness.
      - Hold TT / FF (ps)
      - Clock to output max TT / FF, min TT / FF (ps)
    * - ``s_axis_re_tdata``
-     - -0.7 / -27.1
-     - 126.7 / 120.0
+     - -35.2 / -49.9
+     - 138.8 / 128.6
      -
    * - ``s_axis_re_tvalid``, ``tlast``, ``tuser``
-     - -36.5 / -49.6
-     - 126.0 / 121.0
+     - -53.4 / -58.2
+     - 132.2 / 124.2
      -
    * - ``s_axis_re_tready``
      -
      -
-     - 447.9 / 370.2, 332.2 / 270.4
+     - 432.1 / 352.9, 318.0 / 258.9
    * - ``cmd_data``, ``cmd_valid``
-     - -15.0 / -35.7
-     - 115.6 / 113.4
+     - -17.6 / -38.7
+     - 102.8 / 106.6
      -
    * - ``cmd_ready``
      -
      -
-     - 402.0 / 329.0, 299.8 / 243.0
+     - 386.0 / 314.3, 279.5 / 230.3
    * - ``m_axis_res_tdata``, ``tlast``, ``tvalid``
      -
      -
-     - 409.6 / 336.8, 267.5 / 218.8
+     - 393.5 / 320.2, 291.4 / 236.9
    * - ``m_axis_res_tready``
-     - 24.2 / 6.8
-     - 120.6 / 111.2
+     - 10.3 / 5.5
+     - 110.2 / 102.1
      -
    * - AHB-Lite address phase
-     - 305.1 / 222.8
-     - -3.0 / 9.8
+     - 314.7 / 222.4
+     - -8.1 / 9.9
      -
    * - ``ahb_hwdata``
-     - 63.2 / 36.8
-     - 37.0 / 42.8
+     - 83.9 / 47.1
+     - 44.4 / 49.5
      -
    * - ``hresetn``
-     - 198.1 / 136.1
-     - -56.3 / -28.3
+     - 194.5 / 133.7
+     - -35.5 / -8.5
      -
    * - ``ahb_hrdata``, ``hreadyout``, ``hresp``
      -
      -
-     - 376.2 / 277.4, 198.0 / 161.7
+     - 399.3 / 295.1, 208.1 / 171.3
 
-The figures are those of ``make liberty-check`` on the 1.2 layout, whose
-Liberty views agree with flat timing within 2.75 ps at SS, 2.52 ps at TT and
-1.30 ps at FF over 1,478 arcs a corner. In 1.2 the ready and valid outputs
-take the core reset from a copy of the synchronizer's output select, not
-from a leaf of the core reset's buffer tree, which had cost them up to 50 ps
-in 1.1. At SS ``cmd_ready`` keeps 187.7 ps of setup slack and
-``s_axis_re_tready`` 182.5 ps, against 159.1 and 156.1 ps in 1.0 and 111.1
-and 105.9 ps in 1.1 (``make ready-outputs``, with the same constraints on
-all three layouts). The RE ingress data needs about 70 ps more setup at the
-pin than in 1.1, within its budget.
+The figures are those of ``make liberty-check`` on the 1.3 layout, which reads
+the functional SDC at 833 ps. What a port needs at the pin does not depend on
+the period. The same port timing with ``CORE_PERIOD_PS=941`` gives the same
+figures at SS and FF, so the tables hold for both grades. Since 1.2 the ready
+and valid outputs take the core reset from a copy of the synchronizer's
+output select, not from a leaf of the core reset's buffer tree. At SS and
+833 ps ``cmd_ready`` keeps 153.8 ps of setup slack and ``s_axis_re_tready``
+129.8 ps, against 127.7 and 117.5 ps on the 1.2 layout with the same
+constraints (``make ready-outputs``).
 
-The core's inputs need about 130 ps of hold at SS because ``clk`` reaches
-the registers about 254 ps after the port. A chip tree that delivers the
-neighbours' clock at the mean arrival above turns that into the usual few
-ps. ``cmd_ready``, ``s_axis_re_tready`` and ``m_axis_res_tvalid`` leave
-their registers through the core reset's gate (the valid and ready outputs
-are 0 while the core is in reset), so their clock to output includes two
-gates after the register.
+The core's inputs need 112 to 164 ps of hold at SS because ``clk`` reaches
+the registers 249 to 301 ps after the port. Every input's hold at each
+corner is less than the earliest register arrival of its clock, so a chip
+tree that delivers the neighbours' clock at the mean arrival above leaves
+them no hold to meet. ``cmd_ready``, ``s_axis_re_tready`` and
+``m_axis_res_tvalid`` leave their registers through the core reset's gate
+(the valid and ready outputs are 0 while the core is in reset), so their
+clock to output includes two gates after the register.
+
+The neighbours must meet the budgets below, measured from the mean clock
+arrival at the block's registers. An input's budget is the time after that
+arrival within which the data must reach the pin, so it covers the
+neighbour's clock to output and the wire. An output's budget is what the
+block leaves the neighbour before the next edge, for the wire and the
+neighbour's setup. For hold the budget is 0 both ways, so an input must not
+change before the mean arrival, and an output does not. The faster grade
+leaves the neighbours 43 to 53 ps less on the core ports, since each core
+port keeps its share of the period. The AHB-Lite budget is the same in both.
+
+.. list-table:: Port budgets of the functional SDC
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - 1.2 GHz (ps)
+     - 1.0625 GHz (ps)
+   * - RE ingress (``s_axis_re_*``)
+     - ``clk``
+     - 337
+     - 380
+   * - commands (``cmd_*``)
+     - ``clk``
+     - 372
+     - 420
+   * - results (``m_axis_res_*``)
+     - ``clk``
+     - 417
+     - 470
+   * - AHB-Lite and ``hresetn``
+     - ``hclk``
+     - 1100
+     - 1100
+   * - scan chains 0 to 6
+     - ``clk``
+     - 166.6
+     - 188.2
+   * - scan chain 7
+     - ``hclk``
+     - 500
+     - 500
+
+The scan budgets are a fifth of the period of the chain's clock, which makes
+them 2 ns in ``shift``.
 
 Resets and test
 ===============
@@ -385,9 +443,11 @@ with 3,544 or 3,545 flops each and chain 7 on ``hclk`` with 85 flops, from
 output, so every chain inverts at each flop, and a pattern comes out
 inverted when its chain has an odd length (``make scan-shift`` gives each
 chain's parity). The reset synchronizer's two flops are not in a chain.
-In 1.2 the chains are stitched anew by location, with the same lengths as in
-1.1. The 233 clock gates are open in shift, since their test enable is
-``scan_en``.
+In 1.3 the chains keep their ports, lengths and parities. Once the clock tree
+is built, each chain is walked again one clock leaf at a time, so the order of
+the flops in chains 0 to 6 changed, and so did which flops each of them
+holds. Chain 7 holds the same flops as in 1.2. The clock gates are open in
+shift, since their test enable is ``scan_en``.
 
 Processing latency
 ==================

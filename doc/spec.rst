@@ -9,8 +9,9 @@ correlation pass for each occasion command, and updates a delay loop and a
 Doppler loop for the commanded aggressor and antenna from the four delay taps
 of that pass. Every command ends in exactly one result record.
 
-The block is one flat ASAP7 hard macro, closed at 1.0625 GHz at the slow
-corner (SS, 0.63 V, 100 C), with nine SRAM macros. The first estimate was
+The block is one flat ASAP7 hard macro with nine SRAM macros. From version
+1.3 one layout serves two speed grades, 1.2 GHz and 1.0625 GHz, both closed
+at the slow corner (SS, 0.63 V, 100 C). The first estimate was
 about 50,000 standard cells. The RTL synthesizes to 105,601 logic cells at
 three lanes, and the planned size was corrected at trial synthesis to about
 106,000, with a ceiling of twice that. The estimate left out the inverter
@@ -71,7 +72,12 @@ Clocks, resets and modes
      - Frequency
      - Period in the SDC
      - Uncertainty (setup, hold)
-   * - core
+   * - core, 1.2 GHz grade
+     - ``clk``
+     - 1.2 GHz
+     - 833 ps
+     - 28 ps, 8 ps
+   * - core, 1.0625 GHz grade
      - ``clk``
      - 1.0625 GHz
      - 941 ps
@@ -87,8 +93,11 @@ Clocks, resets and modes
      - 10000 ps
      - as above
 
-The SDC is in ps and fF, as the ASAP7 libraries are. There are two timing
-modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1
+The SDC is in ps and fF, as the ASAP7 libraries are. The functional SDC
+takes the core period of the 1.2 GHz grade unless ``CORE_PERIOD_PS`` is set
+in the environment, and each core port keeps the share of the period that it
+has at 941 ps, rounded up to the picosecond (see `Speed grades`_). There are
+two timing modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1
 and both clocks run at 100 MHz.
 
 Resets
@@ -559,6 +568,122 @@ write replaces the word, the output is X after a cycle without ``ce_in`` or
 after a write, and an X on the address or write enable corrupts the whole
 array. Read data is used only in the cycle after a read.
 
+Speed grades
+============
+
+From version 1.3 the block is closed at 1.2 GHz (833 ps), for receive chains
+that run at that clock, and the same layout is signed off at 1.0625 GHz
+(941 ps) against the original limits, so one macro serves both grades. The
+RTL, every cycle count, the pins and the outline are those of 1.2. Only the
+constraints, the synthesis target and the layout change.
+
+The demodulator, the sequencer and the measurement DSP run on the faster
+clock too, so each core port keeps its share of the period. With 28 ps of
+uncertainty the block keeps the rest of the period for its side of each port
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Budget at 941 ps
+     - Left inside at 941 ps
+     - Budget at 833 ps
+     - Left inside at 833 ps
+   * - RE ingress
+     - 380 ps
+     - 533 ps
+     - 337 ps
+     - 468 ps
+   * - occasion commands
+     - 420 ps
+     - 493 ps
+     - 372 ps
+     - 433 ps
+   * - results
+     - 470 ps
+     - 443 ps
+     - 417 ps
+     - 388 ps
+
+Timing plan
+-----------
+
+The routed layout of 1.2, timed at 833 ps on its extracted wires at SS,
+misses by 101.2 ps with 121.3 ns of total negative slack (see the record of
+1.2 timed at 833 ps in runs/). The table gives the worst slack of each path
+class there, the fix, and what the fix costs. A class that passes at 833 ps
+gets no change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Slack of 1.2 at 833 ps
+     - Fix
+     - Cost
+   * - tap rotators (Booth products and carry-save tree)
+     - -101.2 ps
+     - synthesis at 833 ps, repair with LVT and SLVT, no RVT swap on paths
+       with under 40 ps
+     - SLVT and LVT cells on the paths that need them
+   * - lane multiply and derotation
+     - -97.0 ps
+     - as above
+     - as above
+   * - loop update (tap powers, divider, filter)
+     - -89.8 ps
+     - as above
+     - as above
+   * - sequencer, queue and pass setup
+     - -77.1 ps
+     - as above
+     - as above
+   * - fabric registers, lane sum, tap accumulators, result stream, context
+       RAM address, ingress
+     - -67.2 to -57.7 ps
+     - as above
+     - as above, on fewer than 60 endpoints each
+   * - bank writes (ingress to the bank input registers)
+     - -25.5 ps
+     - sizing of the drivers of the long wires
+     - a few larger buffers
+   * - gather, ports, clock gate enables, bank read to lane, SRAM inputs
+     - +24.6 to +324.3 ps
+     - none
+     - none
+
+The classes that fail are logic of 10 to 28 levels with under 10 ps of wire
+delay, and half of their cells are RVT. Release 1.2 moved 10,026 logic cells
+to RVT after routing wherever their paths kept 40 ps at 941 ps, and RVT is
+about twice as slow as LVT at SS, so most of the miss comes back by letting
+the repairs keep LVT and SLVT on these paths. The RVT swap still runs after
+routing with its 40 ps margin, now counted at 833 ps, so it leaves the cells
+of these paths alone. The expected costs are SLVT on a few percent of the
+cells (the limit is 32%), more leakage at SS than 1.2's 2.256 mW, and more
+switching power from the faster clock, within the 95.0 mW goal. No register,
+cycle or value moves, so hold and the cycle budgets are unchanged by the plan.
+Retiming inside a unit was kept in reserve for a class that this would leave
+short, and was not needed.
+
+The scan inputs are the other change. Of the 22,765 hold buffers of 1.2, 82%
+feed a scan input, on paths with no logic between two flops, because the
+chains were stitched by location before the clock tree stood, and two
+neighbours on different leaves see the skew between those leaves. On the
+placed 1.3 netlist with ideal clocks, 99.6% of the scan input paths have at
+least 15 ps of hold slack at FF, the margin to which the flow repairs. In 1.3
+each chain is walked again one leaf at a time after the tree is built (see
+`Clock, power and test`_), and the hold repair then has fewer paths to pad.
+
+The plan changes no register, pipeline stage or cycle, so the requirements'
+design review of an architecture change does not apply. The cases that it
+names are held by other means. The 20-cycle write-back, the single-cycle tap
+accumulation and a read and write-back of one context in back-to-back cycles
+keep their RTL and their bench runs. The enables of the clock gates at 833 ps
+and hold at FF with more SLVT cells are judged by sign-off's slack and clocks
+checks in both modes. Scan shift is the own scan shift run through every chain
+of the final netlist.
+
 Floorplan
 =========
 
@@ -604,10 +729,11 @@ south. The west and east pins lie on M6 over the banks, which block M1 to M4
 only. The alternative, all eight banks in four columns at the west edge, is
 compared at placement on read-bus wire length, congestion and slack.
 
-Version 1.2 keeps the outline, the pins, their shapes and their order of 1.1,
-so that a chip that holds 1.1 takes 1.2 unchanged. Each signal pin is placed
-where the final layout of 1.1 has it, and the utilization falls from the 46%
-that sized the outline as cells go (44.0% for the synthesized cells of 1.2).
+Versions 1.2 and 1.3 keep the outline, the pins, their shapes and their
+order of 1.1, so that a chip that holds 1.1 takes either unchanged. Each
+signal pin is placed where the final layout of 1.2 has it, which is where 1.1
+has it, and the utilization falls from the 46% that sized the outline as
+cells go (44.0% for the synthesized cells of 1.2, 44.3% for those of 1.3).
 
 Clock, power and test
 =====================
@@ -634,7 +760,10 @@ and the update pipeline, and from version 1.2 at each SRAM's clock pin, each
 low-PAPR table word, each command queue entry, each result FIFO slot and each
 delay copy (see the table of clock gates below). Flops are swapped to scan
 flops after the floorplan and stitched by location into seven chains on ``clk`` and one on ``hclk``. The
-reset synchronizer stays out of the chains.
+reset synchronizer stays out of the chains. From version 1.3, once the clock
+tree stands, each chain keeps its flops and its ends and is walked again one
+clock leaf at a time, because a scan input has no logic before it and the skew
+between two leaves otherwise costs a hold buffer.
 
 Power
 -----
