@@ -200,3 +200,21 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 19,171
      - release-1v2
+   * - 1.3 run A, constraints at 833 ps
+     - GDS, partial sign-off run
+     - +12.2 ps (sign-off, 833 ps)
+     - 0
+     - +12.1 ps (sign-off)
+     - not read
+     - 0
+     - 19,575
+     - speed-1v3
+   * - 1.3 run B, scan chains walked by clock leaf
+     - GDS, partial sign-off run
+     - +11.1 ps (sign-off, 833 ps)
+     - 0
+     - +7.9 ps (sign-off)
+     - not read
+     - 0
+     - 18,329
+     - speed-1v3

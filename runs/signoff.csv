@@ -3,21 +3,40 @@ srs_tracker,bench_lanes,3
 srs_tracker,bench_pass_cycles,544
 srs_tracker,bench_symbol_cycles,8767
 srs_tracker,bench_update_latency_max,17
-srs_tracker,cell_area_um2,19171.3
+srs_tracker,cell_area_um2,18098.7
 srs_tracker,core_area_um2,66019.6
 srs_tracker,die_area_um2,68290.8
 srs_tracker,die_aspect_ratio,1.4
 srs_tracker,excepted_endpoints,350
 srs_tracker,exceptions,14
-srs_tracker,hold_slack_ns,0.004424
+srs_tracker,hold_slack_ns,0.007905
 srs_tracker,max_delays_ns,10.941
 srs_tracker,pass_lane_cycles,1632
 srs_tracker,period_ns,0.941
-srs_tracker,power_mw,78.8854
-srs_tracker,setup_slack_ns,0.015604
-srs_tracker,synth_cells,90529
+srs_tracker,power_mw,79.7593
+srs_tracker,setup_slack_ns,0.119147
+srs_tracker,synth_cells,91733
 srs_tracker,timed_endpoints,102760
-srs_tracker,wire_length_um,965489
+srs_tracker,wire_length_um,935699
+srs_tracker_1200,bench_lanes,3
+srs_tracker_1200,bench_pass_cycles,544
+srs_tracker_1200,bench_symbol_cycles,8768
+srs_tracker_1200,bench_update_latency_max,17
+srs_tracker_1200,cell_area_um2,18098.7
+srs_tracker_1200,core_area_um2,66019.6
+srs_tracker_1200,die_area_um2,68290.8
+srs_tracker_1200,die_aspect_ratio,1.4
+srs_tracker_1200,excepted_endpoints,350
+srs_tracker_1200,exceptions,14
+srs_tracker_1200,hold_slack_ns,0.007905
+srs_tracker_1200,max_delays_ns,10.833
+srs_tracker_1200,pass_lane_cycles,1632
+srs_tracker_1200,period_ns,0.833
+srs_tracker_1200,power_mw,85.3596
+srs_tracker_1200,setup_slack_ns,0.011148
+srs_tracker_1200,synth_cells,91733
+srs_tracker_1200,timed_endpoints,102760
+srs_tracker_1200,wire_length_um,935699
 srs_tracker_eco,bench_lanes,3
 srs_tracker_eco,bench_pass_cycles,544
 srs_tracker_eco,bench_symbol_cycles,8767
