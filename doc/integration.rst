@@ -136,37 +136,47 @@ which is an estimate.
 Power
 =====
 
-.. power figures of 1.3 follow from the sign-off runs of both grades
-
-Sign-off's power check gives 78.9 mW at TT in the ``func`` mode, over the
-``+test=workload`` run (30 us), with activity from a simulation of the final
-netlist without cell delays, so glitch power is left out. Release 1.1 gave
-114.5 mW in the same check.
+Sign-off's power check gives 85.4 mW at 1.2 GHz and 79.8 mW at 1.0625 GHz,
+at TT in the ``func`` mode, over the ``+test=workload`` run, with activity
+from a simulation of the final netlist without cell delays, so glitch power
+is left out. Release 1.2 gave 78.9 mW at 1.0625 GHz in the same check. The
+parts below are split from each run's power table by
+``scripts/power_breakdown.py``.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - 1.1 (mW)
-     - 1.2 (mW)
+     - 1.2 GHz (mW)
+     - 1.0625 GHz (mW)
    * - SRAM macros, from their Liberty views and the requirements' 4 mW for each ``fakeram_256x128`` and 3 mW for the ``fakeram7_64x256`` (estimate)
-     - 62.0
+     - 42.0
      - 41.4
-   * - sequential cells
-     - 27.5
+   * - flops
+     - 18.5
      - 16.4
-   * - combinational cells
-     - 13.3
-     - 13.3
-   * - clock tree
+   * - clock buffers, inverters and gates
+     - 9.6
+     - 8.5
+   * - datapath and control logic, enable multiplexers
      - 11.6
-     - 7.8
+     - 10.3
+   * - repair and hold buffers
+     - 3.6
+     - 3.2
+   * - total
+     - 85.4
+     - 79.8
    * - leakage, included above
      - 1.3
      - 1.3
 
+The 35 mW that the requirements give the SRAM macros does not scale with the
+clock, so the block's own part grows from 44.8 mW to 50.4 mW with the
+clock ratio of 1.13.
+
 Leakage at SS, summed from Liberty over every cell of the routed layout
-(``make leakage-report``), is 2.256 mW against 2.398 mW in 1.1, 1.160 mW of
+(``make leakage-report``), is 2.430 mW against 2.256 mW in 1.2, 1.160 mW of
 it the SRAM macros' Liberty figure. Leakage at SS is about seven times that
 at TT.
 

@@ -829,6 +829,41 @@ bench never goes. The `Scan-mode reset`_ test fails on it, as on the other
 ties of both selects but one, which the `Scan mode changed near a release`_
 test catches. The other seven are the survivors of the tables above.
 
+Release 1.3 draw
+----------------
+
+Release 1.3 changes no RTL, so the draw is that of 1.2. The whole sign-off
+run of the 1.2 GHz grade on commit ``dd192e4`` caught 26 of 30 (86.7%) and
+16 of 20 in control logic (80%), with mutant 21 proved equivalent and 15 and
+99 set aside by rule, and the survivors 7, 19, 24 and 28 and 91, 92, 96 and
+100 of the tables above. Coverage was 99.5% of lines and 97.4% of branches.
+The bench ran with the core clock at 833 ps.
+
+The workload's symbol takes 8,768 cycles at 833 ps against 8,767 at 941 ps,
+in the same RTL. The bench's AHB-Lite master runs on ``hclk`` at 2.5 ns in
+both grades, and every transfer between ``hclk`` and ``clk`` passes a
+synchronizer, so the number of ``clk`` cycles that such a transfer takes
+depends on the ratio of the two periods. We take the one cycle to come from
+there. It was not traced cycle by cycle. The other cycle figures (544 pass
+cycles, 17 cycles of update latency) are the same at both periods, and all
+three stay within their goals.
+
+Proof against release 1.2
+-------------------------
+
+With no RTL change, ``make speed-equiv`` proves the synthesized netlist of
+1.3 (synthesized at 833 ps) equal to the synthesized netlist of the 1.2
+sources, which make rebuilds from the 1.2 release commit, register by
+register with ``scan_en`` at 0. It gave EQUIVALENT. On a copy of the 1.3
+netlist with one AND gate of the loop filter turned into an OR it gave
+NOT-EQUIVALENT. No register moved, so this proof and each netlist's own
+proof against the RTL stand for the function.
+
+The scan chains of 1.3 are walked again one clock leaf at a time after the
+clock tree. Each chain keeps its ports, length and parity, and the flops
+between its ends take a new order. The scan shift run of the final netlist
+(``make scan-shift``) shifts through every chain and passed.
+
 Clock gate checks
 =================
 
