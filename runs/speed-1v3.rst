@@ -148,7 +148,62 @@ Hold
 ====
 
 Sign-off's hold at FF is +7.9 ps in run B, against +12.1 ps in run A and
-+4.4 ps in 1.2. Both modes share the worst path.
++4.4 ps in 1.2. The hold buffers, by the pins that they reach
+(``scripts/hold_report.py`` on each layout's netlist with the power table of
+its sign-off run, 1.2's release run and the whole run of the 1.2 GHz grade on
+``dd192e4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - 1.2 buffers
+     - 1.2 area, power
+     - 1.3 buffers
+     - 1.3 area, power
+   * - scan inputs (shift mode's path)
+     - 18,582
+     - 1,520 um2, 0.479 mW
+     - 3,058
+     - 235 um2, 0.068 mW
+   * - SRAM inputs
+     - 2,086
+     - 183 um2, 0.089 mW
+     - 2,815
+     - 250 um2, 0.219 mW
+   * - flop data inputs
+     - 1,607
+     - 134 um2, 0.058 mW
+     - 1,549
+     - 126 um2, 0.043 mW
+   * - more than one kind
+     - 490
+     - 40 um2, 0.015 mW
+     - 88
+     - 7 um2, 0.004 mW
+   * - all
+     - 22,765
+     - 1,878 um2, 0.642 mW
+     - 7,510
+     - 619 um2, 0.334 mW
+
+The SI and D hold checks carry no mode condition, so the scan input buffers
+count in both modes' timing, and they draw power in ``func`` too. Every hold
+buffer is RVT after the post-route swap. The SRAM inputs now take the
+largest share. They need 50 ps of hold at every corner, and their registers
+sit on the same leaves as the macro's clock gate. An SRAM clock that arrives
+earlier than its input registers would take some of these buffers away, and
+was not tried.
+
+Power
+=====
+
+Sign-off's power over the workload is 85.36 mW at 1.2 GHz (goal 95.0 mW) and
+79.76 mW at 1.0625 GHz (goal 103.0 mW), against 78.89 mW for 1.2 at
+1.0625 GHz. At 1.2 GHz the block's own cells take 50.36 mW and the SRAM
+estimate of the requirements 35.0 mW. The estimate behind the
+95.0 mW goal, 84.4 mW from 1.2's figure with all but the SRAM estimate and the leakage scaled
+by the clock ratio, is within 1 mW of the result.
 
 Figures that moved
 ==================
