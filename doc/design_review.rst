@@ -311,3 +311,18 @@ being read out, the enable paths at 941 ps and the four-state start-up, and
 found them sound. Not checked in that review: the RTL, the scripts and the
 testbench.
 
+
+Speed grade of version 1.3
+==========================
+
+The 1.2 GHz grade changes no register, pipeline stage, cycle or value (see
+:doc:`spec`, section "Speed grades"). Its timing plan is synthesis at the new
+period, repairs that may use LVT and SLVT, and a new order of the scan
+chains within each chain. It changes no architecture, so it was not given a
+review of its own. The cases that such a review would work through are held
+as follows. The 20-cycle write-back bound, the single-cycle tap accumulation
+and a read and write-back of one context in back-to-back cycles keep their
+RTL, their bench runs and the proof of the 1.3 netlist against 1.2's. The
+clock gate enables at 833 ps and hold at FF with more SLVT cells are judged
+by sign-off's slack and clocks checks in both modes. Scan shift is the own
+scan shift run through every chain of the final netlist.
