@@ -269,3 +269,19 @@ with an empty HOME, on a machine where no other run was going, passed 13 of
 The bench ends last, and the flow lane about a minute before it. An earlier
 ``.ci/run`` on ``3912734``, before the scan-mode reset test joined, passed 12
 of 12 in 10.4 minutes.
+
+Version 1.3
+===========
+
+The bench lane runs the bench of the 1.2 GHz grade
+(``signoff/srs_tracker_1200.toml``), with the core clock at 833 ps. The flow
+lane gains the table write collision test, the scan-mode change test and the
+reset select proof (under 10 s together, by hand), and the early checks of
+the 1.0625 GHz grade (``early-1062``, 3 threads), which follow those of the
+1.2 GHz grade so that the threads that run at once stay within 15. The flow
+lane's steps were run one by one on the 1.3 layout before the release run,
+and passed: ``flow-check`` (3 s), ``layout-check`` (7 s), ``equiv`` (46 s),
+``model`` (4 s), ``counter-saturation-synth`` (10 s), ``early-1062`` and
+``early``, at 2 threads beside other runs, so their times are not those of
+CI. A ``.ci/run`` in a fresh clone was not made before the release, and the
+CI time of 1.3 is the one that the landing's CI run reports.
