@@ -16,6 +16,9 @@ which the release run was made.
    * - Release
      - Release commit
      - Release run's commit
+   * - 1.3
+     - this commit
+     - ``12159f4``
    * - 1.2
      - ``6d9c5e9``
      - ``e54cd89``
@@ -25,6 +28,113 @@ which the release run was made.
    * - 1.0
      - ``a5f277f``
      - ``684cad3``
+
+Version 1.3
+===========
+
+Version 1.3 is a faster speed grade of the same macro. It is closed at
+1.2 GHz (833 ps) at SS, and the same layout is signed off at 1.0625 GHz
+(941 ps) against the limits of 1.2, so one macro serves both grades. The RTL,
+the ports, pins, pin order and outline are those of 1.2, and
+a chip that holds 1.2 takes 1.3 without a change. It is a new implementation
+from the RTL. The release run was made on commit ``12159f4``.
+
+What changed
+------------
+
+* The functional constraints take 833 ps, and 941 ps when
+  ``CORE_PERIOD_PS=941`` is set. Each core port keeps its share of the
+  period: 337, 372 and 417 ps at 833 ps for RE ingress, commands and results.
+* Synthesis and every repair of the layout aim at 833 ps. The repairs use LVT
+  and SLVT on the paths that need them, and the RVT swap after routing keeps
+  its 40 ps margin at the new period. Release 1.2 timed at 833 ps missed by
+  101.2 ps in its arithmetic paths, whose cells were half RVT (see the
+  record of 1.2 timed at 833 ps in runs/). No RTL changed.
+* Once the clock tree stands, each scan chain is walked again one clock leaf
+  at a time, with its flops, ports, length and parity kept. Chain neighbours
+  on different leaves had needed a hold buffer for the skew between them,
+  and the hold buffers fall from 22,765 in 1.2 to 7,510.
+* The workload's symbol takes 8,768 cycles with the bench's core clock at
+  833 ps, one more than at 941 ps, in the same RTL. The transfers between
+  ``hclk`` and ``clk`` take a number of core cycles that follows the ratio of
+  the two periods (see :doc:`verification`).
+* The pins are placed from a list written from the final DEF of 1.2, and the
+  frozen checks of both grades compare with that DEF, which make rebuilds
+  from the 1.2 release commit.
+* New own checks: the low-PAPR table write against a pass setup of the same
+  row (design review case P10), the scan-mode change near a release of
+  ``rst_n``, the proof of the reset select ties, the proof against the 1.2
+  netlist, the endpoints by path class, and the hold buffer report.
+
+Figures
+-------
+
+.. list-table:: 1.2 against 1.3
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3 at 1.2 GHz
+     - 1.3 at 1.0625 GHz
+   * - power at TT over the workload (sign-off)
+     - 78.89 mW
+     - 85.36 mW
+     - 79.76 mW
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +15.6 ps, +4.4 ps
+     - +11.1 ps, +7.9 ps
+     - +119.1 ps, +7.9 ps
+   * - SS leakage of the routed layout (``make leakage-report``)
+     - 2.256 mW
+     - 2.430 mW
+     - 2.430 mW
+   * - SLVT share of routed cells
+     - 2.80%
+     - 5.99%
+     - 5.99%
+   * - hold buffers, their area and power (``scripts/hold_report.py``)
+     - 22,765, 1,878 um2, 0.642 mW
+     - 7,510, 619 um2, 0.334 mW
+     -
+   * - clock skew at SS, insertion (``make clock-report``)
+     - 63.0 ps, 304.2 ps
+     - 51.5 ps, 300.6 ps
+     - 51.5 ps, 300.6 ps
+   * - synthesized cells, utilization
+     - 90,529, 44.02%
+     - 91,733, 44.27%
+     - 91,733, 44.27%
+   * - static IR drop
+     - 1.03%
+     - 1.10%
+     - 0.98%
+
+How it was signed off
+---------------------
+
+The release run was made in a fresh clone of commit ``12159f4`` with an
+empty build folder, at ``THREADS=8`` and six sign-off jobs. ``make
+release-1v2`` and ``make final views`` ran side by side, then ``make signoff``
+with ``SIGNOFF_ARGS=--release``. It built 1.3 from the RTL and 1.2 from its
+own commit, and the sign-off command ended in SIGNOFF PASS for both grades
+with nothing open, the lock compared, the frozen pins and outline held
+against 1.2, and the figures equal to the record. Every own check that
+``make signoff`` runs after it passed. It took 141 minutes
+(``runs/release-1v3.rst``).
+
+What is known and listed
+------------------------
+
+* The worst setup paths at 833 ps are the tap rotators' and lanes'
+  multipliers, at +2.3 ps and +6.2 ps on the flow's extraction. The RVT swap
+  after routing spends the slack beyond its floor of 15 ps on leakage, so
+  these classes end near the floor by design.
+* SS leakage is 7.7% above 1.2's, from 5.99% SLVT cells and the faster
+  logic. It is reported against 1.2 and bound by no limit.
+* 2,815 hold buffers still serve SRAM inputs, which need 50 ps of hold. An
+  SRAM clock that arrives earlier than its input registers would take some
+  of them away. That was not tried.
+* Mutants, SRAM estimates and the other items of 1.2 stand as listed there.
 
 Version 1.2
 ===========

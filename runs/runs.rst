@@ -218,3 +218,21 @@ give the cause and fix of each run that decided something.
      - 0
      - 18,329
      - speed-1v3
+   * - 1.3 run B, whole run of the 1.2 GHz grade with ``--record`` on ``dd192e4``
+     - GDS, SIGNOFF PASS
+     - +11.1 ps (sign-off, 833 ps)
+     - 0
+     - +7.9 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,099
+     - speed-1v3
+   * - 1.3 release run, fresh clone of ``12159f4``, both grades
+     - GDS, sign-off with ``--release``, SIGNOFF PASS for both
+     - +11.1 ps at 833 ps, +119.1 ps at 941 ps (sign-off)
+     - 0
+     - +7.9 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,099
+     - release-1v3
