@@ -17,7 +17,7 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.3
-     - this commit
+     - ``2daa592``
      - ``12159f4``
    * - 1.2
      - ``6d9c5e9``
