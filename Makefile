@@ -369,7 +369,7 @@ TEST_BENCH_STEPS := bench
 TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check \
     papr-collision-check scan-exit-check reset-select-proof model \
     place flow-check layout-check counter-saturation-synth
-TEST_PLACED_STEPS := early equiv early-1062
+TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
 
 TEST_THREADS.bench := 11
@@ -382,7 +382,6 @@ TEST_THREADS.counter-saturation-synth := 4
 TEST_THREADS.place := 4
 TEST_THREADS.flow-check := 4
 TEST_THREADS.early := 3
-TEST_THREADS.early-1062 := 3
 
 # Steps whose result a step needs
 TEST_AFTER_PLACE := flow-check layout-check counter-saturation-synth $(TEST_PLACED_STEPS)
@@ -403,9 +402,6 @@ layout-check: $(FLOW_RESULTS)/3_place.odb.def
 test_chain = $(if $(word 2,$(1)),$(eval $(TEST_LOGS)/$(word 2,$(1)).done: | $(TEST_LOGS)/$(word 1,$(1)).done)$(call test_chain,$(wordlist 2,$(words $(1)),$(1))))
 $(call test_chain,$(TEST_FLOW_STEPS))
 $(foreach step,$(TEST_PLACED_STEPS),$(eval $(TEST_LOGS)/$(step).done: | $(TEST_LOGS)/$(lastword $(TEST_FLOW_STEPS)).done))
-# The early checks of the 1.0625 GHz grade follow those of the 1.2 GHz grade,
-# so that the threads of the steps that run at once stay within 15.
-$(TEST_LOGS)/early-1062.done: | $(TEST_LOGS)/early.done
 $(foreach step,$(TEST_STEPS),$(eval $(TEST_LOGS)/$(step).done: $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_NEEDS.$(step)))))
 
 # One step in a make of its own, with its log, time and result

@@ -276,12 +276,21 @@ Version 1.3
 The bench lane runs the bench of the 1.2 GHz grade
 (``signoff/srs_tracker_1200.toml``), with the core clock at 833 ps. The flow
 lane gains the table write collision test, the scan-mode change test and the
-reset select proof (under 10 s together, by hand), and the early checks of
-the 1.0625 GHz grade (``early-1062``, 3 threads), which follow those of the
-1.2 GHz grade so that the threads that run at once stay within 15. The flow
-lane's steps were run one by one on the 1.3 layout before the release run,
-and passed: ``flow-check`` (3 s), ``layout-check`` (7 s), ``equiv`` (46 s),
-``model`` (4 s), ``counter-saturation-synth`` (10 s), ``early-1062`` and
-``early``, at 2 threads beside other runs, so their times are not those of
-CI. A ``.ci/run`` in a fresh clone was not made before the release, and the
-CI time of 1.3 is the one that the landing's CI run reports.
+reset select proof.
+
+``.ci/run`` in a fresh clone of ``10eb469``, with an empty HOME and the
+locked limits beside it, passed 17 of 17 in 1,252.6 s (20.9 minutes)::
+
+   === equiv passed: 78.24 s wall, 80.72 s user, 8.27 s sys
+   === bench passed: 670.66 s wall, 3296.95 s user, 70.55 s sys
+   === early passed: 504.13 s wall, 768.15 s user, 13.18 s sys
+   === early-1062 passed: 561.85 s wall, 897.32 s user, 16.28 s sys
+   17 passed, 0 failed
+
+That run also held the early checks of the 1.0625 GHz grade (``early-1062``),
+chained after those of the 1.2 GHz grade so that the threads stayed within
+15, and they alone took the run past 20 minutes. CI judges the 1.2 GHz
+grade, so ``early-1062`` left CI and stays a make target, which the release
+run's whole sign-off of that grade covers. Without it the flow lane ends
+with ``early`` about 11.5 minutes in, before the bench (670.7 s). CI on the
+landing gives the time of the step list as it now stands.

@@ -95,7 +95,8 @@ which tool runs each step. Yosys and SymbiYosys run the reset select proof.
 
 ```
 make test            # what CI runs: the bench of the 1.2 GHz grade with coverage and mutants beside the
-                     # flow to placement with its checks, equivalence, early sign-off of both grades, own cases
+                     # flow to placement with its checks, equivalence, early sign-off, own cases
+make early-1062      # early sign-off of the 1.0625 GHz grade on the placed layout
 make final           # synthesis to GDS at 833 ps, with the post-route ECO stage (make eco)
 make release-1v2     # release 1.2 rebuilt from its commit in build/release_1v2, for the frozen checks
 make views           # hand-off views in build/views: GDS, LEF, Liberty at SS, TT and FF,
