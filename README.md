@@ -73,7 +73,7 @@ on `e54cd89`.
 
 ## What is closed and what is open
 
-Closed: the timing of 1.2 at 833 ps by path class (`runs/timing-1v2-at-833ps.rst`); the timing plan in the specification ("Speed grades"); the 1.3 layout with the scan chains walked by clock leaf (`runs/speed-1v3.rst`); both sign-off configurations with the frozen pins and outline of 1.2; every own check; the table write collision test (design review P10), the reset select proofs and the scan-mode change test; the proof against 1.2; the integration notes for both grades; the release run (`runs/release-1v3.rst`). CI on the landing of 1.3 gives its time (`runs/ci-time.rst`).
+Closed: the timing of 1.2 at 833 ps by path class (`runs/timing-1v2-at-833ps.rst`); the timing plan in the specification ("Speed grades"); the 1.3 layout with the scan chains walked by clock leaf (`runs/speed-1v3.rst`); both sign-off configurations with the frozen pins and outline of 1.2; every own check; the table write collision test (design review P10), the reset select proofs and the scan-mode change test; the proof against 1.2; the integration notes for both grades; the release run (`runs/release-1v3.rst`); CI (`.ci/run` in a fresh clone of `10eb469` passed 17 of 17 in 20.9 minutes, about 11.5 without the early checks of the 1.0625 GHz grade, which then left CI, `runs/ci-time.rst`).
 
 Open: nothing. Nothing stands in `signoff/pending`.
 
