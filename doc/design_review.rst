@@ -326,3 +326,83 @@ RTL, their bench runs and the proof of the 1.3 netlist against 1.2's. The
 clock gate enables at 833 ps and hold at FF with more SLVT cells are judged
 by sign-off's slack and clocks checks in both modes. Scan shift is the own
 scan shift run through every chain of the final netlist.
+
+
+Spare cells of version 1.4
+==========================
+
+The spare plan (see :doc:`spec`, section "Spare cells") was read with a fresh
+context against the requirements, the specification, the 1.1 ECO record,
+the closing notes on spares and metal-only changes and the frozen check. The
+reader worked four metal-only changes through it on the 1.3 layout and on the
+first placement of 1.4: a changed status bit, a new 4-bit register field
+with its read path, an inverted enable in the lanes, and a timing fix on the
+result path after a change. The slacks below are the flow timer's at 833 ps
+on 1.3, not sign-off's. The plan was then changed as the table gives, before
+the release layout was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing case
+     - Fix
+   * - The lattice's top row stood above the core (nine rows of 25.92 um in
+       216.54 um), and its points fell in no keep-out.
+     - Five full groups were made north of the core and legalized into the
+       north pin channel, up to 8.9 um from their points.
+     - A group's box must lie inside the core less the edge keep-out.
+   * - The reach was a straight line from a tile's centre, driven by the
+       spare alone, with no gate delay.
+     - One spare level at the edge of reach costs 55 to 85 ps, not 40 ps:
+       routed distance is up to a pitch, the tapped driver is mostly RVT at
+       1.2 ps/um, and the gate adds 10 to 24 ps.
+     - The pitch is derived from routed distance, both drivers and the
+       gate's delay (83 ps for one level, 31 um of reach).
+   * - The plan did not say which paths can take a spare level at 833 ps.
+     - An inverted enable on a lane's data path with 6 ps of slack fails at
+       833 ps even from a light group. The lane's clock gate enable
+       (125 ps) takes it.
+     - The specification states the limit. The post-route stage keeps cells
+       in LVT where their path has under 70 ps, not 40, so more paths keep
+       room for one level.
+   * - A loadable register bit needs a multiplexer and a reset term, and the
+       flop has only QN. Near the fabric registers two full groups held
+       four flops in all.
+     - A 4-bit field took every flop within 22 um, and left none for a
+       status fix near the ``hclk`` leaves. Its read bit had under 5 ps left.
+     - Register groups (four flops, four multiplexer cells, NAND2, NOR2,
+       inverters) stand at the corners where the fabric registers are.
+   * - The channel's width was kept free on every side of every SRAM.
+     - No group stood north of the context RAM or by the result stream's
+       output drivers, 58 to 85 um from the nearest buffer spare.
+     - The channel is kept on an SRAM's pin side only, and 2.16 um on its
+       other sides.
+   * - No spare could speed a path up, since a metal-only change cannot
+       resize or swap a threshold voltage.
+     - A result path made slower by a change could not be mended in metal.
+     - Each full group holds an SLVT ``BUFx6f`` and ``INVx3``. The ECO
+       procedure in the integration notes states what it may not do.
+   * - A spare flop was to join the nearest clock leaf.
+     - 1,659 of 2,104 leaf nets are behind clock gates, so the nearest leaf
+       often has the wrong gate, and FF hold (7.9 ps) is the real bound.
+     - A used flop joins the leaf of the registers that it extends, and
+       splices into a chain beside flops of the same leaf.
+   * - The scan checks knew no spares, and would fail a used spare flop.
+     - ``make scan-shift`` would report 116 scan flops on no chain.
+     - Both checks take a spare flop with a tied clock as unused and off the
+       chains, and a clocked one as a register on exactly one chain.
+   * - The sizing check used a 40 um radius against a 20 um reach.
+     - Within 20 um, the status registers' groups held 32 of the 42
+       inverters and 28 of the 37 NOR2 that the 1.1 cell list needs.
+     - The check uses the reach of the pitch derivation, 31 um of routed
+       distance, and register groups add cells by the fabric registers.
+   * - Only tie-low cells were planned.
+     - A NAND3 used as a NAND2, or an OAI21 used as a NOR2, needs a 1.
+     - Each group holds a tie-high spare.
+
+The reader also found the group counts, the 1.1 cell mapping (152 spares),
+the ties, the ``dont_touch`` rule, the name prefix and the flop power
+estimate to hold, and the changed status bit (one inverter about 20 um away
+on an ``hclk`` path) to fit. Not checked in that review: the timing of an
+actual change, and the layout after the fixes.

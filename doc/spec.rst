@@ -752,7 +752,8 @@ The static IR drop is at most 3% on each rail, with 4 mW for each
 
 Flops are LVT, and SLVT cells are at most 32% of the routed netlist's standard
 cells. From version 1.2 the post-route stage moves logic cells whose worst
-path keeps 40 ps of setup slack at SS to RVT of the same size, for leakage,
+path keeps 40 ps of setup slack at SS (70 ps from version 1.4, see
+`Spare cells`_) to RVT of the same size, for leakage,
 and keeps the cells of port paths, flops, clock gates and the clock tree as
 they are. The buffers below a clock gate are LVT. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``, at the bank output registers, each lane, each tap
@@ -939,3 +940,264 @@ A lane's gate stays open for the eight cycles after each issue, while the
 lane's products are in flight. The lane's residues (the base-sequence residue
 and its step, the cyclic shift and the delay ramp) change only at the end of
 a load or issue cycle and hold through those eight cycles.
+
+Spare cells
+===========
+
+From version 1.4 the layout carries spare cells, so that a change of function
+found after the base layers are made can be mended in the metal layers alone.
+The spares are plain library cells with their inputs tied and their outputs
+open. The RTL, the constraints and the synthesized netlist do not contain
+them. The flow creates them after global placement (``flow/spares.tcl``), and
+detailed placement makes them legal with the logic around them. The
+integration notes describe how a metal-only change uses them.
+
+Kinds
+-----
+
+The kit has no multiplexer cell, so an ``AO22x1`` (or an ``AOI22x1`` where
+the inverted value serves, as on a flop's ``QN``) with an inverter on the
+select is the 2-input multiplexer. Spares are LVT with a drive of one, as most
+of the logic is, except two fast cells in each full group for timing fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Full
+     - Light
+     - Register
+     - Fix that it serves
+   * - inverter
+     - ``INVx2``
+     - 4
+     - 3
+     - 2
+     - a wrong polarity, an inverted enable, the complement of a select
+   * - fast inverter
+     - ``INVx3`` (SLVT)
+     - 1
+     - 0
+     - 0
+     - a polarity fix on a path with little slack
+   * - buffer
+     - ``BUFx4f``
+     - 1
+     - 0
+     - 0
+     - an ECO net across two pitches
+   * - fast buffer
+     - ``BUFx6f`` (SLVT)
+     - 1
+     - 0
+     - 0
+     - a long or heavily loaded ECO net on a path with little slack
+   * - 2-input NAND
+     - ``NAND2x1``
+     - 3
+     - 2
+     - 2
+     - an added qualifier, a synchronous reset term, OR trees in two levels
+   * - 3-input NAND
+     - ``NAND3x1``
+     - 1
+     - 0
+     - 0
+     - a three-way AND, the OR of two or three products
+   * - 2-input NOR
+     - ``NOR2x1``
+     - 3
+     - 2
+     - 2
+     - an added condition on a clear or a hold, OR trees in two levels
+   * - 3-input NOR
+     - ``NOR3x1``
+     - 2
+     - 1
+     - 0
+     - a three-way OR, the AND of two sums
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 1 each
+     - 0
+     - a set or clear term on a register's next state, a gated OR
+   * - AOI22, OAI22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0
+     - 2 (AOI22)
+     - a select between two sources, the AND of two sums
+   * - XOR, XNOR
+     - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - 0
+     - 0
+     - a bit flip, a compare, a count or parity bit
+   * - 2-input multiplexer
+     - ``AO22x1``
+     - 1
+     - 0
+     - 2
+     - a new source for a register or a read path
+   * - flop
+     - ``SDFHx1``
+     - 2
+     - 0
+     - 4
+     - added state, such as a status bit or a field of a register
+   * - tie high
+     - ``TIEHIx1``
+     - 1
+     - 1
+     - 1
+     - the logic 1 on the unused input of a partly used gate (a NAND3 used as
+       a NAND2, the B input of an OAI21 used as a NOR2)
+   * - tie low
+     - ``TIELOx1``
+     - one for each spare with inputs
+     - one for each
+     - one for each
+     - holds the spare's inputs low
+
+A full group holds 25 spares and a tie high, and takes 4.45 um2 with its
+ties. A light group holds 10 and takes 1.40 um2, and a register group holds
+14 and takes 3.14 um2.
+
+The design's registers have no asynchronous reset (a reset is a term of the
+next state), so a spare flop with a NOR2 or AOI21 in front of its D pin is a
+register of the same style. The flop is the scan flop that the flow swaps in
+for every register, so that a metal-only change can put it on a chain. It
+has only ``QN``, so a loadable bit takes a flop, a multiplexer (AO22 or AOI22
+with the flop's ``QN`` fed back), a NAND2 or NOR2 for the reset term and an
+inverter for the select. A 4-bit field with its read path takes about 4 flops,
+4 multiplexers, 4 NAND2, 6 inverters and an AOI21 or NAND2 for each read bit,
+which is why the register groups stand by the fabric registers.
+
+Placement
+---------
+
+The pitch comes from the delay that one spare level may add to a path at
+833 ps. We allow it a tenth of the period, 83 ps at SS. A common spare takes
+10 to 15 ps (NAND2 or NOR2 with a short load, an AO22 up to 24 ps). Its input
+leg is driven by the cell that it taps, most often an RVT cell of drive one at
+6.4 to 6.6 ps/fF, and its output leg by the spare (LVT, 4.9 to 5.2 ps/fF). M4
+and M5 carry 0.17 to 0.19 fF/um, so the two legs cost about 2.2 ps for each um
+of routed distance, and the 68 ps left allow 31 um from the tapped net to the
+spare. Routed distance runs along x and y, so the farthest point of a square
+tile lies one pitch from its centre, and a group's cells spread by up to
+3.8 um once legal. Full groups stand at the centres of tiles of 25.92 um (96
+rows), which keeps every point of a tile within 30 um of its full group. A
+buffer spare drives 52 um, two pitches, in about 34 ps (21 ps of its own and
+1.3 ps/fF of wire).
+
+The lanes, tap rotators, loop update and the sequencer and queue hold the
+paths with the least slack at 833 ps (see `Speed grades`_) and two thirds of
+the logic. At each tile corner whose four tiles hold logic at an average
+density of at least 0.40 after global placement, and where at least half of
+their named cells belong to those units, a light group of the common kinds
+stands too. Where the four tiles hold light groups at all their corners, the
+common kinds lie at most 13 um plus the spread away, and one spare level costs
+about 50 ps. At each tile corner where at least a quarter of the named cells
+of the four tiles are fabric registers (``u_ahb``), a register group stands
+2.7 um north of the corner.
+
+A tile whose logic density is below 0.05 gets no full group. No group stands
+in an SRAM's pin channel (10.8 um for a bank, 15.12 um for the context RAM),
+which is left to the address and data registers and the hold buffers, or
+within 2.16 um of an SRAM's other sides, or within 10.8 um of the core's edge,
+where the pin channels run. Every group lies inside the core. The cells of a
+group are laid in rows around its point (six for a full group, three for the
+others), each spare followed by its tie.
+
+Not every path can take a spare level at 833 ps. On the 1.3 layout the flow's
+timer gave 1,329 endpoints of the four dense units less than 50 ps of slack
+at SS, and the worst of the tap rotators, lanes, loop update and sequencer
+had 2 to 23 ps. A change on such a path holds at 941 ps, or needs a spare
+that replaces a cell rather than one added in series, or a new base. To leave
+more paths room for one spare level, the post-route stage from 1.4 moves
+cells to RVT only where their worst path keeps 70 ps, not 40.
+
+Sizing
+------
+
+On the global placement of 1.4 this rule gives 56 full, 32 light and 4
+register groups, 1,776 spares (1.94% of the 91,386 logic cells), 92 tie-high
+spares and 1,776 ties, 306 um2 in all, 0.46% of the core.
+
+The cell list of the 1.1 ECO (the saturating status counters) must fit the
+spares near the status registers, with room left. Near means within the reach
+above, 31 um of routed distance from the box that holds the status registers
+(``u_ahb.u_core.count_byte`` and ``byte_full``). Its 80 copied cells and the
+two buffers that its repair added map onto spare kinds as follows. An ``OR4``
+is two NOR2 and a NAND2, an ``OR5`` a NOR3, a NOR2 and a NAND2, an ``OA33``
+two NOR3 and a NOR2, an ``AO32`` a NAND3 and two NAND2, an ``OR3`` a NOR3 and
+an inverter, and ``AO21``, ``OA21`` and ``AND2`` are the inverting gate and an
+inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare kind
+     - Needed by the 1.1 ECO
+   * - inverter
+     - 42
+   * - NOR2
+     - 37
+   * - NAND2
+     - 30
+   * - NOR3
+     - 16
+   * - AOI21
+     - 12
+   * - flop
+     - 6
+   * - OAI21
+     - 4
+   * - NAND3
+     - 2
+   * - buffer
+     - 2
+   * - OAI22
+     - 1
+
+That is 152 spares. The mapping puts a second level where ``AND2``, ``AO21``
+and ``OR4`` had one, on count paths that had 46 to 50 ps in 1.3, and the
+resize and move of the 1.1 repair have no spare equivalent. The release's
+run record gives the count within reach and the slack.
+
+Ties, clock and scan
+--------------------
+
+Each spare with inputs has a tie-low cell of its own beside it, so that
+freeing one spare never lifts another and never leaves a floating input. An
+input that a change leaves unused stays on the spare's own tie where it needs
+a 0, and goes to the group's tie-high spare where it needs a 1. Spare gates,
+ties and tie nets are ``dont_touch``, so the repairs leave them alone. The
+spare flops are not, because a ``dont_touch`` flop stops the tree builder.
+
+The spare flops' clock pins are tied low, like their D, SI and SE pins, so
+they are no sinks of the clock tree. On the tree, the 128 flops would cost
+about 0.14 mW at 1.0625 GHz (1.1 uW a flop in the 1.1 power table) and pull
+leaf clusters towards the groups. A change that uses a spare flop joins its
+clock pin to the leaf net that clocks the registers it extends, with the
+same clock and clock gate as in the new RTL, and not simply to the nearest
+leaf, since 1,659 of the 2,104 leaf nets of 1.3 lie behind clock gates. The
+flop adds about 3 fF to that leaf, which delays it by about 2 ps, and the
+bound that matters is the hold slack at FF (7.9 ps on 1.3), not the 80 ps
+skew cap.
+
+The unused spare flops are on no scan chain, since a flop whose clock is tied
+cannot shift. A change that uses one joins its SE pin to the scan enable and
+splices it into a chain between two flops on the same leaf (a flop on
+``hclk`` goes into chain 7 only). Each flop inverts, so a change that adds an
+odd number of flops to a chain flips that chain's parity, which the scan
+shift check reads from the netlist. The layout and scan checks take a spare
+flop with a tied clock as unused and hold it off the chains, and a spare flop
+with a clock as a register that must be on exactly one chain.
+
+Every spare and tie is named ``spare_`` followed by its group, kind and number
+(``spare_g012_nand2x1_2``, its tie ``spare_g012_nand2x1_2_tie``, a fast
+buffer ``spare_g012_bufx6f_sl_1``). A later frozen check's ``except`` and
+the project's own scripts find them by that prefix.
