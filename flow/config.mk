@@ -74,6 +74,33 @@ export PLACE_DENSITY = 0.55
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk hclk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells for metal-only changes (the specification's section on spare
+# cells). Full groups stand on a lattice of 25.92 um (96 rows), light groups of
+# the common kinds at the lattice's corners in the dense units, and register
+# groups beside them where the fabric registers are. An SRAM keeps its pin
+# channel and 2.16 um on its other sides, and the core keeps 10.8 um at its
+# edge for the pin channels. The kit has no multiplexer cell: AO22x1 or AOI22x1
+# with an inverter on the select serves as one.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PREFIX = spare_
+export SPARE_CELL_SUFFIX = _ASAP7_75t_L
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 25.92
+export SPARE_EDGE_KEEPOUT = 10.8
+export SPARE_MACRO_HALO = 2.16
+export SPARE_MIN_DENSITY = 0.05
+export SPARE_DENSE_DENSITY = 0.40
+export SPARE_DENSE_SHARE = 0.5
+export SPARE_DENSE_UNITS = u_correlator.g_lane* u_correlator.g_tap* u_correlator.u_setup.* u_update.* u_sequencer.*
+export SPARE_REGISTER_UNITS = u_ahb.*
+export SPARE_REGISTER_SHARE = 0.25
+export SPARE_REGISTER_OFFSET = 2.7
+export SPARE_GROUP = INVx2:4 BUFx4f:1 NAND2x1:3 NOR2x1:3 NAND3x1:1 NOR3x1:2 AOI21x1:1 OAI21x1:1 \
+                     AOI22x1:1 OAI22x1:1 XOR2x1:1 XNOR2x1:1 AO22x1:1 SDFHx1:2 \
+                     BUFx6f_ASAP7_75t_SL:1 INVx3_ASAP7_75t_SL:1 TIEHIx1:1
+export SPARE_LIGHT_GROUP = INVx2:3 NAND2x1:2 NOR2x1:2 NOR3x1:1 AOI21x1:1 OAI21x1:1 TIEHIx1:1
+export SPARE_REGISTER_GROUP = SDFHx1:4 AO22x1:2 AOI22x1:2 NAND2x1:2 NOR2x1:2 INVx2:2 TIEHIx1:1
+
 # Clock tree
 # The tree is built of SLVT buffers, because an LVT tree of this size came out
 # above the 350 ps of insertion delay allowed at SS. A BUFx24 drives the trunk
@@ -99,7 +126,9 @@ export SHIFT_SDC_FILE = $(abspath $(FLOW_DIR)/../constraints/shift.sdc)
 
 # Logic cells whose worst path keeps this much setup slack on the routed and
 # extracted layout may move to RVT for leakage in the post-route ECO stage.
-export LEAKAGE_SLACK_MARGIN = 40
+# From 1.4 the margin is 70 ps, so that paths that a metal-only change may
+# lengthen keep the slack of one spare level in LVT.
+export LEAKAGE_SLACK_MARGIN = 70
 export LEAKAGE_SLACK_FLOOR = 15
 
 # Hold is repaired to 15 ps, because detailed routing takes about 6 ps of it at FF.

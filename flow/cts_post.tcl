@@ -117,6 +117,8 @@ set successor [dict create]
 set heads [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  # spare flops stand on no chain
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   set source [chain_source $inst]
   if {$source eq ""} {
     utl::error FLW 970 "The scan input of [$inst getName] comes from no flop or port."

@@ -32,18 +32,18 @@ foreach {region patterns} [list \
   set_io_pin_constraint -pin_names $names -region $region
 }
 
-# Pins of release 1.2
-# Version 1.3 is pin-compatible with 1.2 (whose pins are those of 1.1), so every
-# signal pin gets the layer and rectangle that 1.2 has, from the list that make
-# pin-list writes from the final DEF of 1.2, and is fixed (FIRM). The pin placer
-# then has no pin left to place.
-source [file join [file dirname [info script]] pins_1v2.tcl]
+# Pins of release 1.3
+# Version 1.4 is pin-compatible with 1.3 (whose pins are those of 1.2 and 1.1),
+# so every signal pin gets the layer and rectangle that 1.3 has, from the list
+# that make pin-list writes from the final DEF of 1.3, and is fixed (FIRM). The
+# pin placer then has no pin left to place.
+source [file join [file dirname [info script]] pins_1v3.tcl]
 set tech [[ord::get_db] getTech]
 foreach pin $released_pins {
   lassign $pin name layer_name x0 y0 x1 y1
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
-    utl::error FLW 948 "Port $name of release 1.2 is not in the design."
+    utl::error FLW 948 "Port $name of release 1.3 is not in the design."
   }
   foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
   set bpin [odb::dbBPin_create $bterm]
@@ -56,6 +56,6 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} { incr signal_ports }
 }
 if {$signal_ports != [llength $released_pins]} {
-  utl::error FLW 949 "The design has $signal_ports signal ports and release 1.2 has [llength $released_pins]."
+  utl::error FLW 949 "The design has $signal_ports signal ports and release 1.3 has [llength $released_pins]."
 }
-puts "Pins of release 1.2 placed: [llength $released_pins]"
+puts "Pins of release 1.3 placed: [llength $released_pins]"

@@ -13,7 +13,6 @@ from collections import defaultdict
 # The outline was sized for 46% at RTL freeze and is kept by later releases,
 # whose utilization may only fall as cells go.
 UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 0.25
 FROZEN_DIE = (0.0, 0.0, 309.204, 220.86)
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.005
@@ -301,7 +300,7 @@ def core_box(layout, sites, margin, report):
     return expected
 
 
-def check_outline(layout, masters, sites, cells, patterns, margin, report):
+def check_outline(layout, masters, sites, cells, patterns, spare_prefix, margin, report):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     ratio = width / height
@@ -327,9 +326,18 @@ def check_outline(layout, masters, sites, cells, patterns, margin, report):
         size = masters[master]["size"]
         cell_area += size[0] * size[1]
     utilization = 100 * (cell_area + macro_area) / core_area
-    report.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
-                 "utilization: (%.1f cells with scan flops + %.1f macros) / %.1f core = %.2f%% (at most %.0f + %.2f)"
-                 % (cell_area, macro_area, core_area, utilization, UTILIZATION, UTILIZATION_TOLERANCE))
+    spare_area = 0.0
+    spares = 0
+    for name, component in layout["components"].items():
+        if plain_name(name).startswith(spare_prefix):
+            size = masters[component["master"]]["size"]
+            spare_area += size[0] * size[1]
+            spares += 1
+    with_spares = 100 * (cell_area + spare_area + macro_area) / core_area
+    report.check(with_spares <= UTILIZATION,
+                 "utilization: (%.1f cells with scan flops + %.1f macros) / %.1f core = %.2f%%, "
+                 "and %.2f%% with %d spare and tie cells of %.1f um2 (at most %.0f%%)"
+                 % (cell_area, macro_area, core_area, utilization, with_spares, spares, spare_area, UTILIZATION))
     return core
 
 
@@ -564,10 +572,21 @@ class Netlist:
         return found
 
 
-def check_scan(layout, masters, patterns, report):
+def check_scan(layout, masters, patterns, spare_prefix, report):
     netlist = Netlist(layout, masters)
     components = layout["components"]
     scan_flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
+
+    # unused spare flops stand on no chain, with clock and scan enable tied
+    spare_flops = {name for name in scan_flops
+                   if plain_name(name).startswith(spare_prefix) and netlist.clock(name) is None}
+    scan_flops -= spare_flops
+    tied = [flop for flop in spare_flops
+            if netlist.source(netlist.net_of.get((flop, "SE"))) not in (None, ("PIN", SCAN_ENABLE))]
+    report.check(len(tied) == len(spare_flops),
+                 "unused spare flops: %d, clock and scan enable tied%s"
+                 % (len(spare_flops), ", not: " + " ".join(sorted(plain_name(f) for f in set(spare_flops) - set(tied))[:5])
+                    if len(tied) != len(spare_flops) else ""))
     plain_flops = {name for name, component in components.items() if PLAIN_FLOP.match(component["master"])}
     kept = {name for name in plain_flops if excluded(name, patterns)}
     report.check(kept and kept == plain_flops and not any(excluded(name, patterns) for name in scan_flops),
@@ -619,6 +638,9 @@ def check_scan(layout, masters, patterns, report):
         report.check(problem is None, "chain %d on %s: %d flops%s"
                      % (index, wanted, len(chain), ", " + problem if problem else ""))
 
+    on_chain = spare_flops & set(chained)
+    report.check(not on_chain, "unused spare flops on no chain%s"
+                 % (" (on a chain: %s)" % " ".join(sorted(plain_name(f) for f in on_chain)[:5]) if on_chain else ""))
     missing = scan_flops - set(chained)
     twice = [flop for flop, chains in chained.items() if len(chains) > 1]
     report.check(not missing and not twice,
@@ -660,11 +682,14 @@ def main():
             raise CheckError("config: no SCAN_EXCLUDE")
         print("Layout check of %s (netlist %s)" % (args.def_file, netlist_path))
         check_config(config, report)
-        core = check_outline(layout, masters, sites, cells, patterns, float(config["OUTLINE_MARGIN"]), report)
+        spare_prefix = config.get("SPARE_PREFIX", "")
+        if not spare_prefix:
+            raise CheckError("config: no SPARE_PREFIX")
+        core = check_outline(layout, masters, sites, cells, patterns, spare_prefix, float(config["OUTLINE_MARGIN"]), report)
         check_macros(layout, masters, sites, config, core, report)
         check_pins(layout, masters, config, report)
         check_layers(layout, report)
-        check_scan(layout, masters, patterns, report)
+        check_scan(layout, masters, patterns, spare_prefix, report)
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print("FAIL  cannot check: %s: %s" % (type(error).__name__, error))
         return 2

@@ -268,6 +268,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--lengths", help="file of 'chain length parity' lines for the testbench")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="name prefix of spare cells; a spare flop with no clock may stand off the chains")
     args = parser.parse_args()
 
     faults = []
@@ -327,9 +329,13 @@ def main():
     # flops off every chain
     plain = []
     loose = []
-    for name, (master, _) in netlist.instances.items():
+    spares = []
+    for name, (master, pins) in netlist.instances.items():
         if SCAN_FLOP.match(master) and name not in owner:
-            loose.append(name)
+            if name.lstrip("\\").startswith(args.spare_prefix) and netlist.trace_clock(pins.get("CLK")) is None:
+                spares.append(name)
+            else:
+                loose.append(name)
         elif PLAIN_FLOP.match(master):
             plain.append(name)
     if loose:
@@ -348,7 +354,8 @@ def main():
     print(f"{'chain':>5} {'clock':>5} {'flops':>6} {'inverters':>9} {'buffers':>7} {'parity':>6}  first and last flop")
     for index, clock, length, inverters, buffers, parity, first, last in rows:
         print(f"{index:>5} {clock:>5} {length:>6} {inverters:>9} {buffers:>7} {parity:>6}  {first} ... {last}")
-    print(f"scan flops on chains: {len(owner)}, plain flops: {len(plain)}, clock gates: {gates}")
+    print(f"scan flops on chains: {len(owner)}, plain flops: {len(plain)}, clock gates: {gates}, "
+          f"unused spare flops off the chains: {len(spares)}")
     for name in sorted(plain):
         print(f"  plain flop {name}")
     for fault in faults:

@@ -1,4 +1,4 @@
-# Pins of release 1.2, generated from its final DEF by scripts/pin_constraints.py
+# Pins of release 1.3, generated from its final DEF by scripts/pin_constraints.py
 # port, layer and rectangle in um
 set released_pins {
   {{ahb_haddr[0]} M5 308.352 220.776 308.376 220.860}
