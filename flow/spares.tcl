@@ -231,8 +231,10 @@ proc spare_connect_tie {inst tie net} {
       $iterm connect $net
     }
   }
+  # a flop's clock pin is a CLOCK pin, and is tied too
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
       $iterm connect $net
     }
   }
@@ -281,7 +283,7 @@ foreach point $spare_points {
     set name "${spare_prefix}${group}_${kind_name}_$k"
     set inputs 0
     foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { incr inputs }
     }
     set pair_width [expr {[$master getWidth] + ($inputs ? [$spare_tie_master getWidth] : 0)}]
     if {$x + $pair_width > $x_end} {
