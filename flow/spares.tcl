@@ -299,7 +299,7 @@ foreach point $spare_points {
     # a tie of its own, for a spare with inputs
     if {$inputs} {
       set tie [odb::dbInst_create $spare_block $spare_tie_master "${name}_tie"]
-      set net [odb::dbNet_create $spare_block "${name}_tie"]
+      set net [odb::dbNet_create $spare_block "${name}_tie_lo"]
       spare_connect_tie $inst $tie $net
       $tie setOrient $orient
       $tie setLocation [expr {$x + [$master getWidth]}] $y
