@@ -34,6 +34,8 @@ set cells 0
 set physical 0
 set total 0.0
 set macros 0.0
+set spares 0.0
+set spare_cells 0
 foreach inst [sta::network_leaf_instances] {
   if {[$inst liberty_cell] eq "NULL"} {
     set master [[$block findInst [get_full_name $inst]] getMaster]
@@ -52,6 +54,10 @@ foreach inst [sta::network_leaf_instances] {
     exit 2
   }
   set total [expr {$total + $leakage}]
+  if {[string match spare_* [get_full_name $inst]]} {
+    incr spare_cells
+    set spares [expr {$spares + $leakage}]
+  }
   set master [get_property $inst ref_name]
   if {[string match fakeram* $master]} {
     set macros [expr {$macros + $leakage}]
@@ -70,6 +76,8 @@ puts $out [format "physical_only %d" $physical]
 puts $out [format "leakage_total_mw %.4f" [expr {$total * 1e3}]]
 puts $out [format "leakage_macros_mw %.4f" [expr {$macros * 1e3}]]
 puts $out [format "leakage_cells_mw %.4f" [expr {($total - $macros) * 1e3}]]
+puts $out [format "spare_cells %d" $spare_cells]
+puts $out [format "leakage_spares_mw %.4f" [expr {$spares * 1e3}]]
 foreach {vt name} {L lvt R rvt SL slvt} {
   puts $out [format "cells_%s %d" $name [dict get $vt_cells $vt]]
   puts $out [format "leakage_%s_mw %.4f" $name [expr {[dict get $vt_leakage $vt] * 1e3}]]
