@@ -28,6 +28,15 @@ RELEASE_1V2_DEF := $(RELEASE_1V2_RESULTS)/6_final.def
 RELEASE_1V2_SYNTH := $(RELEASE_1V2_DIR)/build/synth/srs_tracker.v
 RELEASE_1V2_THREADS := 8
 
+# Release 1.3, rebuilt from its commit for the frozen checks of 1.4 and the
+# comparisons with it
+RELEASE_1V3_COMMIT := 2daa592da6b77083680a5725e457a423add5d7fd
+RELEASE_1V3_DIR := $(BUILD)/release_1v3
+RELEASE_1V3_RESULTS := $(RELEASE_1V3_DIR)/build/flow/results/asap7/srs_tracker/base
+RELEASE_1V3_DEF := $(RELEASE_1V3_RESULTS)/6_final.def
+RELEASE_1V3_SYNTH := $(RELEASE_1V3_DIR)/build/synth/srs_tracker.v
+RELEASE_1V3_THREADS := 8
+
 # Slow-corner Liberty of every threshold voltage, and of the SRAM macros
 ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(ASAP7_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
@@ -289,6 +298,7 @@ views: $(RELEASE_RESULTS)/6_final.gds
 	cp $(RELEASE_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
 	cp $(RELEASE_SDC_DIR)/func.sdc $(VIEWS)/srs_tracker_func.sdc
 	cp $(RELEASE_SDC_DIR)/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
+	python3 scripts/spare_list.py $(RELEASE_RESULTS)/6_final.def -o $(VIEWS)/srs_tracker_spares.tsv
 	ls -l $(VIEWS)
 
 # Checks of the hand-off views
@@ -459,18 +469,19 @@ xcheck:
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
     clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
-    constraints-read-check speed-equiv leakage-report ready-outputs path-classes hold-report pin-list-check
+    constraints-read-check spare-equiv leakage-report ready-outputs path-classes hold-report pin-list-check \
+    spare-record
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time: the 1.2 GHz grade first, then the 1.0625 GHz grade on the
 # same layout. SIGNOFF_ARGS adds --release for a release run. The frozen
-# checks compare pins and outline with the final DEF of release 1.2.
+# checks compare pins and outline with the final DEF of release 1.3.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
 SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1200
 SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker
 
-signoff: final views $(RELEASE_1V2_DEF)
+signoff: final views $(RELEASE_1V3_DEF)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	signoff run $(SIGNOFF_CONFIG_1062) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1062) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
@@ -579,6 +590,27 @@ $(RELEASE_1V2_DEF): $(RELEASE_1V2_DIR)/src/$(RELEASE_1V2_COMMIT)
 
 $(RELEASE_1V2_SYNTH): $(RELEASE_1V2_DEF)
 
+# Release 1.3, rebuilt from its commit
+# Version 1.4 keeps the pins and outline of 1.3, and sign-off's frozen checks
+# compare them with the final DEF of 1.3. That DEF is rebuilt here from the
+# release commit of 1.3, in a build folder of its own, by that commit's own
+# Makefile. Its synthesized netlist is the reference of the spare proof.
+
+.PHONY: release-1v3
+release-1v3: $(RELEASE_1V3_DEF)
+
+$(RELEASE_1V3_DIR)/src/$(RELEASE_1V3_COMMIT):
+	rm -rf $(RELEASE_1V3_DIR)/src
+	mkdir -p $(RELEASE_1V3_DIR)/src
+	git archive $(RELEASE_1V3_COMMIT) | tar -x -C $(RELEASE_1V3_DIR)/src
+	touch $@
+
+$(RELEASE_1V3_DEF): $(RELEASE_1V3_DIR)/src/$(RELEASE_1V3_COMMIT)
+	$(MAKE) --no-print-directory -C $(RELEASE_1V3_DIR)/src BUILD=$(abspath $(RELEASE_1V3_DIR))/build \
+	    THREADS=$(RELEASE_1V3_THREADS) final
+
+$(RELEASE_1V3_SYNTH): $(RELEASE_1V3_DEF)
+
 # Release 1.1, rebuilt from its commit
 # Version 1.2 keeps the pins and outline of 1.1, and sign-off's frozen check
 # compares them with the final DEF of 1.1. That DEF is rebuilt here from the
@@ -601,37 +633,37 @@ $(RELEASE_1V1_DEF): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
 RELEASE_1V1_RESULTS := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Leakage at SS, release 1.2 against this layout
+# Leakage at SS, release 1.3 against this layout
 # One script sums the Liberty leakage of every cell of each routed layout at
-# SS, in a session of its own. The faster grade takes more low-threshold cells,
-# so the figure is reported against 1.2 and bound by no limit.
+# SS, in a session of its own. The spare cells add leakage, so the figure is
+# reported against 1.3 and bound by no limit.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 
 .PHONY: leakage-report
-leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
+leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
 	rm -rf $(LEAKAGE_DIR)
 	mkdir -p $(LEAKAGE_DIR)
-	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
+	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
 	    LEAKAGE_PLATFORM=$(ASAP7_PLATFORM) LEAKAGE_DB=$${layout#*:}/6_final.odb LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/leakage.tcl > $(LEAKAGE_DIR)/$${layout%%:*}.log 2>&1 \
 	        || { tail -5 $(LEAKAGE_DIR)/$${layout%%:*}.log; exit 1; }; \
 	done
 	python3 scripts/compare_figures.py --report leakage_total_mw \
-	    $(LEAKAGE_DIR)/release_1v3.txt $(LEAKAGE_DIR)/release_1v2.txt
+	    $(LEAKAGE_DIR)/release_1v4.txt $(LEAKAGE_DIR)/release_1v3.txt
 
-# Reset-gated ready outputs in release 1.2 and this layout
+# Reset-gated ready outputs in release 1.3 and this layout
 # s_axis_re_tready and cmd_ready are forced low by the core reset, which the
 # 1.1 ECO once loaded at the cost of their margin. Their setup slack at SS is
 # read on both layouts with the constraints of the 1.2 GHz grade, and this
-# layout may keep no less than 1.2.
+# layout may keep no less than 1.3.
 READY_DIR ?= $(BUILD)/ready_outputs
 READY_PORTS := s_axis_re_tready cmd_ready
 
 .PHONY: ready-outputs
-ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
+ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
 	rm -rf $(READY_DIR)
 	mkdir -p $(READY_DIR)
-	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
+	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
 	    READY_PLATFORM=$(ASAP7_PLATFORM) READY_DB=$${layout#*:}/6_final.odb READY_SPEF=$${layout#*:}/6_final.spef \
 	    READY_SDC=constraints/func.sdc READY_PORTS='$(READY_PORTS)' READY_OUT=$(abspath $(READY_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/ready_outputs.tcl > $(READY_DIR)/$${layout%%:*}.log 2>&1 \
@@ -639,19 +671,19 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
 	    sed "s/^/$${layout%%:*} /" $(READY_DIR)/$${layout%%:*}.txt; \
 	done
 	python3 scripts/compare_figures.py --at-least slack \
-	    $(READY_DIR)/release_1v3.txt $(READY_DIR)/release_1v2.txt
+	    $(READY_DIR)/release_1v4.txt $(READY_DIR)/release_1v3.txt
 
 # Setup endpoints by path class at SS
-# Each routed layout, 1.2 and this one, is timed with the constraints of the
+# Each routed layout, 1.3 and this one, is timed with the constraints of the
 # 1.2 GHz grade on its extracted wires, and the endpoints within 50 ps of
 # failing are grouped by path class with the make-up of the worst paths.
 PATH_CLASSES_DIR ?= $(BUILD)/path_classes
 
 .PHONY: path-classes
-path-classes: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V2_DEF)
+path-classes: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
 	rm -rf $(PATH_CLASSES_DIR)
 	mkdir -p $(PATH_CLASSES_DIR)
-	for layout in release_1v2:$(RELEASE_1V2_RESULTS) release_1v3:$(RELEASE_RESULTS); do \
+	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
 	    PATH_CLASSES_PLATFORM=$(ASAP7_PLATFORM) PATH_CLASSES_DB=$${layout#*:}/6_final.odb \
 	    PATH_CLASSES_SPEF=$${layout#*:}/6_final.spef PATH_CLASSES_SDC=$(CURDIR)/constraints/func.sdc \
 	    PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_DIR))/$${layout%%:*}.txt \
@@ -671,8 +703,8 @@ hold-report: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HOLD_REPORT_DIR)
 	mkdir -p $(HOLD_REPORT_DIR)
 	python3 scripts/hold_report.py $(SIGNOFF_OUT)/power/instances.tsv --netlist $(RELEASE_RESULTS)/6_final.v \
-	    -o $(HOLD_REPORT_DIR)/release_1v3.txt
-	cat $(HOLD_REPORT_DIR)/release_1v3.txt
+	    -o $(HOLD_REPORT_DIR)/release_1v4.txt
+	cat $(HOLD_REPORT_DIR)/release_1v4.txt
 
 # Speed changes against release 1.2
 # The synthesized netlist is proved equal to the synthesized netlist of the
@@ -684,6 +716,34 @@ SPEED_EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 .PHONY: speed-equiv
 speed-equiv: $(SPEED_EQUIV_NETLIST) $(RELEASE_1V2_SYNTH)
 	$(call netlist_equiv_job,$(SPEED_EQUIV_DIR),$(abspath $(RELEASE_1V2_SYNTH)),$(abspath $(SPEED_EQUIV_NETLIST)))
+
+# Spare record
+# The figures of the spare cells on the final layout: kinds by region, the
+# distance from the logic to each kind, the 1.1 ECO's cells on the spares
+# within reach of the status registers, and the routing room at the groups
+# from the global route's guides. The 1.1 change list is a committed copy.
+SPARE_RECORD_DIR ?= $(BUILD)/spare_record
+RELEASE_LOGS ?= $(FLOW_LOGS)
+
+.PHONY: spare-record
+spare-record: $(RELEASE_RESULTS)/6_final.gds
+	mkdir -p $(SPARE_RECORD_DIR)
+	python3 scripts/spare_record.py $(RELEASE_RESULTS)/6_final.def --gp-log $(RELEASE_LOGS)/3_3_place_gp.log \
+	    --guide $(RELEASE_RESULTS)/route.guide --eco-changes runs/eco-1v1-changes.tcl -o $(SPARE_RECORD_DIR)/record.txt
+	cat $(SPARE_RECORD_DIR)/record.txt
+
+# Spare cells against release 1.3
+# The final netlist, with its spares, is proved equal to the synthesized
+# netlist of 1.3, register by register, with the scan controls at 0. Every
+# register and clock gate of 1.3 must pair, and exactly the spare flops stay
+# unpaired. SPARE_EQUIV_NETLIST can name another netlist, to see it fail.
+SPARE_EQUIV_DIR = $(shell mkdir -p $(BUILD) && realpath $(BUILD))/spare_equiv
+SPARE_EQUIV_NETLIST ?= $(RELEASE_RESULTS)/6_final.v
+
+.PHONY: spare-equiv
+spare-equiv: $(SPARE_EQUIV_NETLIST) $(RELEASE_1V3_SYNTH)
+	$(call netlist_equiv_job,$(SPARE_EQUIV_DIR),$(abspath $(RELEASE_1V3_SYNTH)),$(abspath $(SPARE_EQUIV_NETLIST)))
+	python3 scripts/spare_equiv_report.py $(SPARE_EQUIV_DIR)/report.json $(SPARE_EQUIV_NETLIST) --prefix spare_
 
 # Power changes against release 1.1
 # The synthesized netlist is proved equal to a synthesis of the 1.1 sources,
@@ -713,19 +773,19 @@ power-equiv: $(SYNTH_NETLIST) $(RELEASE_1V1_SYNTH)
 	python3 scripts/join_sram_clocks.py $(SYNTH_NETLIST) -o $(BUILD)/power_equiv_input/srs_tracker.v
 	$(call netlist_equiv_job,$(POWER_EQUIV_DIR),$(abspath $(BUILD))/power_equiv_input/release_1v1.v,$(abspath $(BUILD))/power_equiv_input/srs_tracker.v)
 
-# Pin list of release 1.2
-# flow/pins_1v2.tcl places every signal pin where release 1.2 has it. It is
-# written by scripts/pin_constraints.py from the final DEF of 1.2, which make
+# Pin list of release 1.3
+# flow/pins_1v3.tcl places every signal pin where release 1.3 has it. It is
+# written by scripts/pin_constraints.py from the final DEF of 1.3, which make
 # rebuilds from its commit; pin-list-check writes it again and fails if the
 # committed list differs.
 .PHONY: pin-list pin-list-check
-pin-list: $(RELEASE_1V2_DEF)
-	python3 scripts/pin_constraints.py $(RELEASE_1V2_DEF) --release 1.2 -o flow/pins_1v2.tcl
+pin-list: $(RELEASE_1V3_DEF)
+	python3 scripts/pin_constraints.py $(RELEASE_1V3_DEF) --release 1.3 -o flow/pins_1v3.tcl
 
-pin-list-check: $(RELEASE_1V2_DEF)
+pin-list-check: $(RELEASE_1V3_DEF)
 	mkdir -p $(BUILD)/pin_list
-	python3 scripts/pin_constraints.py $(RELEASE_1V2_DEF) --release 1.2 -o $(BUILD)/pin_list/pins_1v2.tcl
-	cmp flow/pins_1v2.tcl $(BUILD)/pin_list/pins_1v2.tcl
+	python3 scripts/pin_constraints.py $(RELEASE_1V3_DEF) --release 1.3 -o $(BUILD)/pin_list/pins_1v3.tcl
+	cmp flow/pins_1v3.tcl $(BUILD)/pin_list/pins_1v3.tcl
 
 # Low-PAPR table write against a pass setup
 # A table write and a setup that takes the same row meet in one cycle, which

@@ -22,14 +22,14 @@ vars = { CORE_PERIOD_PS = "941" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pin-compatible with release 1.2
-# Both grades of 1.3 are one layout, with the ports, pin shapes, pin order and
-# outline of 1.2. The start is the final DEF of 1.2, which make rebuilds from
-# the 1.2 release commit in its own build folder.
+# Pin-compatible with release 1.3
+# Both grades of 1.4 are one layout, with the spare cells in it and the ports,
+# pin shapes, pin order and outline of 1.3. The start is the final DEF of 1.3,
+# which make rebuilds from the 1.3 release commit in its own build folder.
 [frozen]
-start = "$build/release_1v2/build/flow/results/asap7/srs_tracker/base/6_final.def"
+start = "$build/release_1v3/build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.0625 GHz grade of a faster implementation of the same block, pin-compatible with release 1.2"
+reason = "the 1.0625 GHz grade of release 1.4, which adds spare cells to the layout of 1.3 and keeps its pins"
 
 # Power, as the goal of release 1.2
 [[goal]]

@@ -19,15 +19,16 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Pin-compatible with release 1.2
-# The 1.2 GHz grade is laid out anew from the RTL, with the ports, pin shapes,
-# pin order and outline of 1.2, so that a chip that holds 1.2 takes either
-# grade of 1.3 without a change. The start is the final DEF of 1.2, which make
-# rebuilds from the 1.2 release commit in its own build folder.
+# Pin-compatible with release 1.3
+# Release 1.4 is laid out anew from the RTL of 1.3 with spare cells for
+# metal-only changes, and keeps the ports, pin shapes, pin order and outline
+# of 1.3, so that a chip that holds 1.3 takes 1.4 without a change. The start
+# is the final DEF of 1.3, which make rebuilds from the 1.3 release commit in
+# its own build folder.
 [frozen]
-start = "$build/release_1v2/build/flow/results/asap7/srs_tracker/base/6_final.def"
+start = "$build/release_1v3/build/flow/results/asap7/srs_tracker/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a faster speed grade of the same block, pin-compatible with release 1.2"
+reason = "release 1.4 adds spare cells to the layout of 1.3 and keeps its pins"
 
 # Power at 1.2 GHz: 1.2's 78.89 mW with all but the 35 mW SRAM estimate and
 # the 1.29 mW of leakage scaled by the clock ratio reads 84.4 mW, and the rest
