@@ -36,6 +36,8 @@ Views
      - ``srs_tracker.spef``
    * - constraints, both modes
      - ``srs_tracker_func.sdc``, ``srs_tracker_shift.sdc``
+   * - spare cells
+     - ``srs_tracker_spares.tsv``
 
 Each Liberty view is written in a session of its own corner, from the final
 SDC without its driving-cell lines. With several corners loaded a view takes
@@ -479,3 +481,62 @@ derate their cells by 10% either way, twice the logic's derate. Their power
 is the figure that the requirements give, not a model's, so power and IR
 drop are estimates too. Their layouts are abstracts: sign-off's DRC and LVS
 take them as their LEF pins.
+
+Changes after tape-out
+======================
+
+From release 1.4 the layout carries spare cells, so that a change of function
+can be made in the metal layers alone, on the masks of M2 to M7 and V1 to V7.
+The cells, the fill, the taps and everything up to M1 stay as they are, and so
+do the power grid (rails on M1 and M2, straps on M5 to M7), the pins and the
+outline. M8 and M9 belong to the chip. The specification's section on spare
+cells gives the plan. ``srs_tracker_spares.tsv`` lists every spare with its
+kind, location in um, orientation and tie, written by
+``scripts/spare_list.py`` from the final DEF.
+
+The spares stand in groups on a 25.92 um lattice over the standard-cell area.
+A full group holds inverters, NAND2 and NAND3, NOR2 and NOR3, AOI21, OAI21,
+AOI22, OAI22, XOR2, XNOR2, an AO22 as multiplexer, a buffer, two scan flops,
+an SLVT buffer and inverter for timing fixes, and a tie-high cell. Light groups
+of the common kinds stand between them in the lanes, tap rotators, loop
+update and sequencer, and register groups with four flops and multiplexers
+stand by the fabric registers. Every spare and tie is named ``spare_``, and
+each spare's inputs sit on a tie-low cell of its own.
+
+A change is made on the final database of the release, as follows.
+
+#. Synthesize the new RTL and find the changed logic (the 1.1 ECO record,
+   *Release 1.1 ECO: saturating counters*, shows one way), then map it onto
+   spare kinds near the changed registers. Each spare level costs about
+   50 ps at SS in the dense units and up to about 83 ps elsewhere, so check
+   the slack of each path that it enters at 833 ps first.
+#. In a session on ``6_final.odb``, read the release's parasitics for each
+   corner, clear ``dont_touch`` on each spare, its tie and the tie net, and
+   disconnect the spare's inputs from the tie. Connect the spare into the
+   logic with ``odb`` (inputs that stay unused keep the tie where they need a
+   0 and go to the group's tie-high spare where they need a 1).
+#. A spare flop's clock pin joins the leaf net that clocks the registers it
+   extends, with the same clock gate. Its SE pin joins the scan enable, and
+   it is spliced into a chain between two flops of that leaf (a flop on
+   ``hclk`` into chain 7 only). An odd number of added flops flips that
+   chain's parity.
+#. Run ``global_route -start_incremental``, destroy the wires of each net
+   whose pins changed (``odb::dbWire_destroy``), ``global_route
+   -end_incremental`` and ``detailed_route``. Write the result as
+   ``6_1_fill.odb`` with its SDC in a new flow variant, and run the stock
+   report and GDS steps on it.
+#. Sign off with a configuration of its own whose ``[frozen]`` section
+   starts from the release's final DEF and keeps ``base_layers``, ``ports``,
+   ``pins``, ``pin_order`` and ``outline``. Equivalence is judged against the
+   new RTL's synthesized netlist. The scan shift check walks the new chains.
+
+A metal-only change cannot add, remove, resize or move a cell, or change a
+cell's threshold voltage, since all of these are in the base layers. So it
+runs no repair, hold repair, legalization or refill, and a hold miss can only
+be mended with spare buffers or inverter pairs as delay. It cannot add a port
+or a pin, a clock gate (there is no spare ICG) or an SRAM, and it is bounded
+by the spares within reach of the change. A path with less slack than one
+spare level (the paths of the specification's speed grades section with
+under 50 ps at 833 ps) may be changed only where the change replaces logic
+rather than adding it in series, or at 941 ps. The detailed router may move
+wires of neighbouring nets, which the frozen check allows on the metal layers.
