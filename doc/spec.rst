@@ -1063,7 +1063,7 @@ of the logic is, except two fast cells in each full group for timing fixes.
 
 A full group holds 25 spares and a tie high, and takes 4.45 um2 with its
 ties. A light group holds 10 and takes 1.40 um2, and a register group holds
-14 and takes 3.14 um2.
+14 and takes 3.13 um2.
 
 The design's registers have no asynchronous reset (a reset is a term of the
 next state), so a spare flop with a NOR2 or AOI21 in front of its D pin is a
@@ -1088,7 +1088,9 @@ of routed distance, and the 68 ps left allow 31 um from the tapped net to the
 spare. Routed distance runs along x and y, so the farthest point of a square
 tile lies one pitch from its centre, and a group's cells spread by up to
 3.8 um once legal. Full groups stand at the centres of tiles of 25.92 um (96
-rows), which keeps every point of a tile within 30 um of its full group. A
+rows), which keeps every point of a tile within 30 um of its full group. The
+logic in the SRAM pin channels and along the core's edge lies outside the
+tiles that may hold a group, and is reached with a buffer spare. A
 buffer spare drives 52 um, two pitches, in about 34 ps (21 ps of its own and
 1.3 ps/fF of wire).
 
@@ -1111,13 +1113,15 @@ where the pin channels run. Every group lies inside the core. The cells of a
 group are laid in rows around its point (six for a full group, three for the
 others), each spare followed by its tie.
 
-Not every path can take a spare level at 833 ps. On the 1.3 layout the flow's
-timer gave 1,329 endpoints of the four dense units less than 50 ps of slack
-at SS, and the worst of the tap rotators, lanes, loop update and sequencer
-had 2 to 23 ps. A change on such a path holds at 941 ps, or needs a spare
-that replaces a cell rather than one added in series, or a new base. To leave
-more paths room for one spare level, the post-route stage from 1.4 moves
-cells to RVT only where their worst path keeps 70 ps, not 40.
+Not every path can take a spare level at 833 ps. On the 1.3 layout
+``make path-classes`` gave 1,329 endpoints of the four dense units less than
+50 ps of slack at SS on the flow's extraction, and the worst of the tap
+rotators, lanes, loop update and sequencer had 2 to 23 ps. A change on such a
+path holds at 941 ps, or needs a spare that replaces a cell rather than one
+added in series, or a new base. To leave more paths room for one spare
+level, the post-route stage from 1.4 moves cells to RVT only where their
+worst path keeps 70 ps, not 40. On the 1.4 layout the same check gives 493
+such endpoints, and 10 to 26 ps at the worst.
 
 Sizing
 ------

@@ -1539,6 +1539,31 @@ stated in :doc:`interface` and could be read another way.
   the reset or the reset value, because the documents only say that the
   access completes after the reset.
 
+Spare cells of release 1.4
+--------------------------
+
+Release 1.4 changes no RTL, so the draw, the coverage and the bench are those
+of 1.3, and the release run repeats them. The spares are added in the layout
+only, so the checks of the spares work on the final netlist and DEF.
+
+* ``make spare-equiv`` proves the final netlist, with its spares, equal to
+  the synthesized netlist of 1.3, register by register with ``scan_en`` at 0.
+  Every register and clock gate of 1.3 must pair, and exactly the spare flops
+  stay unpaired (``scripts/spare_equiv_report.py`` counts them in the
+  netlist). On the release layout it gave EQUIVALENT, 25,154 paired and 128
+  spare flops unpaired. On a copy with one AND gate turned into an OR it
+  failed.
+* Sign-off's equivalence and RTL checks read the final netlist with its spares.
+* The layout check and the scan shift run take a spare flop with a tied clock
+  as unused and hold it off every chain, and a spare flop with a clock as a
+  register that must be on exactly one chain.
+* ``scripts/spare_list.py`` (``make views``) fails on a DEF without spares, on
+  a spare without its tie and on a spare input off its tie net. It found the
+  spare flops' clock pins open in one layout run.
+
+No change made with the spares is simulated here. A metal-only change
+brings its own RTL, netlist and checks.
+
 Not checked
 ===========
 
