@@ -39,6 +39,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("size", nargs="*", type=int, help="width and height in pixels")
     parser.add_argument("--start", help="DEF of an earlier layout; cells it lacks are drawn in magenta")
+    parser.add_argument("--mark", help="name prefix of cells to draw in magenta, such as spare_")
     args = parser.parse_args()
     if len(args.size) not in (0, 2):
         sys.exit("layout_picture.py: give both width and height, or neither")
@@ -65,14 +66,15 @@ def main():
             continue
         box = db.DBox(*check.box_of(component, masters))
         top.shapes(layers[kind]).insert(box)
-        if earlier is not None and name not in earlier and kind != "tap":
+        marked = args.mark is not None and name.lstrip("\\").startswith(args.mark)
+        if (marked or earlier is not None and name not in earlier) and kind != "tap":
             centre = box.center()
             half = ADDED_MARK / 2
             added.append(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
     for box in added:
         top.shapes(layers["added"]).insert(box)
-    if earlier is not None:
-        print(f"cells added since {args.start}: {len(added)}")
+    if earlier is not None or args.mark:
+        print(f"cells marked: {len(added)}")
     for pin in placed["pins"].values():
         if pin["location"] and not pin["special"]:
             x, y = pin["location"]
