@@ -39,6 +39,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
 
   # caps
   set faults 0
+  set spare_flops {}
   set summary {}
   set group_lines {}
   set sram_lines {}
@@ -70,6 +71,7 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
             puts "MISSING $mode $corner: sink [lindex $line 1] has no clock arrival"
             incr faults
           }
+          spare { dict incr spare_flops "$mode $corner" }
           end { set complete 1 }
           default {
             puts "UNREAD $mode $corner: $line"
@@ -177,6 +179,9 @@ if {![info exists ::env(CLOCK_REPORT_MODE)]} {
   puts [format "%-6s %-3s %-5s %7s %10s" mode cor clock count "worst gap"]
   foreach line $port_lines { puts $line }
   puts ""
+  dict for {table count} $spare_flops {
+    puts "unused spare flops with a tied clock, not sinks, $table: $count"
+  }
   puts "clock report: $faults faults, tables in $report_dir"
   exit [expr {$faults ? 1 : 0}]
 }
@@ -265,10 +270,22 @@ foreach clock {clk hclk} {
 }
 
 # clock pins that no clock reaches
+# An unused spare flop has its clock pin on a tie cell, and is no sink.
 foreach pin [all_registers -clock_pins] {
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $late] || abs($late) > 1e6} {
-    puts $table [list unclocked [get_full_name $pin]]
+    set name [get_full_name $pin]
+    set tied 0
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match spare_* [$inst getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+      }
+    }
+    puts $table [list [expr {$tied ? "spare" : "unclocked"}] $name]
   }
 }
 
