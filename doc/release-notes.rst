@@ -16,6 +16,9 @@ which the release run was made.
    * - Release
      - Release commit
      - Release run's commit
+   * - 1.4
+     - (the commit that the README names)
+     - (see the README)
    * - 1.3
      - ``2daa592``
      - ``12159f4``
@@ -28,6 +31,41 @@ which the release run was made.
    * - 1.0
      - ``a5f277f``
      - ``684cad3``
+
+Version 1.4
+===========
+
+Version 1.4 carries spare cells for metal-only changes. It is a new
+implementation from the RTL and constraints of 1.3, with 1,776 spare gates
+and flops and 92 spare tie-high cells in 92 groups, each spare on a tie cell
+of its own. Both speed grades are signed off on one layout, and the ports,
+pins, pin order and outline are those of 1.3, so a chip that holds 1.3 takes
+1.4 without a change.
+
+What changed
+------------
+
+* The flow makes the spare groups after global placement
+  (``flow/spares.tcl``): full groups on a 25.92 um lattice, light groups of the
+  common kinds between them in the lanes, tap rotators, loop update and
+  sequencer, and register groups by the fabric registers. The specification's
+  section on spare cells gives the kinds, the pitch and the rules, and the
+  integration notes the procedure of a metal-only change.
+* The post-route stage moves a logic cell to RVT only where its worst path
+  keeps 70 ps of setup slack at SS, not 40 ps, so that more paths keep room
+  for one spare level. It moved 6,542 cells, against 15,224 in 1.3.
+* The hand-off views add ``srs_tracker_spares.tsv``, the list of spares with
+  kind, location, orientation and tie.
+* The layout and scan checks hold unused spare flops off the chains, and a
+  proof of the final netlist against the synthesized netlist of 1.3 pairs
+  every register but the spare flops.
+
+What did not change
+-------------------
+
+The RTL, the constraints, both grades' limits, every cycle count, the pins and
+the outline. Release 1.3 stays buildable from its commit, and make rebuilds
+it for the frozen checks of 1.4.
 
 Version 1.3
 ===========

@@ -236,3 +236,48 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 18,099
      - release-1v3
+   * - 1.4 run A, the first spare plan
+     - GDS
+     - +7.7 ps (833 ps)
+     - 0
+     - +10.8 ps
+     - not read
+     - not read
+     - not read
+     - spares-1v4
+   * - 1.4 run B, the revised spare plan
+     - stopped after routing: spare flops' clock pins open
+     -
+     -
+     -
+     -
+     -
+     -
+     - spares-1v4
+   * - 1.4 run C, spare clock pins tied
+     - GDS; sign-off could not read its netlist (a tie cell and its net had one name)
+     - +9.6 ps (833 ps)
+     - 0
+     - +10.0 ps
+     - 1 track
+     - not read
+     - 18,295 (sign-off)
+     - spares-1v4
+   * - 1.4 run D, tie nets named apart (``cd07b4f``)
+     - GDS, partial sign-off run (structure, equiv, frozen, size, placement)
+     - +9.6 ps (833 ps)
+     - 0
+     - +10.0 ps
+     - 1 track
+     - not read
+     - 18,295 (sign-off)
+     - spares-1v4
+   * - 1.4 release run, fresh clone of ``e81b2e8``, both grades
+     - GDS, sign-off with ``--release``, SIGNOFF PASS for both
+     - +25.5 ps at 833 ps, +121.8 ps at 941 ps (sign-off)
+     - 0
+     - +6.1 ps (sign-off)
+     - 1 track
+     - 0 (sign-off drc passes)
+     - 18,295
+     - release-1v4
