@@ -11,7 +11,10 @@ the 1.2 GHz grade, and the 1.0625 GHz grade when the environment sets
 views, pins, supplies, clock latencies, port timing, power, resets and scan.
 Unless a figure names another run, it comes from the final layout of release
 1.3 (see the README for the commit and the sign-off runs) and from
-``make clock-report`` and ``make liberty-check`` on that layout.
+``make clock-report`` and ``make liberty-check`` on that layout. Release 1.4
+is a new layout of the same RTL with spare cells. Its own figures are in the
+README's target table and its release record, and where they differ from
+1.3's below they are given in the text.
 
 Views
 =====
@@ -115,10 +118,10 @@ Signal routing uses M1 to M7, and M8 and M9 are left to the chip grid.
 
 Pins on one edge stand at least 0.096 um apart (M5) or 0.128 um (M6), on the
 routing tracks. ``clk`` and ``hclk`` are near the middle of the north edge.
-Release 1.3 has the pins, pin shapes, pin order and outline of 1.2, which are
-those of 1.1. Sign-off's frozen check compares them with the final DEF of 1.2
-rebuilt from its commit, so a chip that holds 1.1 or 1.2 takes 1.3 without a
-change.
+Releases 1.3 and 1.4 have the pins, pin shapes, pin order and outline of
+1.2, which are those of 1.1. Sign-off's frozen check of 1.4 compares them with
+the final DEF of 1.3 rebuilt from its commit, so a chip that holds 1.1, 1.2 or
+1.3 takes 1.4 without a change.
 
 Supplies
 ========
@@ -138,7 +141,9 @@ which is an estimate.
 Power
 =====
 
-Sign-off's power check gives 85.4 mW at 1.2 GHz and 79.8 mW at 1.0625 GHz,
+Sign-off's power check gives 85.4 mW at 1.2 GHz and 79.8 mW at 1.0625 GHz
+on the 1.3 layout, and 84.9 mW and 79.3 mW on the 1.4 layout, whose spares
+add 0.005 mW of leakage,
 at TT in the ``func`` mode, over the ``+test=workload`` run, with activity
 from a simulation of the final netlist without cell delays, so glitch power
 is left out. Release 1.2 gave 78.9 mW at 1.0625 GHz in the same check. The
