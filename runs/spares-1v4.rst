@@ -456,3 +456,28 @@ The ready outputs lost 5.6 and 8.1 ps against 1.3 (148.2 and 121.7 ps left),
 and ``make ready-outputs``, which asks for no loss, fails. The repairs sized
 the reset select's ``AO22`` at x1 in place of x2 and left an ``AND2`` on the
 path in LVT. This is listed as a miss and was not fixed.
+
+Checks seen to fail
+===================
+
+Each script written for the spares was run once on a bad input:
+
+* ``flow/spares.tcl`` stopped with FLW-0984 on a placement that already held
+  spares (a session on the placed database of run A).
+* ``scripts/spare_list.py`` exited 1 on the 1.3 DEF ("holds no spare cell"),
+  on a missing file, on a copy with one tie removed, on a copy with one spare
+  input moved to another net, and on the DEF of run B (128 clock pins open).
+* ``scripts/spare_record.py`` exited 1 on the 1.3 DEF, on a missing DEF or
+  guide, on a guide with an unreadable line, on the 1.3 guide, on a placement
+  log without the plan's lines, on a change list with a cell that has no
+  mapping, and with ``--reach 5`` ("does not fit", short of 24 inverters,
+  23 NOR2, 16 NAND2, 10 NOR3 and 8 AOI21).
+* ``scripts/spare_equiv_report.py`` exited 1 when the count of spare flops in
+  the netlist did not match the unpaired registers (the 1.3 netlist against a
+  report of run A), and 2 on a missing report. ``make spare-equiv`` failed on a
+  copy of the final netlist with one AND turned into an OR (NOT-EQUIVALENT).
+* ``scripts/clock_report.tcl`` failed with 768 faults on the 1.4 layout before
+  it counted unused spare flops apart. Its failure on an unclocked flop that is
+  not a spare was not tried again after that change.
+* ``scripts/check_layout.py`` reports the unused spare flops and holds them off
+  the chains. Its failure on a spare flop put on a chain was not tried.
