@@ -463,7 +463,7 @@ Checks seen to fail
 Each script written for the spares was run once on a bad input:
 
 * ``flow/spares.tcl`` stopped with FLW-0984 on a placement that already held
-  spares (a session on the placed database of run A).
+  spares (a session on the global placement database of run A).
 * ``scripts/spare_list.py`` exited 1 on the 1.3 DEF ("holds no spare cell"),
   on a missing file, on a copy with one tie removed, on a copy with one spare
   input moved to another net, and on the DEF of run B (128 clock pins open).
