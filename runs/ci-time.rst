@@ -294,3 +294,22 @@ grade, so ``early-1062`` left CI and stays a make target, which the release
 run's whole sign-off of that grade covers. Without it the flow lane ends
 with ``early`` about 11.5 minutes in, before the bench (670.7 s). CI on the
 landing gives the time of the step list as it now stands.
+
+Version 1.4
+===========
+
+The steps are those of 1.3 after the early checks of the 1.0625 GHz grade
+left CI. The placed layout now holds the spare groups, which the flow makes
+after global placement, and the layout check holds the unused spare flops off
+the chains. The landing of 1.3 passed CI in 673 s.
+
+``.ci/run`` in a fresh clone of ``a21c8d4``, with an empty HOME and the locked
+limits beside it, passed 16 of 16 in 584 s (9.7 minutes)::
+
+   === equiv passed: 79.33 s wall, 81.81 s user, 8.36 s sys
+   === early passed: 401.13 s wall, 656.66 s user, 14.70 s sys
+   === bench passed: 582.86 s wall, 2793.80 s user, 57.48 s sys
+   16 passed, 0 failed
+
+The bench ends last. Later commits change documents and the spare record's
+text only.

@@ -80,7 +80,7 @@ layout with its spares (`runs/spares-1v4.rst`); both sign-off configurations
 with the frozen pins and outline of 1.3; the proof against 1.3 with the spare
 flops apart; the spare list view and the spare record; the integration notes
 on changes after tape-out; the release run (`runs/release-1v4.rst`); CI
-(@CI@).
+(`.ci/run` in a fresh clone of `a21c8d4` with an empty HOME passed 16 of 16 in 584 s, `runs/ci-time.rst`).
 
 Open: nothing stands in `signoff/pending`. One own check is a listed miss.
 `make ready-outputs` requires this layout's slack on `cmd_ready` and
