@@ -18,7 +18,7 @@ which the release run was made.
      - Release run's commit
    * - 1.4
      - (the commit that the README names)
-     - (see the README)
+     - ``e81b2e8``
    * - 1.3
      - ``2daa592``
      - ``12159f4``
@@ -40,7 +40,7 @@ implementation from the RTL and constraints of 1.3, with 1,776 spare gates
 and flops and 92 spare tie-high cells in 92 groups, each spare on a tie cell
 of its own. Both speed grades are signed off on one layout, and the ports,
 pins, pin order and outline are those of 1.3, so a chip that holds 1.3 takes
-1.4 without a change.
+1.4 without a change. The release run was made on commit ``e81b2e8``.
 
 What changed
 ------------
