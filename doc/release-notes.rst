@@ -17,7 +17,7 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.4
-     - (the commit that the README names)
+     - ``679c84a``
      - ``e81b2e8``
    * - 1.3
      - ``2daa592``
