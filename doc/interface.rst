@@ -364,6 +364,14 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - RO, write clears
      - 0
      - largest number of cycles from a context read to its write-back
+   * - 0x03C
+     - ``LAST_ERROR``
+     - RO, write clears
+     - 0
+     - from version 1.5: the last error record issued. Bits 1:0 its error
+       code (1 late, 2 bad field, 3 bad symbol), 0 when none was issued
+       since the core reset or the last clear; bits 6:2 its aggressor; bit 7
+       its antenna; bits 31:8 read 0
    * - 0x040
      - ``CONTEXT_COMMAND``
      - WO
@@ -395,6 +403,15 @@ completes, so the staging word cannot change under it. A read operation of a con
 valid flag is clear returns zeros. A write operation sets the context's valid
 flag, clears its mark and loads its delay copy from bits 19:0 of the staging
 word.
+
+``LAST_ERROR`` (from version 1.5) is loaded in the core cycle in which an
+error record is issued to the result stream, the event at which
+``COUNT_LATE`` and ``COUNT_FIELD`` count; a record of a bad symbol loads it
+too, with code 3. It keeps the last record until the next one, a write or the
+core reset. A write clears it, whatever its data. ``hresetn`` alone leaves it
+as it is. It is a core register: an access to it has wait states, and gets
+the ERROR response while the core is in reset. Up to version 1.4 the address
+0x03C is unlisted: it reads 0 with no wait state and ignores writes.
 
 The low-PAPR row of group ``u`` is 120 bits over words ``4u`` to ``4u + 3``, word
 ``i`` holding row bits ``32i+31:32i``. Bits 11:0 hold the 6 codes of length 6,
@@ -433,6 +450,15 @@ Where requests meet
    * - records of passes and errors
      - they leave in command order; a record is only issued with room for it
        in the result FIFO
+   * - an error record issued in the cycle in which a write to ``LAST_ERROR``
+       takes effect
+     - the record is kept: after that cycle ``LAST_ERROR`` holds its code,
+       aggressor and antenna. (A counter, by contrast, drops an event in the
+       cycle of its clearing write.)
+   * - a read of ``LAST_ERROR`` and an error record issued in the same cycle
+     - a read takes the register's value in one core cycle of the access; a
+       record issued in that cycle is not in the value read, and shows from
+       the next read on
    * - an AHB-Lite access and ``rst_n``
      - an access handed to the core before the core reset completes after it;
        an access that starts while the core is in reset gets ERROR
