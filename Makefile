@@ -90,8 +90,10 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
 FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
 
-# The views and the own checks of the final layout judge RELEASE_RESULTS.
-RELEASE_RESULTS ?= $(FLOW_RESULTS)
+# The views and the own checks of the final layout judge RELEASE_RESULTS, the
+# layout of release 1.5: the metal-only ECO on the 1.4 layout of FLOW_RESULTS.
+ECO_1V5_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco_1v5
+RELEASE_RESULTS ?= $(ECO_1V5_RESULTS)
 RELEASE_SDC_DIR ?= constraints
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
 LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
@@ -463,8 +465,10 @@ scan-shift: $(RELEASE_RESULTS)/6_final.gds
 	tools/scan_shift.sh $(SCAN_NETLIST)
 
 # four-state run: no control output unknown after reset
+XCHECK_RTL ?= $(CURDIR)/rtl
+
 xcheck:
-	RTL_DIR=$(CURDIR)/rtl WORK_DIR=$(abspath $(BUILD))/xcheck tools/xcheck.sh
+	RTL_DIR=$(abspath $(XCHECK_RTL)) WORK_DIR=$(abspath $(BUILD))/xcheck tools/xcheck.sh
 
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
@@ -502,8 +506,10 @@ COUNTER_DIR ?= $(BUILD)/counter_saturation
 .PHONY: counter-saturation counter-saturation-rtl counter-saturation-synth counter-saturation-routed
 counter-saturation: counter-saturation-rtl counter-saturation-synth
 
+COUNTER_RTL ?= rtl
+
 counter-saturation-rtl:
-	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh rtl
+	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh $(COUNTER_RTL)
 
 counter-saturation-synth: $(SYNTH_NETLIST)
 	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(SYNTH_NETLIST)
@@ -840,3 +846,104 @@ reset-select-proof:
 	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B2_at_1/rtl short-resets differ
 	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_RTL) switching equal
 	$(RESET_SELECT_RUN) $(RESET_SELECT_RTL) $(RESET_SELECT_DIR)/port_B1_at_1/rtl scan differ
+
+# Release 1.5: metal-only ECO on the 1.4 layout
+# The main sources stay those of 1.4, so that the flow above rebuilds the 1.4
+# database. The ECO copies the sources into the build folder and applies the
+# patches in eco/ to the copy, which adds LAST_ERROR and its test. The copy is
+# synthesized for the proofs. The change on the layout is eco/last_error.eco,
+# written on the spares of 1.4: eco/spare_patch.py gives each gate its spare
+# and writes the change list, and the ECO stage rewires the routed 1.4
+# database with it and routes the changed nets, with every cell in its place.
+ECO_1V5_DIR := $(BUILD)/eco_1v5
+ECO_1V5_SRC := $(ECO_1V5_DIR)/src
+ECO_1V5_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_1V5_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
+ECO_1V5_RTL_FILES := $(addprefix $(ECO_1V5_SRC)/,$(RTL_FILES))
+ECO_1V5_DESIGN := $(ECO_1V5_SRC)/design.json
+
+.PHONY: eco-1v5-src eco-1v5-synth eco-1v5-patch eco-1v5-patch-equiv eco-1v5-layout eco-1v5-final eco-1v5-routed-equiv
+eco-1v5-src: $(ECO_1V5_DESIGN)
+
+$(STAMPS)/eco_1v5_src.sha256: FORCE
+	$(call refresh_stamp,design.json designs/srs_tracker_1062.json scripts/eco_design.py $(ECO_1V5_SOURCES) $(ECO_1V5_PATCHES),true)
+
+$(ECO_1V5_DESIGN): $(STAMPS)/eco_1v5_src.sha256
+	rm -rf $(ECO_1V5_SRC)
+	mkdir -p $(ECO_1V5_SRC)
+	cp --parents $(ECO_1V5_SOURCES) $(ECO_1V5_SRC)/
+	for patch in $(ECO_1V5_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_1V5_SRC) < $$patch; done
+	python3 scripts/eco_design.py designs/srs_tracker_1062.json $(ECO_1V5_SRC) > $(ECO_1V5_SRC)/design_1062.json
+	python3 scripts/eco_design.py design.json $(ECO_1V5_SRC) > $@
+
+ECO_1V5_SYNTH_DIR := $(ECO_1V5_DIR)/synth
+ECO_1V5_SYNTH := $(ECO_1V5_SYNTH_DIR)/srs_tracker.v
+
+eco-1v5-synth: $(ECO_1V5_SYNTH)
+
+$(STAMPS)/eco_1v5_synth.sha256: $(ECO_1V5_DESIGN) FORCE
+	$(call refresh_stamp,$(ECO_1V5_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_1V5_SYNTH): $(STAMPS)/eco_1v5_synth.sha256
+	rm -rf $(ECO_1V5_SYNTH_DIR)
+	mkdir -p $(ECO_1V5_SYNTH_DIR)
+	$(SYNTH_RUN) $(ECO_1V5_SYNTH_DIR) constraints/func.sdc $(ECO_1V5_RTL_FILES) 2>&1 | tee $(ECO_1V5_SYNTH_DIR)/synth.log
+	if grep -E '$(SYNTH_LOG_FAULTS)' $(ECO_1V5_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+
+# Change list on the spares of the 1.4 layout
+ECO_1V5_PATCH_DIR := $(ECO_1V5_DIR)/patch
+ECO_1V5_CHANGES := $(ECO_1V5_PATCH_DIR)/spares.tcl
+ECO_1V5_PATCHED := $(ECO_1V5_PATCH_DIR)/patched.v
+
+eco-1v5-patch: $(ECO_1V5_CHANGES)
+
+$(STAMPS)/eco_1v5_patch.sha256: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call refresh_stamp,eco/spare_patch.py eco/last_error.eco $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.def,true)
+
+$(ECO_1V5_CHANGES) $(ECO_1V5_PATCHED) &: $(STAMPS)/eco_1v5_patch.sha256
+	rm -rf $(ECO_1V5_PATCH_DIR)
+	mkdir -p $(ECO_1V5_PATCH_DIR)
+	python3 eco/spare_patch.py eco/last_error.eco --netlist $(FLOW_RESULTS)/6_final.v --def $(FLOW_RESULTS)/6_final.def \
+	    --tcl $(ECO_1V5_CHANGES) --verilog $(ECO_1V5_PATCHED) --report $(ECO_1V5_PATCH_DIR)/spares.txt
+
+# The 1.4 netlist with the change, before layout, against the patched synthesis
+ECO_1V5_PATCH_EQUIV_DIR = $(shell mkdir -p $(ECO_1V5_DIR) && realpath $(ECO_1V5_DIR))/patch_equiv
+ECO_1V5_PATCH_EQUIV_NETLIST ?= $(ECO_1V5_PATCHED)
+
+eco-1v5-patch-equiv: $(ECO_1V5_PATCH_EQUIV_NETLIST) $(ECO_1V5_SYNTH)
+	$(call netlist_equiv_job,$(ECO_1V5_PATCH_EQUIV_DIR),$(abspath $(ECO_1V5_SYNTH)),$(abspath $(ECO_1V5_PATCH_EQUIV_NETLIST)))
+
+# ECO layout
+# The variant eco_1v5 starts from a copy of the final 1.4 database and writes
+# 6_1_fill.odb, from which the flow's report and GDS steps finish it. The SDC
+# is that of 1.4.
+ECO_1V5_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/eco_1v5
+ECO_1V5_FLOW_MAKE = ECO_CHANGES=$(abspath $(ECO_1V5_CHANGES)) ECO_PROCS=$(CURDIR)/flow/eco/eco_procs.tcl \
+    $(FLOW_MAKE) FLOW_VARIANT=eco_1v5
+
+eco-1v5-layout: $(ECO_1V5_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco_1v5_layout.sha256: $(ECO_1V5_CHANGES) FORCE
+	$(call refresh_stamp,$(ECO_1V5_CHANGES) eco/metal_eco.tcl flow/eco/eco_procs.tcl flow/config.mk \
+	    $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc tools/tools.mk,$(PNR_VERSION))
+
+$(ECO_1V5_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_1v5_layout.sha256
+	rm -rf $(FLOW_WORK)/{results,logs,reports,objects}/asap7/srs_tracker/eco_1v5
+	mkdir -p $(ECO_1V5_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_1V5_RESULTS)/1_4_final.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_1V5_RESULTS)/1_4_final.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_1V5_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_1V5_RESULTS)/6_1_fill.sdc
+	$(ECO_1V5_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco
+	grep -q 'FLW-0999' $(ECO_1V5_LOGS)/6_1_metal_eco.log
+
+eco-1v5-final: $(ECO_1V5_RESULTS)/6_final.gds
+
+$(ECO_1V5_RESULTS)/6_final.gds: $(ECO_1V5_RESULTS)/6_1_fill.odb
+	$(ECO_1V5_FLOW_MAKE) do-6_final.sdc do-6_report do-gds
+
+# The routed ECO netlist against the patched synthesis, register by register
+ECO_1V5_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_1V5_DIR) && realpath $(ECO_1V5_DIR))/routed_equiv
+
+eco-1v5-routed-equiv: $(ECO_1V5_RESULTS)/6_final.gds $(ECO_1V5_SYNTH)
+	$(call netlist_equiv_job,$(ECO_1V5_ROUTED_EQUIV_DIR),$(abspath $(ECO_1V5_SYNTH)),$(ECO_1V5_RESULTS)/6_final.v)

@@ -1,0 +1,72 @@
+include = ["signoff/srs_tracker.limits.toml", "signoff/srs_tracker.common.toml"]
+design = "$build/eco_1v5/src/design_1062.json"
+
+# Build folder, the Makefile's BUILD
+[vars]
+build = "build"
+
+# Release 1.5 at 1.0625 GHz, on the layout of the 1.2 GHz grade
+[files]
+synth = "$build/eco_1v5/synth/srs_tracker.v"
+def = "$build/flow/results/asap7/srs_tracker/eco_1v5/6_final.def"
+gds = "$build/flow/results/asap7/srs_tracker/eco_1v5/6_final.gds"
+
+# Timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "941" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Metal-only change of release 1.4
+# Release 1.5 is the 1.4 layout with LAST_ERROR built from its spare cells and
+# wired above M1. Every cell keeps its master and place, fill and taps
+# included, M1 is held, and the ports, pin shapes, pin order and outline are
+# those of 1.4. The start is the final DEF of 1.4, which make rebuilds from
+# the main sources.
+[frozen]
+start = "$build/flow/results/asap7/srs_tracker/base/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "the 1.0625 GHz grade of release 1.5, which adds LAST_ERROR to the 1.4 layout in the metal layers above M1 alone, from its spare cells"
+
+# ECO targets
+# No cell may change. The change list rewires 156 nets, which are routed
+# again; the ceiling allows the router to move some neighbours as well.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+# LAST_ERROR test, from the patched copy
+[[extra_bench]]
+top = "last_error_tb"
+files = ["$build/eco_1v5/src/tb/ahb_master.sv", "$build/eco_1v5/src/tests/last_error/last_error_tb.sv"]
+plusargs = ["+seed=1"]
+
+[[goal]]
+figure = "bench_last_error_cases"
+min = 7
+
+# Power, as the goal of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 103.0
