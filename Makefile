@@ -8,9 +8,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 # The 1.2 GHz grade is the layout's own, and the 1.0625 GHz grade is signed
-# off on the same layout.
-SIGNOFF_CONFIG := signoff/srs_tracker_1200.toml
-SIGNOFF_CONFIG_1062 := signoff/srs_tracker.toml
+# off on the same layout. Release 1.5 is signed off on the ECO layout; the
+# configurations of 1.4 stay for its own layout.
+SIGNOFF_CONFIG := signoff/srs_tracker_1v5_1200.toml
+SIGNOFF_CONFIG_1062 := signoff/srs_tracker_1v5.toml
+SIGNOFF_CONFIG_1V4 := signoff/srs_tracker_1200.toml
+SIGNOFF_CONFIG_1V4_1062 := signoff/srs_tracker.toml
 
 # Release 1.1, rebuilt from its commit for the frozen check
 # Set here, ahead of every rule that names its DEF, because make expands a
@@ -300,7 +303,7 @@ views: $(RELEASE_RESULTS)/6_final.gds
 	cp $(RELEASE_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
 	cp $(RELEASE_SDC_DIR)/func.sdc $(VIEWS)/srs_tracker_func.sdc
 	cp $(RELEASE_SDC_DIR)/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
-	python3 scripts/spare_list.py $(RELEASE_RESULTS)/6_final.def -o $(VIEWS)/srs_tracker_spares.tsv
+	python3 scripts/spare_list.py $(RELEASE_RESULTS)/6_final.def -o $(VIEWS)/srs_tracker_spares.tsv --used
 	ls -l $(VIEWS)
 
 # Checks of the hand-off views
@@ -404,7 +407,7 @@ $(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_NEEDS.$(step) := place))
 TEST_PLACED_BUILT := $(foreach file,$(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.odb.def 3_place.odb.v),-o $(file))
 $(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_ARGS.$(step) = $(TEST_PLACED_BUILT)))
 
-bench:
+bench: $(ECO_1V5_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
@@ -473,8 +476,14 @@ xcheck:
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
     clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
-    constraints-read-check spare-equiv leakage-report ready-outputs path-classes hold-report pin-list-check \
-    spare-record
+    constraints-read-check eco-1v5-routed-equiv last-error-rtl last-error-synth last-error-routed last-error-1v4 \
+    leakage-report ready-outputs path-classes hold-report mask-compare
+
+# The checks that run on RTL or a synthesized netlist take the patched copy of
+# release 1.5.
+OWN_CHECK_ARGS = XCHECK_RTL=$(ECO_1V5_SRC)/rtl COUNTER_RTL=$(ECO_1V5_SRC)/rtl COUNTER_SYNTH=$(ECO_1V5_SYNTH) \
+    CLOCK_GATE_RTL=$(ECO_1V5_SRC)/rtl POWER_GATE_RTL=$(ECO_1V5_SRC)/rtl SCAN_RESET_RTL=$(ECO_1V5_SRC)/rtl \
+    PAPR_COLLISION_RTL=$(ECO_1V5_SRC)/rtl SCAN_EXIT_RTL=$(ECO_1V5_SRC)/rtl RESET_SELECT_RTL=$(ECO_1V5_SRC)/rtl
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time: the 1.2 GHz grade first, then the 1.0625 GHz grade on the
@@ -482,14 +491,16 @@ OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-c
 # checks compare pins and outline with the final DEF of release 1.3.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1200
-SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1v5_1200
+SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker_1v5
 
-signoff: final views $(RELEASE_1V3_DEF)
+# The 1.4 configurations are not run here: their frozen start is the 1.3
+# layout, which make would rebuild first.
+signoff: eco-1v5-final views $(ECO_1V5_DESIGN) $(ECO_1V5_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	signoff run $(SIGNOFF_CONFIG_1062) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1062) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$step || { failed=1; echo "=== $$step FAILED"; }; \
+	    $(MAKE) --no-print-directory $$step $(OWN_CHECK_ARGS) || { failed=1; echo "=== $$step FAILED"; }; \
 	done; \
 	for report in $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT_1062)/report.json; do \
 	    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
@@ -511,8 +522,10 @@ COUNTER_RTL ?= rtl
 counter-saturation-rtl:
 	WORK_DIR=$(abspath $(COUNTER_DIR))/rtl THREADS=$(THREADS) tools/counter_saturation.sh $(COUNTER_RTL)
 
-counter-saturation-synth: $(SYNTH_NETLIST)
-	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(SYNTH_NETLIST)
+COUNTER_SYNTH ?= $(SYNTH_NETLIST)
+
+counter-saturation-synth: $(COUNTER_SYNTH)
+	WORK_DIR=$(abspath $(COUNTER_DIR))/synth THREADS=$(THREADS) tools/counter_saturation.sh $(COUNTER_SYNTH)
 
 counter-saturation-routed: $(RELEASE_RESULTS)/6_final.gds
 	WORK_DIR=$(abspath $(COUNTER_DIR))/routed THREADS=$(THREADS) tools/counter_saturation.sh $(RELEASE_RESULTS)/6_final.v
@@ -646,16 +659,16 @@ ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LEAKAGE_DIR ?= $(BUILD)/leakage
 
 .PHONY: leakage-report
-leakage-report: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
+leakage-report: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(LEAKAGE_DIR)
 	mkdir -p $(LEAKAGE_DIR)
-	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
+	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
 	    LEAKAGE_PLATFORM=$(ASAP7_PLATFORM) LEAKAGE_DB=$${layout#*:}/6_final.odb LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/leakage.tcl > $(LEAKAGE_DIR)/$${layout%%:*}.log 2>&1 \
 	        || { tail -5 $(LEAKAGE_DIR)/$${layout%%:*}.log; exit 1; }; \
 	done
 	python3 scripts/compare_figures.py --report leakage_total_mw \
-	    $(LEAKAGE_DIR)/release_1v4.txt $(LEAKAGE_DIR)/release_1v3.txt
+	    $(LEAKAGE_DIR)/release_1v5.txt $(LEAKAGE_DIR)/release_1v4.txt
 
 # Reset-gated ready outputs in release 1.3 and this layout
 # s_axis_re_tready and cmd_ready are forced low by the core reset, which the
@@ -666,10 +679,10 @@ READY_DIR ?= $(BUILD)/ready_outputs
 READY_PORTS := s_axis_re_tready cmd_ready
 
 .PHONY: ready-outputs
-ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
+ready-outputs: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(READY_DIR)
 	mkdir -p $(READY_DIR)
-	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
+	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
 	    READY_PLATFORM=$(ASAP7_PLATFORM) READY_DB=$${layout#*:}/6_final.odb READY_SPEF=$${layout#*:}/6_final.spef \
 	    READY_SDC=constraints/func.sdc READY_PORTS='$(READY_PORTS)' READY_OUT=$(abspath $(READY_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/ready_outputs.tcl > $(READY_DIR)/$${layout%%:*}.log 2>&1 \
@@ -677,7 +690,7 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
 	    sed "s/^/$${layout%%:*} /" $(READY_DIR)/$${layout%%:*}.txt; \
 	done
 	python3 scripts/compare_figures.py --at-least slack \
-	    $(READY_DIR)/release_1v4.txt $(READY_DIR)/release_1v3.txt
+	    $(READY_DIR)/release_1v5.txt $(READY_DIR)/release_1v4.txt
 
 # Setup endpoints by path class at SS
 # Each routed layout, 1.3 and this one, is timed with the constraints of the
@@ -686,10 +699,10 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
 PATH_CLASSES_DIR ?= $(BUILD)/path_classes
 
 .PHONY: path-classes
-path-classes: $(RELEASE_RESULTS)/6_final.odb $(RELEASE_1V3_DEF)
+path-classes: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(PATH_CLASSES_DIR)
 	mkdir -p $(PATH_CLASSES_DIR)
-	for layout in release_1v3:$(RELEASE_1V3_RESULTS) release_1v4:$(RELEASE_RESULTS); do \
+	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
 	    PATH_CLASSES_PLATFORM=$(ASAP7_PLATFORM) PATH_CLASSES_DB=$${layout#*:}/6_final.odb \
 	    PATH_CLASSES_SPEF=$${layout#*:}/6_final.spef PATH_CLASSES_SDC=$(CURDIR)/constraints/func.sdc \
 	    PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_DIR))/$${layout%%:*}.txt \
@@ -709,8 +722,8 @@ hold-report: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HOLD_REPORT_DIR)
 	mkdir -p $(HOLD_REPORT_DIR)
 	python3 scripts/hold_report.py $(SIGNOFF_OUT)/power/instances.tsv --netlist $(RELEASE_RESULTS)/6_final.v \
-	    -o $(HOLD_REPORT_DIR)/release_1v4.txt
-	cat $(HOLD_REPORT_DIR)/release_1v4.txt
+	    -o $(HOLD_REPORT_DIR)/release_1v5.txt
+	cat $(HOLD_REPORT_DIR)/release_1v5.txt
 
 # Speed changes against release 1.2
 # The synthesized netlist is proved equal to the synthesized netlist of the
@@ -947,3 +960,25 @@ ECO_1V5_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_1V5_DIR) && realpath $(ECO_1V5
 
 eco-1v5-routed-equiv: $(ECO_1V5_RESULTS)/6_final.gds $(ECO_1V5_SYNTH)
 	$(call netlist_equiv_job,$(ECO_1V5_ROUTED_EQUIV_DIR),$(abspath $(ECO_1V5_SYNTH)),$(ECO_1V5_RESULTS)/6_final.v)
+
+# Masks of the change
+# Each GDS layer of 1.5 is compared with 1.4's, merged. The base layers and M1
+# must not differ; the table names the masks that do.
+MASK_DIR ?= $(BUILD)/mask_compare
+MASK_BEFORE ?= $(FLOW_RESULTS)/6_final.gds
+MASK_AFTER ?= $(RELEASE_RESULTS)/6_final.gds
+MASK_HELD := WELL_drawing fin_drawing Gate_drawing Dummy_drawing GCut_drawing Active_drawing Nselect_drawing \
+    Pselect_drawing LIG_drawing LISD_drawing V0_drawing M1_drawing
+
+.PHONY: mask-compare
+mask-compare: $(MASK_BEFORE) $(MASK_AFTER)
+	mkdir -p $(MASK_DIR)
+	$(PYTHON_EXE) scripts/mask_compare.py $(MASK_BEFORE) $(MASK_AFTER) \
+	    --layer-names $(ASAP7_PLATFORM)/KLayout/asap7.lyp -o $(MASK_DIR)/masks.tsv
+	awk -F'\t' '!/^#/ && $$6 > 0' $(MASK_DIR)/masks.tsv
+	for layer in $(MASK_HELD); do \
+	    awk -F'\t' -v layer=$$layer '$$3 == layer { found = 1; if ($$4 == 0 || $$6 != 0) bad = 1 } \
+	        END { exit !(found && !bad) }' $(MASK_DIR)/masks.tsv \
+	        || { echo "mask-compare: $$layer is missing, empty or changed"; exit 1; }; \
+	done
+	echo "mask-compare: base layers and M1 unchanged"

@@ -406,3 +406,85 @@ the ties, the ``dont_touch`` rule, the name prefix and the flop power
 estimate to hold, and the changed status bit (one inverter about 20 um away
 on an ``hclk`` path) to fit. Not checked in that review: the timing of an
 actual change, and the layout after the fixes.
+
+Metal-only change of version 1.5
+================================
+
+The ECO plan for ``LAST_ERROR`` (the run record of 1.5, section "Plan") was
+read with a fresh context against the interface document, the RTL patch, the
+gate-level change on the 1.4 netlist and the layout stage, after the trial
+ECO run on the 1.4 database. The reader worked through a load in the cycle of
+a clearing write, a core reset and a fabric reset alone in mid-traffic, scan
+shift through the spliced chains, hold at FF on the new flops and an access
+in the first cycle after each reset. The equivalence of the change with the
+patched synthesis had already been proved, so the reading looked for what
+that proof leaves out. Each fault below was fixed before the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing case
+     - Fix
+     - Covered by
+   * - The interface document said that a counter, unlike ``LAST_ERROR``,
+       drops an error issued in the cycle of its clearing write.
+     - ``count_late`` and ``count_field`` are registered one cycle after the
+       issue, so both keep a record issued in the clear cycle T and both lose
+       one issued at T - 1.
+     - The register table says that the counters count in the cycle after
+       the issue, and the row of "Where requests meet" says that both agree.
+     - the test's sweep of the issue over the clearing write
+   * - The read select drove the eight read terms in eight groups from one
+       NAND2x1.
+     - The flow's final report gave 322.6 to 322.9 ps of slew at every read
+       OAI21's A1, against the 320 ps limit.
+     - A BUFx6f spare of group g021 drives the select; the report then gives
+       no slew violation.
+     - the ECO stage's final report, sign-off's electrical check
+   * - The plan gave the farthest connection of each spare before the
+       others were placed, and no reason for legs longer than a buffer's
+       52 um.
+     - Each read leg runs 104 to 157 um on one buffer, and the clear leg
+       128 um.
+     - ``eco/spare_patch.py`` measures after the whole assignment. The legs
+       keep one buffer each, since their paths have over 200 ps of slack at
+       833 ps; the record gives their delay.
+     - the spare assignment report, sign-off's slack check
+   * - The plan said that every new D path runs through two gates, that
+       each chain takes two flops and that a leaf slows by about 2 ps.
+     - Bits 2, 4 and 6 take their data through one OAI22; chains 3 and 5
+       each take four flops (3,549 long against 3,544 to 3,545); two flops
+       add about 6 fF, some 4 ps.
+     - The plan's text is corrected.
+     - hold at FF in sign-off, the scan shift check
+   * - The layout stage lifted ``dont_touch`` from the tie nets that it
+       freed.
+     - The 58 freed tie nets lost ``dont_touch``, which the specification
+       keeps on every tie net.
+     - The stage restores each net's flag after it takes the pin off.
+     - a count of ``dont_touch`` tie nets in the ECO database
+   * - The comments of the change named nets that it does not use and left
+       out one that it does.
+     - ``_0431_`` and ``_0432_`` were described, ``_0474_`` (``word[2] &
+       word[3]``) was not, and the ``word[9:8]`` term of ``word_low_n`` was
+       not mentioned.
+     - The comments are corrected.
+     - none needed; the decode is proved equal
+   * - The interface document said that an access that starts while the core
+       is in reset gets ERROR.
+     - ``STATUS`` follows ``rst_n`` through a synchronizer on ``hclk``, so an
+       access in the two or three ``hclk`` cycles after ``rst_n`` falls is
+       handed to the core and waits for the end of the reset, and one as
+       late after ``rst_n`` rises still gets ERROR. This is the behaviour of
+       every core register since 1.0, found by reading the RTL.
+     - The row of "Where requests meet" states it.
+     - the test's access in the first cycle after the core reset
+
+The reader traced the load, change and keep forms of every bit, the reset
+term through each form, the nets taken from 1.4, the scan splices (same
+ungated leaf on both sides, scan enable of the chain, parity kept, no chain
+end moved) and hold at FF on the new flops (at least 25.4 ps on D and
+15.8 ps on SI on the trial layout), and found them to hold. Not checked in
+that review: a simulation of the netlist, scan shift in simulation, and M1
+in the GDS, which ``make mask-compare`` covers.

@@ -333,12 +333,14 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - ``COUNT_LATE``
      - RO, write clears
      - 0
-     - commands rejected as late, counted when their error record is issued
+     - commands rejected as late, counted in the core cycle after their error
+       record is issued
    * - 0x024
      - ``COUNT_FIELD``
      - RO, write clears
      - 0
-     - commands rejected for bad fields, counted when their error record is issued
+     - commands rejected for bad fields, counted in the core cycle after their
+       error record is issued
    * - 0x028
      - ``COUNT_SYMBOL``
      - RO, write clears
@@ -405,9 +407,9 @@ flag, clears its mark and loads its delay copy from bits 19:0 of the staging
 word.
 
 ``LAST_ERROR`` (from version 1.5) is loaded in the core cycle in which an
-error record is issued to the result stream, the event at which
-``COUNT_LATE`` and ``COUNT_FIELD`` count; a record of a bad symbol loads it
-too, with code 3. It keeps the last record until the next one, a write or the
+error record is issued to the result stream, one cycle before ``COUNT_LATE``
+or ``COUNT_FIELD`` counts it; a record of a bad symbol loads it too, with
+code 3. It keeps the last record until the next one, a write or the
 core reset. A write clears it, whatever its data. ``hresetn`` alone leaves it
 as it is. It is a core register: an access to it has wait states, and gets
 the ERROR response while the core is in reset. Up to version 1.4 the address
@@ -453,15 +455,20 @@ Where requests meet
    * - an error record issued in the cycle in which a write to ``LAST_ERROR``
        takes effect
      - the record is kept: after that cycle ``LAST_ERROR`` holds its code,
-       aggressor and antenna. (A counter, by contrast, drops an event in the
-       cycle of its clearing write.)
+       aggressor and antenna. A record issued one cycle earlier is cleared by
+       the write. The counters agree, because they count a record in the
+       cycle after it issues
    * - a read of ``LAST_ERROR`` and an error record issued in the same cycle
      - a read takes the register's value in one core cycle of the access; a
        record issued in that cycle is not in the value read, and shows from
        the next read on
    * - an AHB-Lite access and ``rst_n``
-     - an access handed to the core before the core reset completes after it;
-       an access that starts while the core is in reset gets ERROR
+     - an access gets ERROR while ``STATUS`` shows the core in reset.
+       ``STATUS`` follows ``rst_n`` through a two-stage synchronizer on
+       ``hclk``, so an access that starts in the two or three ``hclk`` cycles
+       after ``rst_n`` falls is handed to the core and waits until the core
+       leaves reset, and one in as many cycles after ``rst_n`` rises still
+       gets ERROR
    * - ``hresetn`` during an access
      - the access is abandoned; a write already handed to the core may still
        take effect

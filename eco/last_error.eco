@@ -1,8 +1,9 @@
 # LAST_ERROR of version 1.5 on the spare cells of release 1.4
 # Nets of 1.4 by function: word[k] flops drive their complement (QN), and
-# u_ahb.u_core._0429_ _0430_ _0431_ _0432_ are word[0] to word[3];
-# _0462_, _0464_ hold word[9:8] and word[7:4] at 0; _0614_ is the access's
-# execute write and _0244_ the complement of its write flag. In the
+# u_ahb.u_core._0429_ and _0430_ are word[0] and word[1], _0474_ is
+# word[2] & word[3], and _0462_ and _0464_ hold word[9:8] and word[7:4] at 0;
+# _0614_ is the access's execute write and _0244_ the complement of its write
+# flag. In the
 # sequencer, net11042 is a buffered copy of the pass issue, _3545_ its error
 # flag, net6973 the core reset (high when running), _3548_ the complement of
 # code bit 0 and _2917_ that of code bit 1 while an error issues, and the
@@ -16,10 +17,15 @@
 rewire \u_ahb._0369_ A1 \u_ahb._0144_
 
 # Word select and clear
+# word_low_n takes word[1:0] and the zero term of word[9:8], word_high_n
+# word[3:2] and that of word[7:4]. The read select reaches eight groups, so a
+# buffer drives it; the clear crosses to the sequencer, about 104 um, on one
+# buffer, since its path has over 250 ps of slack.
 gate word_low_n     NAND3x1 A=\u_ahb.u_core._0430_ B=\u_ahb.u_core._0462_ C=\u_ahb.u_core._0429_ Y=eco_last_error_word_low_n
 gate word_high_n    NAND2x1 A=\u_ahb.u_core._0474_ B=\u_ahb.u_core._0464_ Y=eco_last_error_word_high_n
 gate select         NOR2x1 A=eco_last_error_word_low_n B=eco_last_error_word_high_n Y=eco_last_error_select
 gate read_n         NAND2x1 A=eco_last_error_select B=\u_ahb.u_core._0244_ Y=eco_last_error_read_n
+gate read_buffer    BUFx6f A=eco_last_error_read_n Y=eco_last_error_read_far_n at=g021
 gate clear_n        NAND2x1 A=eco_last_error_select B=\u_ahb.u_core._0614_ Y=eco_last_error_clear_n
 gate clear_buffer   BUFx4f A=eco_last_error_clear_n Y=eco_last_error_clear_far_n
 
@@ -68,27 +74,27 @@ gate far_6          BUFx6f A=eco_last_error_qn_6 Y=eco_last_error_far_qn_6 at=g0
 gate far_7          BUFx4f A=eco_last_error_qn_7 Y=eco_last_error_far_qn_7 at=g047
 
 # The term's complement, read_n or QN, is ANDed into a read value input
-gate read_0         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_0 B=\u_ahb.u_core._0507_ Y=eco_last_error_value_n_0 near=\u_ahb.u_core._2896_
+gate read_0         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_0 B=\u_ahb.u_core._0507_ Y=eco_last_error_value_n_0 near=\u_ahb.u_core._2896_
 gate keep_0         INVx2 A=eco_last_error_value_n_0 Y=eco_last_error_term_0
 rewire \u_ahb.u_core._2896_ C eco_last_error_term_0
-gate read_1         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_1 B=\u_ahb.u_core._0518_ Y=eco_last_error_value_n_1 near=\u_ahb.u_core._2901_
+gate read_1         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_1 B=\u_ahb.u_core._0518_ Y=eco_last_error_value_n_1 near=\u_ahb.u_core._2901_
 gate keep_1         INVx2 A=eco_last_error_value_n_1 Y=eco_last_error_term_1
 rewire \u_ahb.u_core._2901_ B eco_last_error_term_1
-gate read_2         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_2 B=\u_ahb.u_core._0524_ Y=eco_last_error_value_n_2 near=\u_ahb.u_core._2929_
+gate read_2         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_2 B=\u_ahb.u_core._0524_ Y=eco_last_error_value_n_2 near=\u_ahb.u_core._2929_
 gate keep_2         INVx2 A=eco_last_error_value_n_2 Y=eco_last_error_term_2
 rewire \u_ahb.u_core._2929_ E eco_last_error_term_2
-gate read_3         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_3 B=\u_ahb.u_core._0525_ Y=eco_last_error_value_n_3 near=\u_ahb.u_core._2938_
+gate read_3         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_3 B=\u_ahb.u_core._0525_ Y=eco_last_error_value_n_3 near=\u_ahb.u_core._2938_
 gate keep_3         INVx2 A=eco_last_error_value_n_3 Y=eco_last_error_term_3
 rewire \u_ahb.u_core._2938_ E eco_last_error_term_3
-gate read_4         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_4 B=\u_ahb.u_core._0526_ Y=eco_last_error_value_n_4 near=\u_ahb.u_core._2947_
+gate read_4         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_4 B=\u_ahb.u_core._0526_ Y=eco_last_error_value_n_4 near=\u_ahb.u_core._2947_
 gate keep_4         INVx2 A=eco_last_error_value_n_4 Y=eco_last_error_term_4
 rewire \u_ahb.u_core._2947_ E eco_last_error_term_4
-gate read_5         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_5 B=\u_ahb.u_core._0527_ Y=eco_last_error_value_n_5 near=\u_ahb.u_core._2956_
+gate read_5         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_5 B=\u_ahb.u_core._0527_ Y=eco_last_error_value_n_5 near=\u_ahb.u_core._2956_
 gate keep_5         INVx2 A=eco_last_error_value_n_5 Y=eco_last_error_term_5
 rewire \u_ahb.u_core._2956_ E eco_last_error_term_5
-gate read_6         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_6 B=\u_ahb.u_core._0528_ Y=eco_last_error_value_n_6 near=\u_ahb.u_core._2965_
+gate read_6         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_6 B=\u_ahb.u_core._0528_ Y=eco_last_error_value_n_6 near=\u_ahb.u_core._2965_
 gate keep_6         INVx2 A=eco_last_error_value_n_6 Y=eco_last_error_term_6
 rewire \u_ahb.u_core._2965_ E eco_last_error_term_6
-gate read_7         OAI21x1 A1=eco_last_error_read_n A2=eco_last_error_far_qn_7 B=\u_ahb.u_core._0529_ Y=eco_last_error_value_n_7 near=\u_ahb.u_core._2974_
+gate read_7         OAI21x1 A1=eco_last_error_read_far_n A2=eco_last_error_far_qn_7 B=\u_ahb.u_core._0529_ Y=eco_last_error_value_n_7 near=\u_ahb.u_core._2974_
 gate keep_7         INVx2 A=eco_last_error_value_n_7 Y=eco_last_error_term_7
 rewire \u_ahb.u_core._2974_ E eco_last_error_term_7

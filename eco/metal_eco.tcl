@@ -33,8 +33,10 @@ proc eco_connect {inst pin net_name} {
   }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
+    set held [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
   set net [eco_net $net_name]
   $net setDoNotTouch 0

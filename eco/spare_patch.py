@@ -298,6 +298,28 @@ def main():
         extra_rewires.append((successor, 'SI', chain_net))
         chain_report.append((group, [assigned[flop['name']] for flop in flops], successor, leaf, distance))
 
+    # Farthest connection of each spare, once every gate has its spare
+    def placed(net, skip):
+        points = []
+        driver = netlist.driver.get(net)
+        if driver and not net.startswith('eco_'):
+            points.append(where(driver[0]))
+        for gate in gates:
+            if gate['name'] != skip and net in connections[gate['name']].values():
+                points.append(where(assigned[gate['name']]))
+        for instance, _, target in rewires + extra_rewires:
+            if target == net:
+                points.append(where(instance))
+        return points
+
+    farthest = {}
+    for gate in gates:
+        x, y = where(assigned[gate['name']])
+        points = [point for pin, net in connections[gate['name']].items() if not net.startswith('@')
+                  for point in placed(net, gate['name'])]
+        farthest[gate['name']] = max((abs(px - x) + abs(py - y) for px, py in points), default=0.0)
+    report = [(name, kind, spare, place, farthest[name]) for name, kind, spare, place, _ in report]
+
     # Change list
     all_rewires = rewires + extra_rewires
     with open(arguments.tcl, 'w') as out:

@@ -34,8 +34,9 @@ layers = ["M1"]
 reason = "release 1.5 adds LAST_ERROR to the 1.4 layout in the metal layers above M1 alone, from its spare cells"
 
 # ECO targets
-# No cell may change. The change list rewires 156 nets, which are routed
-# again; the ceiling allows the router to move some neighbours as well.
+# No cell may change. The change list rewires 158 nets, which are routed
+# again, and the router moved 5 neighbours in the trial run; the ceiling
+# leaves room for about as many again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -54,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 200
 
 # LAST_ERROR test, from the patched copy
 [[extra_bench]]
