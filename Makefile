@@ -382,7 +382,7 @@ sim:
 TEST_LOGS = $(BUILD)/test
 TEST_BENCH_STEPS := bench
 TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check \
-    papr-collision-check scan-exit-check reset-select-proof model \
+    papr-collision-check scan-exit-check reset-select-proof last-error-rtl last-error-1v4-rtl model \
     place flow-check layout-check counter-saturation-synth
 TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
@@ -967,8 +967,8 @@ eco-1v5-routed-equiv: $(ECO_1V5_RESULTS)/6_final.gds $(ECO_1V5_SYNTH)
 MASK_DIR ?= $(BUILD)/mask_compare
 MASK_BEFORE ?= $(FLOW_RESULTS)/6_final.gds
 MASK_AFTER ?= $(RELEASE_RESULTS)/6_final.gds
-MASK_HELD := WELL_drawing fin_drawing Gate_drawing Dummy_drawing GCut_drawing Active_drawing Nselect_drawing \
-    Pselect_drawing LIG_drawing LISD_drawing V0_drawing M1_drawing
+MASK_HELD := well_drawing fin_drawing Gate_drawing GCut_drawing Active_drawing Nselect_drawing Pselect_drawing \
+    LIG_drawing LISD_drawing V0_drawing M1_drawing SDT_drawing SLVT_drawing LVT_drawing
 
 .PHONY: mask-compare
 mask-compare: $(MASK_BEFORE) $(MASK_AFTER)
@@ -982,3 +982,38 @@ mask-compare: $(MASK_BEFORE) $(MASK_AFTER)
 	        || { echo "mask-compare: $$layer is missing, empty or changed"; exit 1; }; \
 	done
 	echo "mask-compare: base layers and M1 unchanged"
+
+# LAST_ERROR test
+# It runs on the patched RTL, its synthesis and the routed ECO netlist, and
+# must fail on the RTL and the routed netlist of 1.4, with a failed case of
+# its own rather than a failed run.
+LAST_ERROR_DIR ?= $(BUILD)/last_error
+LAST_ERROR_RUN = PROJECT_DIR=$(CURDIR) BENCH_DIR=$(abspath $(ECO_1V5_SRC)) THREADS=$(THREADS) tools/last_error.sh
+
+.PHONY: last-error-rtl last-error-synth last-error-routed last-error-1v4 last-error-1v4-rtl last-error-1v4-routed
+last-error-rtl: $(ECO_1V5_DESIGN)
+	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/rtl $(LAST_ERROR_RUN) $(ECO_1V5_SRC)/rtl
+
+last-error-synth: $(ECO_1V5_DESIGN) $(ECO_1V5_SYNTH)
+	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/synth $(LAST_ERROR_RUN) $(ECO_1V5_SYNTH)
+
+last-error-routed: $(ECO_1V5_DESIGN) $(ECO_1V5_RESULTS)/6_final.gds
+	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/routed $(LAST_ERROR_RUN) $(ECO_1V5_RESULTS)/6_final.v
+
+define last_error_must_fail
+	rm -f $(LAST_ERROR_DIR)/$(1).log
+	mkdir -p $(LAST_ERROR_DIR)
+	if WORK_DIR=$(abspath $(LAST_ERROR_DIR))/$(1) $(LAST_ERROR_RUN) $(2) > $(LAST_ERROR_DIR)/$(1).log 2>&1; then \
+	    cat $(LAST_ERROR_DIR)/$(1).log; echo "last error: passed on $(2), which has no LAST_ERROR"; exit 1; fi
+	grep -q 'BENCH FAIL cases failed' $(LAST_ERROR_DIR)/$(1)/sim.log \
+	    || { tail -5 $(LAST_ERROR_DIR)/$(1).log; echo "last error: the run on $(2) did not end on failed cases"; exit 1; }
+	grep 'BENCH FAIL cases failed' $(LAST_ERROR_DIR)/$(1)/sim.log
+endef
+
+last-error-1v4-rtl: $(ECO_1V5_DESIGN)
+	$(call last_error_must_fail,1v4_rtl,$(CURDIR)/rtl)
+
+last-error-1v4-routed: $(ECO_1V5_DESIGN) $(FLOW_RESULTS)/6_final.gds
+	$(call last_error_must_fail,1v4_routed,$(FLOW_RESULTS)/6_final.v)
+
+last-error-1v4: last-error-1v4-rtl last-error-1v4-routed

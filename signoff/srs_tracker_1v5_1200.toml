@@ -60,12 +60,14 @@ max = 200
 # LAST_ERROR test, from the patched copy
 [[extra_bench]]
 top = "last_error_tb"
-files = ["$build/eco_1v5/src/tb/ahb_master.sv", "$build/eco_1v5/src/tests/last_error/last_error_tb.sv"]
+files = ["$build/eco_1v5/src/tb/ahb_master.sv", "$build/eco_1v5/src/tb/context_model.sv",
+         "$build/eco_1v5/src/tb/result_monitor.sv", "$build/eco_1v5/src/tb/stream_source.sv",
+         "$build/eco_1v5/src/tests/last_error/last_error_tb.sv"]
 plusargs = ["+seed=1"]
 
 [[goal]]
 figure = "bench_last_error_cases"
-min = 7
+min = 44
 
 # Power at 1.2 GHz, as in 1.4
 [[goal]]
