@@ -1513,6 +1513,64 @@ commands are errors. A table read, which borrows the row multiplexer for a
 cycle, is not tried against a setup. CI's ``make test`` does not run the
 check yet.
 
+LAST_ERROR test
+===============
+
+Version 1.5 adds ``LAST_ERROR`` (see :doc:`interface`, section "Registers")
+as a metal-only change of 1.4. Its test is ``last_error_tb`` in
+``tests/last_error/``, which the ECO patch adds to the patched copy of the
+sources. It was written from the interface document by an engineer who did
+not write the change. It drives the ports alone, so it also runs as an extra
+bench of both 1.5 sign-off configurations, and ``tools/last_error.sh`` runs
+it in the four-state simulator on an RTL folder or a netlist. It prints
+``FIGURE last_error_cases 44`` when its 44 checks pass, which the 1.5
+configurations hold as a goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - a
+     - ``LAST_ERROR`` reads 0 after reset, with wait states (1.4 answers the
+       unlisted address with none)
+   * - b
+     - late, bad-field and bad-symbol records with their aggressor and
+       antenna (every aggressor bit and both antennas), bits 31:8 at 0, a
+       later error overwriting an earlier one, a good pass leaving it
+   * - c
+     - a write of all ones and a write of zero each clear it
+   * - d
+     - the command is swept over a clearing write from 6 cycles before to
+       22 after, once against ``COUNT_FIELD`` and once against
+       ``LAST_ERROR``; each outcome switches exactly once, and at the same
+       offset for both
+   * - e
+     - a read swept over the same window returns the old or the new value,
+       never a mix, and the next read the new value
+   * - f
+     - ``rst_n`` alone in mid-traffic: accesses during reset and in the first
+       ``hclk`` cycle after it get ERROR while ``STATUS`` shows the reset,
+       ``LAST_ERROR`` reads 0 afterwards and loads again
+   * - g
+     - ``hresetn`` alone in mid-traffic: the first access after it is OKAY and
+       reads the value held before, and a record issued during it is loaded
+
+The switch of case d is pinned at the offset of ``COUNT_FIELD``'s, since the
+interface document gives no cycle of an access in which a write takes
+effect, only that the counters and ``LAST_ERROR`` agree. The read switch of
+case e is printed, not checked, for the same reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result of ``make last-error-*``
+   * - 1.5 patched RTL, its synthesis, the routed ECO netlist
+     - PASS, 44 checks
+   * - 1.4 RTL and routed 1.4 netlist
+     - FAIL in cases a to g (``make last-error-1v4`` requires that)
+
 Choices where the documents are silent
 ======================================
 
@@ -1566,6 +1624,10 @@ brings its own RTL, netlist and checks.
 
 Not checked
 ===========
+
+* The cycle of an access in which a write or a read of ``LAST_ERROR`` takes
+  effect, which the interface document does not give; the `LAST_ERROR test`_
+  ties it to the counters' instead.
 
 * The counters' top at 0xFFFFFFFF and the 16-bit wrap of the update count
   take too long to reach in sign-off's runs. The counters' top is checked by
