@@ -76,6 +76,8 @@ def main():
     parser.add_argument('--def', dest='def_path', required=True, help='routed DEF, for positions')
     parser.add_argument('--clock', default='clk', help='clock port of the flops')
     parser.add_argument('--spare-prefix', default='spare_')
+    parser.add_argument('--scan-reach', type=float, default=20.0,
+                        help='largest distance in um from a flop to the register it is spliced before')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--verilog', required=True)
     parser.add_argument('--report', required=True)
@@ -274,29 +276,79 @@ def main():
             group = re.match(rf"{re.escape(arguments.spare_prefix)}([a-z]+\d+)_", def_name(best)).group(1)
             flops_by_group[group].append(gate)
 
-    # Flops: leaf, scan enable and chain, two at a time in one group
+    # Chains: each register's chain, found by walking back to its scan input
+    def source_port(net):
+        while True:
+            if re.fullmatch(r'scan_in\[\d+\]', net):
+                return net
+            driver = netlist.driver.get(net)
+            if driver is None:
+                return None
+            cell, pins = netlist.cells[driver[0]]
+            if not re.match(r'(BUF|INV|HB)', cell):
+                return None
+            net = pins['A']
+
+    chain_of = {}
+
+    def chain(name):
+        walk = []
+        while name not in chain_of:
+            walk.append(name)
+            previous = predecessor(netlist.cells[name][1]['SI'])
+            if previous is None:
+                chain_of[name] = source_port(netlist.cells[name][1]['SI'])
+                break
+            name = previous
+        for member in walk:
+            chain_of[member] = chain_of[name]
+        return chain_of[name]
+
+    lengths = defaultdict(int)
+    for name, (cell, pins) in netlist.cells.items():
+        if cell.startswith('SDF') and not def_name(name).startswith(arguments.spare_prefix):
+            lengths[chain(name)] += 1
+    if None in lengths:
+        sys.exit(f"spare_patch: {lengths[None]} registers reach no scan input")
+
+    # Flops: leaf, scan enable and chain
+    # Each flop goes into the shortest chain of the clock that has a link
+    # within reach, so that the chains stay close in length. A
+    # chain that takes an odd number of flops changes its parity, which the
+    # scan shift check reads from the netlist.
     connections = {gate['name']: dict(gate['pins']) for gate in gates}
     extra_rewires = []
     chain_report = []
+    successor_of = {}
+    clock_chains = {chain(name) for name, _ in links}
     for group, flops in sorted(flops_by_group.items()):
-        x = sum(where(assigned[flop['name']])[0] for flop in flops) / len(flops)
-        y = sum(where(assigned[flop['name']])[1] for flop in flops) / len(flops)
-        options = sorted((abs(where(name)[0] - x) + abs(where(name)[1] - y), name, leaf)
-                         for name, leaf in links if name not in used_links)
-        if not options:
-            sys.exit(f"spare_patch: no scan link on an ungated leaf for group {group}")
-        distance, successor, leaf = options[0]
-        used_links.add(successor)
-        successor_pins = netlist.cells[successor][1]
-        chain_net = successor_pins['SI']
         for flop in flops:
+            x, y = where(assigned[flop['name']])
+            options = []
+            for name, leaf in links:
+                if name in used_links:
+                    continue
+                distance = abs(where(name)[0] - x) + abs(where(name)[1] - y)
+                if distance <= arguments.scan_reach:
+                    options.append((lengths[chain(name)], distance, name, leaf))
+            if not options:
+                sys.exit(f"spare_patch: no scan link on an ungated leaf within {arguments.scan_reach} um of {flop['name']}")
+            length, distance, successor, leaf = min(options)
+            used_links.add(successor)
+            lengths[chain(successor)] += 1
+            successor_pins = netlist.cells[successor][1]
             pins = connections[flop['name']]
             pins['CLK'] = leaf
             pins['SE'] = successor_pins['SE']
-            pins['SI'] = chain_net
-            chain_net = pins['QN']
-        extra_rewires.append((successor, 'SI', chain_net))
-        chain_report.append((group, [assigned[flop['name']] for flop in flops], successor, leaf, distance))
+            pins['SI'] = successor_pins['SI']
+            extra_rewires.append((successor, 'SI', pins['QN']))
+            chain_report.append((group, [assigned[flop['name']]], successor, leaf, distance, chain(successor)))
+    # The chains cannot be stitched again in metal, so they may end up to
+    # three flops apart, as the layout check allows.
+    spread = [lengths[port] for port in clock_chains]
+    if max(spread) - min(spread) > 3:
+        sys.exit(f"spare_patch: chains on the clock end {min(spread)} to {max(spread)} flops long: "
+                 + ' '.join(f"{port}={lengths[port]}" for port in sorted(clock_chains)))
 
     # Farthest connection of each spare, once every gate has its spare
     def placed(net, skip):
@@ -365,9 +417,10 @@ def main():
         for name, kind, spare, (x, y), far in report:
             out.write(f"{name:28s} {kind:10s} {def_name(spare):28s} {x:8.2f} {y:8.2f} {far:11.1f}\n")
         out.write("\nscan splices\n")
-        for group, spares, successor, leaf, distance in chain_report:
+        for group, spares, successor, leaf, distance, port in chain_report:
             out.write(f"  {group}: {' '.join(def_name(s) for s in spares)} before {def_name(successor)}"
-                      f" on {leaf}, {distance:.1f} um away\n")
+                      f" on {leaf}, {distance:.1f} um away, chain of {port}\n")
+        out.write("chain lengths " + ' '.join(f"{port}={count}" for port, count in sorted(lengths.items())) + "\n")
     print(open(arguments.report).read())
 
 

@@ -634,7 +634,8 @@ def check_scan(layout, masters, patterns, spare_prefix, report):
             problem = "ends on %s, a synchronizer's first stage" % plain_name(chain[-1])
         if problem is None and not chain:
             problem = "holds no flop"
-        lengths.append((wanted, len(chain)))
+        spliced = sum(1 for flop in chain if plain_name(flop).startswith(spare_prefix))
+        lengths.append((wanted, len(chain), spliced))
         report.check(problem is None, "chain %d on %s: %d flops%s"
                      % (index, wanted, len(chain), ", " + problem if problem else ""))
 
@@ -646,9 +647,16 @@ def check_scan(layout, masters, patterns, spare_prefix, report):
     report.check(not missing and not twice,
                  "chains: every one of %d scan flops in exactly one chain (%d in none, %d in several)"
                  % (len(scan_flops), len(missing), len(twice)))
+    # Stitching balances the chains of a clock within one flop. A metal-only
+    # change splices spare flops into the chains that run near them, and may
+    # put up to two more flops on one chain than on another.
     for clock in sorted(set(CHAIN_CLOCKS)):
-        sizes = [length for owner, length in lengths if owner == clock]
-        report.check(max(sizes) - min(sizes) <= 1, "chains on %s: %d to %d flops" % (clock, min(sizes), max(sizes)))
+        sizes = [length for owner, length, _ in lengths if owner == clock]
+        stitched = [length - spliced for owner, length, spliced in lengths if owner == clock]
+        report.check(max(stitched) - min(stitched) <= 1 and max(sizes) - min(sizes) <= 3,
+                     "chains on %s: %d to %d flops as stitched, %d to %d with %d spliced spare flops"
+                     % (clock, min(stitched), max(stitched), min(sizes), max(sizes),
+                        sum(spliced for owner, _, spliced in lengths if owner == clock)))
 
     unconnected = [flop for flop in scan_flops
                    if netlist.source(netlist.net_of.get((flop, "SE"))) != ("PIN", SCAN_ENABLE)]
