@@ -281,7 +281,9 @@ early-1062: $(FLOW_RESULTS)/3_place.odb.def
 # the layer's spacing, with a channel to the outline for a pin off the edge.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
-VIEW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/views
+VIEW_VARIANT ?= views
+VIEW_RESULTS = $(FLOW_WORK)/results/asap7/srs_tracker/$(VIEW_VARIANT)
+SPARE_LIST_ARGS ?= --used
 
 views: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(VIEWS) $(VIEW_RESULTS)
@@ -289,7 +291,7 @@ views: $(RELEASE_RESULTS)/6_final.gds
 	cp $(RELEASE_RESULTS)/6_final.odb $(RELEASE_RESULTS)/6_final.spef $(VIEW_RESULTS)/
 	grep -v '^set_driving_cell' $(RELEASE_RESULTS)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    $(FLOW_MAKE) FLOW_VARIANT=views CORNERS=$$corner \
+	    $(FLOW_MAKE) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner \
 	        'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' do-generate_abstract; \
 	done
 	python3 scripts/cut_lef_obs.py $(VIEW_RESULTS)/srs_tracker.lef $(RELEASE_RESULTS)/6_final.def \
@@ -303,7 +305,7 @@ views: $(RELEASE_RESULTS)/6_final.gds
 	cp $(RELEASE_RESULTS)/6_final.sdc $(VIEWS)/srs_tracker.sdc
 	cp $(RELEASE_SDC_DIR)/func.sdc $(VIEWS)/srs_tracker_func.sdc
 	cp $(RELEASE_SDC_DIR)/shift.sdc $(VIEWS)/srs_tracker_shift.sdc
-	python3 scripts/spare_list.py $(RELEASE_RESULTS)/6_final.def -o $(VIEWS)/srs_tracker_spares.tsv --used
+	python3 scripts/spare_list.py $(RELEASE_RESULTS)/6_final.def -o $(VIEWS)/srs_tracker_spares.tsv $(SPARE_LIST_ARGS)
 	ls -l $(VIEWS)
 
 # Checks of the hand-off views
@@ -477,7 +479,7 @@ OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-c
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
     clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
     constraints-read-check eco-1v5-routed-equiv last-error-rtl last-error-synth last-error-routed last-error-1v4 \
-    leakage-report ready-outputs path-classes hold-report mask-compare
+    leakage-report ready-outputs path-classes hold-report mask-compare views-compare
 
 # The checks that run on RTL or a synthesized netlist take the patched copy of
 # release 1.5.
@@ -1017,3 +1019,18 @@ last-error-1v4-routed: $(ECO_1V5_DESIGN) $(FLOW_RESULTS)/6_final.gds
 	$(call last_error_must_fail,1v4_routed,$(FLOW_RESULTS)/6_final.v)
 
 last-error-1v4: last-error-1v4-rtl last-error-1v4-routed
+
+# Views of 1.5 against those of 1.4
+# The 1.4 views are written again from the 1.4 layout in a folder of their
+# own. The LEF pins must be identical and the Liberty views must hold the same
+# arcs; the report gives the largest change of a table value.
+VIEWS_1V4 := $(BUILD)/views_1v4
+
+.PHONY: views-1v4 views-compare
+views-1v4: $(FLOW_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views RELEASE_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS_1V4) VIEW_VARIANT=views_1v4 SPARE_LIST_ARGS=
+
+views-compare: views-1v4
+	python3 scripts/compare_views.py --lef $(VIEWS_1V4)/srs_tracker.lef $(VIEWS)/srs_tracker.lef \
+	    $(foreach corner,ss tt ff,--liberty $(corner) $(VIEWS_1V4)/srs_tracker_$(corner).lib $(VIEWS)/srs_tracker_$(corner).lib) \
+	    -o $(BUILD)/views_compare.txt

@@ -508,32 +508,52 @@ update and sequencer, and register groups with four flops and multiplexers
 stand by the fabric registers. Every spare and tie is named ``spare_``, and
 each spare's inputs sit on a tie-low cell of its own.
 
-A change is made on the final database of the release, as follows.
+A change is made on the final database of the release, as follows. Release
+1.5 (``LAST_ERROR``, see its run record) was made this way, and the steps
+below carry what it found.
 
-#. Synthesize the new RTL and find the changed logic (the 1.1 ECO record,
-   *Release 1.1 ECO: saturating counters*, shows one way), then map it onto
-   spare kinds near the changed registers. Each spare level costs about
-   50 ps at SS in the dense units and up to about 83 ps elsewhere, so check
-   the slack of each path that it enters at 833 ps first.
-#. In a session on ``6_final.odb``, read the release's parasitics for each
-   corner, clear ``dont_touch`` on each spare, its tie and the tie net, and
-   disconnect the spare's inputs from the tie. Connect the spare into the
-   logic with ``odb`` (inputs that stay unused keep the tie where they need a
-   0 and go to the group's tie-high spare where they need a 1).
-#. A spare flop's clock pin joins the leaf net that clocks the registers it
-   extends, with the same clock gate. Its SE pin joins the scan enable, and
-   it is spliced into a chain between two flops of that leaf (a flop on
-   ``hclk`` into chain 7 only). An odd number of added flops flips that
-   chain's parity.
+#. Synthesize the new RTL for the proofs, but write the change itself by
+   hand on the release's netlist, in spare kinds. Synthesis does not keep
+   the old structure: for ``LAST_ERROR`` a comparison of the two netlists
+   found 121 cells of 16 kinds to copy, against 59 spares written by hand.
+   Prove the patched netlist equal to the new synthesis, register by
+   register, before the layout (``make eco-1v5-patch-equiv``).
+#. Put each new term on the input of the old logic with the most slack, not
+   on the net that carries the whole function. The read mux of the core
+   registers has 72 ps at its output at 833 ps and 226 to 338 ps at some
+   inputs. One spare level costs about 50 ps at SS in the dense units and
+   up to about 83 ps elsewhere, and two spare cells in series 41 ps at 4 um
+   and 82 to 106 ps at 15 to 37 um.
+#. A net that reaches several groups needs a buffer spare: a NAND2x1
+   driving eight read terms in eight groups broke the 320 ps slew limit.
+#. In a session on ``6_final.odb``, clear ``dont_touch`` on each spare that
+   is used and disconnect its inputs from the tie, keeping ``dont_touch`` on
+   the tie net. Connect the spare into the logic with ``odb`` (inputs that
+   stay unused keep the tie where they need a 0 and go to the group's
+   tie-high spare where they need a 1).
+#. A spare flop's clock pin joins an ungated leaf where the new register has
+   no clock gate, or the leaf behind the same clock gate. Its SE pin joins
+   the scan enable of its chain, and it is spliced before a register of that
+   leaf whose scan predecessor is on the same leaf (a flop on ``hclk`` into
+   chain 7 only). The chains cannot be stitched again in metal, so one near
+   the change may grow by a few flops more than another (3,544 to 3,547 in
+   1.5), and each flop inverts, so a chain that takes an odd number changes
+   its parity.
 #. Run ``global_route -start_incremental``, destroy the wires of each net
    whose pins changed (``odb::dbWire_destroy``), ``global_route
    -end_incremental`` and ``detailed_route``. Write the result as
    ``6_1_fill.odb`` with its SDC in a new flow variant, and run the stock
-   report and GDS steps on it.
+   report and GDS steps on it. For 1.5 the router took 2 s for 169 nets and
+   moved no more than a few neighbours.
 #. Sign off with a configuration of its own whose ``[frozen]`` section
    starts from the release's final DEF and keeps ``base_layers``, ``ports``,
-   ``pins``, ``pin_order`` and ``outline``. Equivalence is judged against the
-   new RTL's synthesized netlist. The scan shift check walks the new chains.
+   ``pins``, ``pin_order`` and ``outline``, with ``cells_added``,
+   ``cells_removed``, ``cells_resized`` and ``cells_moved`` held at 0.
+   Equivalence is judged against the new RTL's synthesized netlist. The
+   scan shift check walks the new chains. The frozen check's item for M1
+   counts every V1 via as an M1 change, so it cannot pass a change that
+   wires a spare's pin; compare the GDS layer by layer instead
+   (``make mask-compare``), which showed M1 unchanged in 1.5.
 
 A metal-only change cannot add, remove, resize or move a cell, or change a
 cell's threshold voltage, since all of these are in the base layers. So it

@@ -61,6 +61,18 @@ reaches the top after about 4 s at 1.0625 GHz. A write clears the counter,
 and an event in the cycle of the write is lost. In version 1.0 the counters
 wrap from 0xFFFFFFFF to 0. The addresses are in :doc:`interface`.
 
+Last error register
+-------------------
+
+The counters tell firmware how many commands were rejected, not which.
+From version 1.5 ``LAST_ERROR`` holds the code, aggressor and antenna of the
+last error record, so that firmware can find the command without the
+measurement DSP. The pass sequencer keeps it beside its issue logic, since
+the issue is one of the latest signals of the core. It loads as a record
+issues and clears on a write, and a record that issues in the write's cycle
+is kept. Version 1.5 adds it as a metal-only change of 1.4, from the spare
+cells (see the run record of 1.5).
+
 Clocks, resets and modes
 ========================
 
@@ -1092,7 +1104,11 @@ rows), which keeps every point of a tile within 30 um of its full group. The
 logic in the SRAM pin channels and along the core's edge lies outside the
 tiles that may hold a group, and is reached with a buffer spare. A
 buffer spare drives 52 um, two pitches, in about 34 ps (21 ps of its own and
-1.3 ps/fF of wire).
+1.3 ps/fF of wire). Release 1.5 measured a term of two spare cells in
+series (an OAI21 and an inverter, on an input of the core registers' read
+mux) at 42 ps at 4 um and 81 to 99 ps at 16 to 37 um at SS, up to about
+35 ps more than the estimate above gives one cell at the same distance. Such
+a term stays within the 83 ps of one level only inside about 30 um.
 
 The lanes, tap rotators, loop update and the sequencer and queue hold the
 paths with the least slack at 833 ps (see `Speed grades`_) and two thirds of
