@@ -16,6 +16,9 @@ which the release run was made.
    * - Release
      - Release commit
      - Release run's commit
+   * - 1.5
+     - (see the README)
+     - (see the README)
    * - 1.4
      - ``679c84a``
      - ``e81b2e8``
@@ -31,6 +34,41 @@ which the release run was made.
    * - 1.0
      - ``a5f277f``
      - ``684cad3``
+
+Version 1.5
+===========
+
+Version 1.5 adds the ``LAST_ERROR`` register (0x03C): the code, aggressor and
+antenna of the last error record, read-only, cleared by a write. It is a
+metal-only change of the 1.4 layout. Every cell keeps its master and place,
+and only the masks of M2 to M7 and V1 to V6 change, so a chip that holds 1.4
+takes 1.5 with new masks of those layers alone. Ports, pins, pin order,
+outline, supplies and clocks are those of 1.4. Both speed grades are signed
+off on the one layout.
+
+What changed
+------------
+
+* ``LAST_ERROR`` at 0x03C, loaded as an error record issues and cleared by a
+  write, with the outcomes where a load meets a clearing write or a read in
+  the interface document. The fabric side hands 0x03C to the core, where 1.4
+  answered it with 0 on ``hclk``.
+* The logic is built from 59 spare cells of 1.4 near the core registers and
+  the pass sequencer, and 13 pins of 1.4 cells are rewired. The run record of
+  1.5 gives the spares, the nets and the masks.
+* The chains on ``clk`` take the eight new flops and are 3,544 to 3,547 flops
+  long; four of them change their parity.
+* The interface document now says that ``COUNT_LATE`` and ``COUNT_FIELD``
+  count in the cycle after the error record issues, and how an access meets
+  the first cycles of a core reset; both were so in 1.4.
+
+What did not change
+-------------------
+
+Main's RTL, constraints and flow are those of 1.4: the change is a patch in
+``eco/`` that make applies to a copy, and make rebuilds the 1.4 database
+before the ECO. No limit, pin, outline, cycle count, clock gate,
+synchronizer or SRAM changed.
 
 Version 1.4
 ===========

@@ -12,7 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_layout as check
 
 COLOURS = {"die": 0x000000, "macro": 0x404040, "cell": 0x9bb7e0, "flop": 0x20a040,
-           "buffer": 0xe09020, "tap": 0xdddddd, "pin": 0xd02020, "added": 0xc000c0}
+           "buffer": 0xe09020, "tap": 0xdddddd, "pin": 0xd02020, "added": 0xc000c0,
+           "highlight": 0x00b0c0}
 
 # Cells that a later layout added are drawn as squares of this size (um), so
 # that a few of them show at the scale of the die.
@@ -40,6 +41,7 @@ def main():
     parser.add_argument("size", nargs="*", type=int, help="width and height in pixels")
     parser.add_argument("--start", help="DEF of an earlier layout; cells it lacks are drawn in magenta")
     parser.add_argument("--mark", help="name prefix of cells to draw in magenta, such as spare_")
+    parser.add_argument("--highlight", help="spare list (TSV) whose used spares are drawn larger, in cyan")
     args = parser.parse_args()
     if len(args.size) not in (0, 2):
         sys.exit("layout_picture.py: give both width and height, or neither")
@@ -50,6 +52,15 @@ def main():
                                 + [lef_dir + "/fakeram_256x128.lef", lef_dir + "/fakeram7_64x256.lef"])
     placed = check.read_def(def_path)
     earlier = set(check.read_def(args.start)["components"]) if args.start else None
+    highlighted = set()
+    if args.highlight:
+        try:
+            rows = [line.rstrip("\n").split("\t") for line in open(args.highlight) if not line.startswith("#")]
+        except OSError as error:
+            sys.exit(f"layout_picture.py: cannot read {args.highlight}: {error.strerror}")
+        highlighted = {row[0] for row in rows if len(row) > 6 and row[6] == "used"}
+        if not highlighted:
+            sys.exit(f"layout_picture.py: {args.highlight} marks no spare as used")
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -57,6 +68,7 @@ def main():
     layers = {name: layout.layer(index, 0) for index, name in enumerate(COLOURS)}
     top.shapes(layers["die"]).insert(db.DBox(*placed["die"]))
     added = []
+    lit = []
     for name, component in placed["components"].items():
         if component["location"] is None:
             continue
@@ -67,12 +79,22 @@ def main():
         box = db.DBox(*check.box_of(component, masters))
         top.shapes(layers[kind]).insert(box)
         marked = args.mark is not None and name.lstrip("\\").startswith(args.mark)
-        if (marked or earlier is not None and name not in earlier) and kind != "tap":
+        if name.lstrip("\\") in highlighted:
+            centre = box.center()
+            half = ADDED_MARK
+            lit.append(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        elif (marked or earlier is not None and name not in earlier) and kind != "tap":
             centre = box.center()
             half = ADDED_MARK / 2
             added.append(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
     for box in added:
         top.shapes(layers["added"]).insert(box)
+    for box in lit:
+        top.shapes(layers["highlight"]).insert(box)
+    if args.highlight:
+        print(f"used spares drawn: {len(lit)} of {len(highlighted)}")
+        if len(lit) != len(highlighted):
+            sys.exit("layout_picture.py: some used spares of the list are not in the DEF")
     if earlier is not None or args.mark:
         print(f"cells marked: {len(added)}")
     for pin in placed["pins"].values():
