@@ -529,3 +529,27 @@ Each was seen to fail once on a bad copy of the 1.5 layout (files under
   "every one of 24905 scan flops in exactly one chain (1 in none ...)",
   exit 1, and the scan chain script on the same change in the netlist:
   "1 scan flops are on no chain, for example spare_g047_sdfhx1_1", exit 1.
+
+Working sign-off run
+====================
+
+The first whole run of the 1.2 GHz configuration on the release layout
+(``signoff run signoff/srs_tracker_1v5_1200.toml --record``, 75 minutes at
+four jobs) passed 25 checks and left three failed and one open:
+
+- ``coverage`` and ``mutants`` could not build the extra bench: the coverage
+  and mutant builds of the simulator stopped on "'__Vfork_5__sync' was not
+  declared in this scope" in the C++ that it wrote for the test, whose three
+  ``fork`` blocks stood inside tasks. The plain build of the same bench had
+  passed (``bench`` 16 of 16). The forks were replaced by processes of their
+  own that the tasks start and wait for; the coverage build then compiled,
+  and the test passes as before on the patched RTL, its synthesis and the
+  routed netlist, and fails in cases a to g on 1.4.
+- ``goals`` found no figure ``bench_last_error_cases``: sign-off takes
+  ``FIGURE`` lines from the design's own bench alone, and the test is an extra
+  bench. The goal stays, with a pending row whose reason starts with
+  'tool:'; ``make last-error-*`` prints the figure in its stead.
+- ``frozen``: open on its M1 item, as above.
+
+Its other figures: setup +25.6 ps and hold +6.0 ps at 833 ps, power
+84.92 mW, equiv and rtl passing with the spare flops as the new registers.
