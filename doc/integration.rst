@@ -16,6 +16,18 @@ is a new layout of the same RTL with spare cells. Its own figures are in the
 README's target table and its release record, and where they differ from
 1.3's below they are given in the text.
 
+Release 1.5 is a metal-only change of the 1.4 layout that adds the
+``LAST_ERROR`` register (0x03C, see :doc:`interface`, section "Registers").
+Nothing changes at the pins: the ports, pin shapes, pin order, outline,
+supplies and power grid are those of 1.4, and the LEF pins of 1.5 are
+identical to 1.4's (``make views-compare``). The masks that change are M2 to
+M7 and V1 to V6; M1, V7 and every base layer are unchanged (``make
+mask-compare``), so a chip that holds 1.4 takes 1.5 with new masks of those
+twelve layers. The Liberty views hold the same arcs; the setup of the
+``ahb_haddr`` inputs moves by -128 to +12 ps at SS, because the fabric decode
+takes one more word. Clock insertion and skew are those of 1.4 within
+0.1 ps (``make clock-report``).
+
 Views
 =====
 
