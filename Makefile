@@ -97,6 +97,17 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
 # layout of release 1.5: the metal-only ECO on the 1.4 layout of FLOW_RESULTS.
 ECO_1V5_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco_1v5
 RELEASE_RESULTS ?= $(ECO_1V5_RESULTS)
+
+# The patched copy of the sources and its synthesis, set here ahead of every
+# rule that names them (see the ECO section below)
+ECO_1V5_DIR := $(BUILD)/eco_1v5
+ECO_1V5_SRC := $(ECO_1V5_DIR)/src
+ECO_1V5_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_1V5_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
+ECO_1V5_RTL_FILES := $(addprefix $(ECO_1V5_SRC)/,$(RTL_FILES))
+ECO_1V5_DESIGN := $(ECO_1V5_SRC)/design.json
+ECO_1V5_SYNTH_DIR := $(ECO_1V5_DIR)/synth
+ECO_1V5_SYNTH := $(ECO_1V5_SYNTH_DIR)/srs_tracker.v
 RELEASE_SDC_DIR ?= constraints
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
 LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
@@ -874,12 +885,6 @@ reset-select-proof:
 # written on the spares of 1.4: eco/spare_patch.py gives each gate its spare
 # and writes the change list, and the ECO stage rewires the routed 1.4
 # database with it and routes the changed nets, with every cell in its place.
-ECO_1V5_DIR := $(BUILD)/eco_1v5
-ECO_1V5_SRC := $(ECO_1V5_DIR)/src
-ECO_1V5_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_1V5_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
-ECO_1V5_RTL_FILES := $(addprefix $(ECO_1V5_SRC)/,$(RTL_FILES))
-ECO_1V5_DESIGN := $(ECO_1V5_SRC)/design.json
 
 .PHONY: eco-1v5-src eco-1v5-synth eco-1v5-patch eco-1v5-patch-equiv eco-1v5-layout eco-1v5-final eco-1v5-routed-equiv
 eco-1v5-src: $(ECO_1V5_DESIGN)
@@ -895,8 +900,6 @@ $(ECO_1V5_DESIGN): $(STAMPS)/eco_1v5_src.sha256
 	python3 scripts/eco_design.py designs/srs_tracker_1062.json $(ECO_1V5_SRC) > $(ECO_1V5_SRC)/design_1062.json
 	python3 scripts/eco_design.py design.json $(ECO_1V5_SRC) > $@
 
-ECO_1V5_SYNTH_DIR := $(ECO_1V5_DIR)/synth
-ECO_1V5_SYNTH := $(ECO_1V5_SYNTH_DIR)/srs_tracker.v
 
 eco-1v5-synth: $(ECO_1V5_SYNTH)
 

@@ -281,3 +281,30 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 18,295
      - release-1v4
+   * - 1.5 ECO run 1, the planned change on 58 spares
+     - metal-only ECO stage and GDS; flow report: 8 slew misses at the read terms
+     - +9.7 ps (833 ps)
+     - 0
+     - +10.0 ps
+     - not read (detailed route only)
+     - 0 (router)
+     - 18,295
+     - eco-1v5
+   * - 1.5 ECO run 2, read select on a buffer
+     - metal-only ECO stage and GDS; layout check: chains 3,544 to 3,549
+     - +9.7 ps (833 ps)
+     - 0
+     - +10.0 ps
+     - not read
+     - 0 (router)
+     - 18,295
+     - eco-1v5
+   * - 1.5 ECO run 3, spare flops into the shortest chains
+     - GDS, whole sign-off of the 1.2 GHz grade (``--record``): coverage and mutants could not build the test
+     - +25.6 ps at 833 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,295
+     - eco-1v5

@@ -37,6 +37,25 @@ srs_tracker_1200,setup_slack_ns,0.011148
 srs_tracker_1200,synth_cells,91733
 srs_tracker_1200,timed_endpoints,102760
 srs_tracker_1200,wire_length_um,935699
+srs_tracker_1v5,bench_lanes,3
+srs_tracker_1v5,bench_pass_cycles,544
+srs_tracker_1v5,bench_symbol_cycles,8767
+srs_tracker_1v5,bench_update_latency_max,17
+srs_tracker_1v5,cell_area_um2,18295.1
+srs_tracker_1v5,core_area_um2,66019.6
+srs_tracker_1v5,die_area_um2,68290.8
+srs_tracker_1v5,die_aspect_ratio,1.4
+srs_tracker_1v5,excepted_endpoints,350
+srs_tracker_1v5,exceptions,14
+srs_tracker_1v5,hold_slack_ns,0.006046
+srs_tracker_1v5,max_delays_ns,10.941
+srs_tracker_1v5,pass_lane_cycles,1632
+srs_tracker_1v5,period_ns,0.941
+srs_tracker_1v5,power_mw,79.363
+srs_tracker_1v5,setup_slack_ns,0.124059
+srs_tracker_1v5,synth_cells,91665
+srs_tracker_1v5,timed_endpoints,102792
+srs_tracker_1v5,wire_length_um,937094
 srs_tracker_1v5_1200,bench_lanes,3
 srs_tracker_1v5_1200,bench_pass_cycles,544
 srs_tracker_1v5_1200,bench_symbol_cycles,8768
