@@ -278,11 +278,12 @@ equiv: $(FLOW_RESULTS)/3_place.odb.v $(SYNTH_NETLIST)
 
 # Sign-off's early checks on the placed layout, for each speed grade
 .PHONY: early-1062
+# The placed layout is the 1.4 flow's, so the 1.4 configurations judge it.
 early: $(FLOW_RESULTS)/3_place.odb.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG_1V4) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early
 
 early-1062: $(FLOW_RESULTS)/3_place.odb.def
-	signoff run $(SIGNOFF_CONFIG_1062) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early_1062
+	signoff run $(SIGNOFF_CONFIG_1V4_1062) --early $(FLOW_RESULTS)/3_place.odb.def -j $(THREADS) --out $(BUILD)/signoff_early_1062
 
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, from the final SDC
