@@ -313,3 +313,24 @@ limits beside it, passed 16 of 16 in 584 s (9.7 minutes)::
 
 The bench ends last. Later commits change documents and the spare record's
 text only.
+
+Version 1.5
+===========
+
+CI now makes the patched copy of 1.5 once, ahead of its lanes. The bench
+step runs the 1.5 configuration of the 1.2 GHz grade on that copy, with the
+LAST_ERROR test as an extra bench, and the flow lane adds the LAST_ERROR test
+on the patched RTL and its failing run on the 1.4 RTL. The early step judges
+the placed 1.4 layout with the 1.4 configuration: a first fresh-clone run of
+``fe12cd0`` failed there, in 2 s, because it read the 1.5 configuration,
+whose design file is in the patched copy of the main build folder. 17 steps
+passed in 609 s.
+
+``.ci/run`` in a fresh clone of ``37c73a0``, with an empty HOME and the
+locked limits beside it, passed 18 of 18 in 589 s (9.8 minutes), with the
+1.5 release run going on beside it on the same machine::
+
+   === equiv passed: 73.85 s wall, 76.74 s user, 7.19 s sys
+   === early passed: 399.54 s wall, 641.85 s user, 13.41 s sys
+   === bench passed: 586.10 s wall, 2908.15 s user, 69.11 s sys
+   18 passed, 0 failed
