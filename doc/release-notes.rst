@@ -43,8 +43,11 @@ antenna of the last error record, read-only, cleared by a write. It is a
 metal-only change of the 1.4 layout. Every cell keeps its master and place,
 and only the masks of M2 to M7 and V1 to V6 change, so a chip that holds 1.4
 takes 1.5 with new masks of those layers alone. Ports, pins, pin order,
-outline, supplies and clocks are those of 1.4. Both speed grades are signed
-off on the one layout.
+outline, supplies and clocks are those of 1.4. Both speed grades are judged
+on the one layout. The release run passed every check of both but two items
+that sign-off cannot serve here, listed with 'tool:' reasons (the M1 item of
+the frozen check and the goal on the new test's FIGURE line), so its verdict
+at release is SIGNOFF FAIL; see the README.
 
 What changed
 ------------
