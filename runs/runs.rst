@@ -308,3 +308,12 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 18,295
      - eco-1v5
+   * - 1.5 release run, fresh clone of ``fe12cd0``, both grades
+     - GDS, sign-off with ``--release``: SIGNOFF FAIL for both on the two 'tool:' items alone, own checks all pass
+     - +25.6 ps at 833 ps, +124.1 ps at 941 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,295
+     - release-1v5

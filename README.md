@@ -59,28 +59,28 @@ and the ECO figures from `runs/eco-1v5.rst`. Bench figures come from
 
 | Target | Limit | 1.4 at 1.2 GHz | 1.4 at 1.0625 GHz | 1.5 at 1.2 GHz | 1.5 at 1.0625 GHz | Source |
 |---|---|---|---|---|---|---|
-| setup slack, `func`, SS | at least 0 at the grade's period | +25.5 ps at 833 ps | +121.8 ps at 941 ps | +25.6 ps at 833 ps | @S10@ at 941 ps | sign-off slack |
-| hold slack, both modes, all corners | at least 0 | +6.1 ps at FF | +6.1 ps at FF | +6.0 ps at FF | @H10@ at FF | sign-off slack |
-| power at TT, `func`, workload | at most 95.0 mW (1.2 GHz), 103.0 mW (1.0625 GHz) | 84.90 mW | 79.35 mW | 84.92 mW | @P10@ | sign-off power |
-| static IR drop | at most 3% per rail | 1.07% | 0.95% | 1.07% | @I10@ | sign-off ir (estimate: SRAM power from the limits) |
+| setup slack, `func`, SS | at least 0 at the grade's period | +25.5 ps at 833 ps | +121.8 ps at 941 ps | +25.6 ps at 833 ps | +124.1 ps at 941 ps | sign-off slack |
+| hold slack, both modes, all corners | at least 0 | +6.1 ps at FF | +6.1 ps at FF | +6.0 ps at FF | +6.0 ps at FF | sign-off slack |
+| power at TT, `func`, workload | at most 95.0 mW (1.2 GHz), 103.0 mW (1.0625 GHz) | 84.90 mW | 79.35 mW | 84.92 mW | 79.36 mW | sign-off power |
+| static IR drop | at most 3% per rail | 1.07% | 0.95% | 1.07% | 0.95% | sign-off ir (estimate: SRAM power from the limits) |
 | cells changed against 1.4: added, removed, resized, moved | 0 | | | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen, goals |
-| nets rerouted against 1.4 | at most 200 | | | 172 | @N10@ | sign-off frozen |
+| nets rerouted against 1.4 | at most 200 | | | 172 | 172 | sign-off frozen |
 | base layers, ports, pins, pin order, outline | unchanged against 1.4 | | | 5 of 5 | 5 of 5 | sign-off frozen |
 | M1 unchanged | M1 held | | | M1 drawing 0 of 1,368,125 polygons differ; sign-off's item open (**tool:** row) | (one layout) | own, `make mask-compare` |
 | masks that change | metal and via only | | | M2 to M7, V1 to V6 | | own, `make mask-compare` |
 | LAST_ERROR test | passes on 1.5, fails on 1.4 | | | 44 of 44 on the patched RTL, its synthesis and the routed netlist; fails a to g on 1.4; sign-off's FIGURE goal open (**tool:** row) | | own, `make last-error-*` |
 | same function as the patched RTL | registers paired | | | EQUIVALENT before and after layout | | own, `make eco-1v5-patch-equiv`, `eco-1v5-routed-equiv`; sign-off equiv and rtl |
-| clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 | 16 of 16 | 16 of 16 | @C10@ | sign-off clocks |
+| clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | sign-off clocks |
 | clock insertion delay, `clk` | at most 350 ps | SS 243.9 to 300.2, FF 160.4 to 193.3 ps | (one layout) | SS 243.8 to 300.2, FF 160.4 to 193.3 ps | (one layout) | own, `make clock-report` |
 | clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 56.3, TT 39.6, FF 32.9 ps | | SS 56.4, TT 39.6, FF 32.9 ps; 120 unused spare flops are no sinks | | own, `make clock-report` |
 | ready outputs' setup slack at SS, 833 ps (`cmd_ready`, `s_axis_re_tready`) | at least the previous release's | 148.2, 121.7 ps (miss against 1.3) | | 152.1, 125.5 ps | | own, `make ready-outputs` against 1.4 |
 | SLVT share of routed cells | at most 32% | 6.57% | | 6.57% | | own, `make slvt-share` |
 | SS leakage of the routed layout | reported against 1.4 | 2.489 mW | | 2.488 mW | | own, `make leakage-report` |
-| slew, capacitance | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | @E10@ | sign-off electrical |
-| pass lane cycles, symbol cycles, update latency | 1,637, 9,000, 20 | 1,632, 8,768, 17 | 1,632, 8,767, 17 | 1,632, 8,768, 17 | @B10@ | sign-off goals, bench |
+| slew, capacitance | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | 13 of 13 | sign-off electrical |
+| pass lane cycles, symbol cycles, update latency | 1,637, 9,000, 20 | 1,632, 8,768, 17 | 1,632, 8,767, 17 | 1,632, 8,768, 17 | 1,632, 8,767, 17 | sign-off goals, bench |
 | utilization | at most 46% | 44.27% without spares, 44.73% with them | | 44.27%, 44.73% | | own, `make layout-final-check` |
 | standard cells | at most 212,000 | 91,733 synthesized | | 91,665 synthesized (patched RTL), 111,333 placed | | sign-off size |
-| DRC, LVS, routing | no marker beyond a stock block's | pass | pass | pass | @D10@ | sign-off drc, lvs, routing |
+| DRC, LVS, routing | no marker beyond a stock block's | pass | pass | pass | pass | sign-off drc, lvs, routing |
 | scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,545 and 85 | | 3,544 to 3,547 and 85, the 8 new flops spliced, shift passes | | own, `make scan-shift`, `make layout-final-check` |
 | line and branch coverage | at least 90% | 99.5%, 97.4% | | 99.5%, 97.4% (locked bench alone; the extra bench does not count at a release) | | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | | 26 of 30, 16 of 20 | | sign-off mutants |
@@ -150,7 +150,7 @@ make signoff           # everything from a clean checkout: 1.4 layout, the ECO, 
 make model             # the reference model's own checks
 ```
 
-`make signoff` took @TIME@ for the 1.5 release run in a fresh clone
+`make signoff` took 138 minutes for the 1.5 release run in a fresh clone
 (`THREADS=8`, `SIGNOFF_JOBS=6`). `SIGNOFF_JOBS` is 4 by default, and
 `SIGNOFF_ARGS` is `--record` by default and `--release` for a release run.
 Stages rerun only when the content of their inputs changes. Results go to
