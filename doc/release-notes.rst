@@ -17,8 +17,8 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.5
-     - (see the README)
-     - (see the README)
+     - ``98e17d7``
+     - ``fe12cd0``
    * - 1.4
      - ``679c84a``
      - ``e81b2e8``

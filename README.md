@@ -39,7 +39,7 @@ signed it off.
 
 | Release | Release commit | Release run's commit | What it is |
 |---|---|---|---|
-| 1.5 | `@REL@` | `fe12cd0` | `LAST_ERROR` register, a metal-only change of 1.4 on its spares, both grades |
+| 1.5 | `98e17d7` | `fe12cd0` | `LAST_ERROR` register, a metal-only change of 1.4 on its spares, both grades |
 | 1.4 | `679c84a` | `e81b2e8` | spare cells for metal-only changes, both grades, pin-compatible with 1.3 |
 | 1.3 | `2daa592` | `12159f4` | 1.2 GHz speed grade, also signed off at 1.0625 GHz, pin-compatible with 1.2 |
 | 1.2 | `6d9c5e9` | `e54cd89` | power recovery, pin-compatible with 1.1 |
