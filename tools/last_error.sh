@@ -22,7 +22,7 @@ fail() {
   exit 1
 }
 
-# The bench helpers, design.json and the SRAM models come from the project,
+# The bench modules, design.json and the SRAM models come from the project,
 # which is the folder above this script unless PROJECT_DIR names another.
 project=${PROJECT_DIR:-$root}
 bench_dir=${BENCH_DIR:-$root}
