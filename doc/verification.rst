@@ -1519,8 +1519,8 @@ LAST_ERROR test
 Version 1.5 adds ``LAST_ERROR`` (see :doc:`interface`, section "Registers")
 as a metal-only change of 1.4. Its test is ``last_error_tb`` in
 ``tests/last_error/``, which the ECO patch adds to the patched copy of the
-sources. It was written from the interface document by an engineer who did
-not write the change. It drives the ports alone, so it also runs as an extra
+sources. It was written from the interface document alone, apart from the work
+on the change. It drives the ports alone, so it also runs as an extra
 bench of both 1.5 sign-off configurations, and ``tools/last_error.sh`` runs
 it in the four-state simulator on an RTL folder or a netlist. It prints
 ``FIGURE last_error_cases 44`` when its 44 checks pass, which the 1.5
