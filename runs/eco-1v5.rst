@@ -11,8 +11,9 @@ M2 to M7 and V1 to V7.
 Plan
 ====
 
-The plan below was written before the first ECO run on the layout, and its
-figures come from the tools named in each paragraph, run on the 1.4 database
+The plan below was written after a first trial run of the ECO stage (run 1
+below), whose timing it quotes, and before the release layout. Its figures
+come from the tools named in each paragraph, run on the 1.4 database
 that make rebuilds from main (final DEF sha256 ``24110db8...``, the 1.4
 record's).
 
