@@ -465,11 +465,12 @@ be asserted and released on ``hclk``, as an AHB-Lite reset controller
 provides it, for at least 4 ``hclk`` cycles. Each clears its own domain
 only, as the specification's reset table gives.
 
-``scan_en`` and ``scan_mode`` are 0 in functional use. In test, ``scan_mode``
-= 1 hands the core reset to ``rst_n`` directly, and ``scan_en`` = 1 shifts
-eight chains at up to 100 MHz (the ``shift`` mode): chains 0 to 6 on ``clk``
-with 3,544 or 3,545 flops each and chain 7 on ``hclk`` with 85 flops, from
-``scan_in[i]`` to ``scan_out[i]``. ASAP7's scan flop has only an inverted
+``scan_en`` and ``scan_mode`` are 0 in functional use, and ``scan_mode``
+changes only while ``rst_n`` is low. In test, ``scan_mode`` = 1 hands the core
+reset to ``rst_n`` directly, and ``scan_en`` = 1 shifts eight chains at up
+to 100 MHz (the ``shift`` mode): chains 0 to 6 on ``clk`` with 3,544 to 3,547
+flops each and chain 7 on ``hclk`` with 85 flops, from ``scan_in[i]`` to
+``scan_out[i]``. ASAP7's scan flop has only an inverted
 output, so every chain inverts at each flop, and a pattern comes out
 inverted when its chain has an odd length (``make scan-shift`` gives each
 chain's parity). The reset synchronizer's two flops are not in a chain.
@@ -483,10 +484,13 @@ Processing latency
 ==================
 
 A pass at three lanes takes 544 ``clk`` cycles for a comb-2 pass over 272
-resource blocks, and its record leaves 17 cycles of update and the result
-FIFO after the pass ends. The sustained workload (16 such passes per symbol)
-takes 8,767 cycles, 8.25 us, from a symbol's last RE to its last record,
-within the 9,000 allowed (``+test=workload``).
+resource blocks. With the output ready, the record of a lone pass is complete
+55 to 63 cycles after the symbol's last RE plus the pass's issue cycles, which
+covers the pass setup, lanes, lane sum and taps, hand-off, update and result
+FIFO. That is 607 cycles for a 544-cycle pass and 63 for an 8-cycle pass. The
+sustained workload (16 such passes per symbol) takes 8,767 cycles, 8.25 us,
+from a symbol's last RE to its last record, within the 9,000 allowed
+(``+test=workload``).
 
 SRAM models
 ===========

@@ -282,7 +282,7 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:2]`` and takes 32-bit accesses
 (``hsize`` = 2). Narrower accesses act as 32-bit ones. Bursts are taken as
 single transfers. Unlisted addresses read 0 and ignore writes, with an OKAY
-response.
+response. Bits that a register does not list read 0 and ignore writes.
 
 ``ID`` and ``STATUS`` are answered by the ``hclk`` domain with no wait state.
 Every other register lives in the core domain. An access to one is handed to
@@ -365,7 +365,8 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - ``UPDATE_LATENCY``
      - RO, write clears
      - 0
-     - largest number of cycles from a context read to its write-back
+     - largest number of cycles from a context read, or a write operation's
+       read slot, to its write-back
    * - 0x03C
      - ``LAST_ERROR``
      - RO, write clears
@@ -373,7 +374,7 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - from version 1.5: the last error record issued. Bits 1:0 its error
        code (1 late, 2 bad field, 3 bad symbol), 0 when none was issued
        since the core reset or the last clear; bits 6:2 its aggressor; bit 7
-       its antenna; bits 31:8 read 0
+       its antenna
    * - 0x040
      - ``CONTEXT_COMMAND``
      - WO
@@ -383,7 +384,8 @@ a core register gets a two-cycle ERROR response, and a write is dropped.
      - ``CONTEXT_STATUS``
      - RO
      - 0
-     - bit 0 busy, bit 1 the context read was valid
+     - bit 0 busy, bit 1 the valid flag of the last read operation (a write
+       operation leaves it unchanged)
    * - 0x080 to 0x09C
      - ``CONTEXT_DATA`` 0 to 7
      - RW
@@ -433,16 +435,26 @@ Where requests meet
      - Outcome
    * - a pass and a context read or write on the same context
      - one completes before the other starts; either order may occur. A read
-       returns the word before or after the update, never a mix; a write is
-       either used by the pass or overwritten by its update
+       returns the word before or after the update, never a mix. A write that
+       comes first is used by the pass and then overwritten by its update, and
+       a write that comes second stands
+   * - an error record and a context write operation on the same context
+     - either order may occur; a write operation that starts after the record
+       has left the result stream clears the mark
+   * - an update and a write to a gain or ``SMOOTHING``
+     - the update takes the gains and shifts in different cycles, so it may
+       use the old or the new value of each gain and shift, independently. It
+       can smooth the window with the new ``aw`` and the RSRP with the old
+       ``ar``
    * - two passes on one context
      - the second is issued after the first's write-back and starts from its
        delay
    * - a context read and a write slot of the RAM
      - reads take even cycles and write-backs odd cycles, so they never meet
    * - capture of a new symbol and passes over the old one
-     - the new symbol waits, with ``s_axis_re_tready`` low, until the last pass
-       has read its last word
+     - the new symbol waits until the last pass has read its last word.
+       ``s_axis_re_tready`` is low meanwhile, apart from single cycles in
+       which a beat enters the ingress pipeline
    * - a command and the first beat of its symbol in the same cycle
      - the command is late
    * - a low-PAPR table write and a pass setup that reads the same row
@@ -468,7 +480,8 @@ Where requests meet
        ``hclk``, so an access that starts in the two or three ``hclk`` cycles
        after ``rst_n`` falls is handed to the core and waits until the core
        leaves reset, and one in as many cycles after ``rst_n`` rises still
-       gets ERROR
+       gets ERROR. A write handed to the core just before the core reset
+       takes effect may or may not survive the reset
    * - ``hresetn`` during an access
      - the access is abandoned; a write already handed to the core may still
        take effect

@@ -50,14 +50,13 @@ RTL must make the same ones.
   later beats of the symbol is not looked at.
 * "Starts another symbol first" means that, after a capture has started on
   one antenna, the other antenna begins a symbol with a different number.
-* The discriminator is clamped exactly when ``|num| = den``.
+* The discriminator is clamped exactly when ``den > 0`` and ``|num| = den``.
 
 The model refuses a stimulus that the block cannot finish. This happens when
-``tuser`` carries symbol 14 or 15, when a capture target begins on one antenna
-while the other antenna is still capturing (``s_axis_re_tready`` would stay
-low for good), or when more than 32 commands wait for their symbols. A good
-command whose symbol never arrives holds back every later command, so the
-sequencer must send commands in the order of their symbols. Such a command
+``tuser`` carries symbol 14 or 15, or when more than 32 commands wait for
+their symbols. A good command whose symbol never arrives holds back every
+later command, so the sequencer must send commands in the order of their
+symbols. Such a command
 also arises when a command sent before the first beat after reset names the
 symbol already in flight. The generator fails when any command is left
 without a record.

@@ -36,13 +36,14 @@ that symbol. The block captures a symbol only when a queued command names it.
 Beats of other symbols are accepted and dropped.
 
 Once both antennas of the symbol have been captured, the block issues one pass
-for each command of the batch, back to back. A pass reads the REs of the
-commanded comb from the RE buffer, ``LANES`` REs per cycle, derotates each by
-the conjugate base sequence and the tracked delay, sums the lanes and
-accumulates the sum into four delay taps. At the end of a pass the taps go to
-the loop update, which reads the aggressor's context from the context RAM,
-runs the loops and writes the context back 17 cycles after the read. The
-update also writes a two-beat result record to the result stream.
+for each command of the batch, back to back unless the passes are short (see
+`Pipeline`_). A pass reads the REs of the commanded comb from the RE buffer,
+``LANES`` REs per cycle, derotates each by the conjugate base sequence and the
+tracked delay, sums the lanes and accumulates the sum into four delay taps.
+At the end of a pass the taps go to the loop update, which reads the
+aggressor's context from the context RAM, runs the loops and writes the
+context back 17 cycles after the read. The update also writes a two-beat
+result record to the result stream.
 
 Commands, passes, updates and records all keep the command order. A command
 that cannot be served (bad fields, a symbol that has already started, a
@@ -171,12 +172,12 @@ edges in functional mode. The synchronizer flops are not in a scan chain.
 
 The minimum length of ``rst_n`` covers two cycles of synchronizer, one cycle
 for the synchronous clear, and the four-phase register handshake, which needs
-the request and acknowledge to pass both synchronizers (four ``clk`` cycles)
-before a new request may start. While the core is in reset, the AHB-Lite side
-answers every access to a core register with an ERROR response (see
-:doc:`interface`), so no transfer is accepted by logic in reset. An access
-that was already handed to the core when ``rst_n`` fell completes after the
-core leaves reset.
+the request to pass its synchronizer on ``clk`` and the acknowledge its
+synchronizer on ``hclk`` before a new request may start. While the core is in
+reset, the AHB-Lite side answers every access to a core register with an
+ERROR response (see :doc:`interface`), so no transfer is accepted by logic in
+reset. An access that was already handed to the core when ``rst_n`` fell
+completes after the core leaves reset.
 
 Number formats
 ==============
@@ -425,12 +426,13 @@ The latency is fixed, so the 20-cycle limit holds with 3 cycles to spare.
 The 17 cycles hold the RAM access and output register, the multiplications by
 the gains, the saturating sums and the record formatting.
 
-A context is in flight from the cycle its pass is issued, when the pass takes
-its delay from the delay copy, until its write-back. A pass for a context in
-flight is not issued until the write-back, so a pass never starts from a
-delay that an earlier update is about to change. Without this rule, two
-passes on one context in consecutive symbols would both correct the same
-error, doubling the loop gain.
+A context is in flight from the cycle its pass is issued until its
+write-back. At issue the pass takes its delay ``tau0`` from the delay copy,
+or the restart delay, sign-extended, when the command has its restart flag. A
+pass for a context in flight is not issued until the write-back, so a pass
+never starts from a delay that an earlier update is about to change. Without
+this rule, two passes on one context in consecutive symbols would both correct
+the same error, doubling the loop gain.
 
 Firmware reads and writes whole contexts through the registers. A context
 read or write is an operation in a read slot, under the same in-flight rule,
@@ -449,8 +451,8 @@ The queue holds 32 commands. Each command is checked when it is accepted:
 * a command whose symbol has already started gives an error record with code 1.
 
 Symbols are compared by their number in an eight-slot window,
-``sn = 14 * slot + symbol`` (0 to 111). With ``now`` the latest symbol whose
-first beat has been accepted, a command's symbol is in the future when
+``sn = 14 * slot + symbol`` (0 to 111). With ``now`` the symbol of the most
+recent first beat on either antenna, a command's symbol is in the future when
 ``(sn_cmd - sn_now) mod 112`` lies from 1 to 55, that is less than four slots
 ahead. Any other value, including 0, means the symbol has started or is too
 far away to tell from a late command, and the command is rejected. A command
@@ -461,9 +463,11 @@ When a capture starts, every queued command that names the captured symbol
 and has not been rejected is tied to it. The capture target is the symbol
 named by the oldest queued command that is neither rejected nor tied. At the
 first beat of the target (either antenna), capture starts if the buffer is
-free. Otherwise ``s_axis_re_tready`` stays low until the last pass has read its
-last word, and each such cycle is counted. The buffer is free when no queued
-command is tied to it and no pass is reading.
+free. Otherwise the capture waits until the last pass has read its last word.
+``s_axis_re_tready`` is low during the wait, apart from single cycles in which
+a beat enters the ingress pipeline after a pause of the source, and each cycle
+in which it is low is counted. The buffer is free when no queued command is
+tied to it and no pass is reading.
 
 A queued command that is not tied becomes late as soon as the first beat of a
 symbol passes against which its own symbol is no longer in the future, for
@@ -479,6 +483,12 @@ is bad if either antenna ends it with ``tlast`` on a beat other than 818, has
 no ``tlast`` on beat 818 (later beats are dropped until ``tlast``), or starts
 another symbol first. Every command of a bad symbol's batch gets an error
 record with code 3 in place of its pass, and each bad symbol is counted once.
+
+The two antennas need not start their symbols together, and captures work
+with them offset by less than a symbol. The exception is a target whose first
+beat comes on one antenna while the other antenna is still in the symbol being
+captured. That beat makes the target's commands late, so the target is
+dropped on both antennas and its commands are rejected with code 1.
 
 After ``rst_n`` the block cannot know where the symbol in flight began. Each
 antenna therefore drops its beats until its first ``tlast``, and the symbol of
@@ -530,11 +540,14 @@ Pipeline
    * - context read to write-back
      - 17
 
-The next pass is set up while the current one runs, so passes issue back to
-back. A pass occupies at least two issue cycles, so taps reach the update at
-most every second cycle, which is the rate of the read slots. A pass or error
-is issued only with a free record slot in the result FIFO (eight records), so
-output back-pressure never stalls the update pipeline.
+The next pass is set up while the current one runs, and the setup takes a
+few cycles of its own. A pass issues at the earliest about 6 cycles after the
+previous one for the lengths of the low-PAPR table (6 to 24 REs) and 15 or 16
+cycles for lengths of 30 and more, so only passes longer than that issue back
+to back. A pass occupies at least two issue cycles, so taps reach the update
+at most every second cycle, which is the rate of the read slots. A pass or
+error is issued only with a free record slot in the result FIFO (eight
+records), so output back-pressure never stalls the update pipeline.
 
 At three lanes, 16 comb-2 passes over 272 resource blocks take 8,704 issue
 cycles plus the pipeline and update, so fewer than about 230 idle cycles may
