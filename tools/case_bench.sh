@@ -1,15 +1,19 @@
 #!/bin/bash
-# LAST_ERROR case in Poppy, on an RTL folder or on a netlist
+# A case bench of tests/NAME in Poppy, on an RTL folder or on a netlist
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: $0 RTL_DIR|NETLIST [+PLUSARG ...]"
-if [ $# -lt 1 ]; then
+usage="usage: $0 NAME RTL_DIR|NETLIST [+PLUSARG ...]"
+if [ $# -lt 2 ]; then
   echo "$usage" >&2
   exit 2
 fi
-source_path=$1
-shift
+name=$1
+source_path=$2
+shift 2
+case $name in
+  *[!a-z0-9_]*|"") echo "$usage" >&2; exit 2 ;;
+esac
 for plusarg in "$@"; do
   case $plusarg in
     +*) ;;
@@ -17,8 +21,10 @@ for plusarg in "$@"; do
   esac
 done
 
+label=${name//_/ }
+
 fail() {
-  echo "last error: FAIL ($1)"
+  echo "$label: FAIL ($1)"
   exit 1
 }
 
@@ -26,10 +32,10 @@ fail() {
 # which is the folder above this script unless PROJECT_DIR names another.
 project=${PROJECT_DIR:-$root}
 bench_dir=${BENCH_DIR:-$root}
-work=${WORK_DIR:-$bench_dir/build/last_error}
+work=${WORK_DIR:-$bench_dir/build/$name}
 threads=${THREADS:-4}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-bench=$bench_dir/tests/last_error/last_error_tb.sv
+bench=$bench_dir/tests/$name/${name}_tb.sv
 [ -f "$project/design.json" ] || fail "no design.json in $project; set PROJECT_DIR"
 [ -f "$bench" ] || fail "no bench $bench; set BENCH_DIR"
 rm -rf "$work"
@@ -89,7 +95,7 @@ fi
 # run
 start=$(date +%s.%N)
 # shellcheck disable=SC2086
-timeout 3600 poppy sim -f "$work/files.f" --top last_error_tb --seed 1 \
+timeout 3600 poppy sim -f "$work/files.f" --top ${name}_tb --seed 1 \
   --threads "$threads" --build-threads "$threads" $netlist_options "$@" +period_ns=0.833 > "$work/sim.log" 2>&1
 status=$?
 seconds=$(python3 -c "import sys; print(f\"{float(sys.argv[2]) - float(sys.argv[1]):.1f}\")" "$start" "$(date +%s.%N)")
@@ -100,5 +106,5 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$wo
   reason=$(grep 'BENCH FAIL' "$work/sim.log" | tail -n 1)
   fail "${reason:-simulator exit $status}, ${seconds} s, log $work/sim.log"
 fi
-grep '^FIGURE last_error_cases' "$work/sim.log" || fail "no FIGURE line, log $work/sim.log"
-echo "last error: PASS (${seconds} s, log $work/sim.log)"
+grep "^FIGURE ${name}_cases" "$work/sim.log" || fail "no FIGURE line, log $work/sim.log"
+echo "$label: PASS (${seconds} s, log $work/sim.log)"
