@@ -8,10 +8,12 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 # The 1.2 GHz grade is the layout's own, and the 1.0625 GHz grade is signed
-# off on the same layout. Release 1.5 is signed off on the ECO layout; the
-# configurations of 1.4 stay for its own layout.
-SIGNOFF_CONFIG := signoff/srs_tracker_1v5_1200.toml
-SIGNOFF_CONFIG_1062 := signoff/srs_tracker_1v5.toml
+# off on the same layout. Release 1.6 is signed off on its ECO layout; the
+# configurations of 1.5 and 1.4 stay for their own layouts.
+SIGNOFF_CONFIG := signoff/srs_tracker_1v6_1200.toml
+SIGNOFF_CONFIG_1062 := signoff/srs_tracker_1v6.toml
+SIGNOFF_CONFIG_1V5 := signoff/srs_tracker_1v5_1200.toml
+SIGNOFF_CONFIG_1V5_1062 := signoff/srs_tracker_1v5.toml
 SIGNOFF_CONFIG_1V4 := signoff/srs_tracker_1200.toml
 SIGNOFF_CONFIG_1V4_1062 := signoff/srs_tracker.toml
 
@@ -94,20 +96,32 @@ FLOW_WORK := $(abspath $(BUILD))/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/base
 
 # The views and the own checks of the final layout judge RELEASE_RESULTS, the
-# layout of release 1.5: the metal-only ECO on the 1.4 layout of FLOW_RESULTS.
+# layout of release 1.6: a metal-only ECO on the layout of release 1.5, which
+# is itself a metal-only ECO on the 1.4 layout of FLOW_RESULTS. The checks
+# that compare two releases take 1.5 as the previous one.
 ECO_1V5_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco_1v5
-RELEASE_RESULTS ?= $(ECO_1V5_RESULTS)
+ECO_1V6_RESULTS := $(FLOW_WORK)/results/asap7/srs_tracker/eco_1v6
+RELEASE_RESULTS ?= $(ECO_1V6_RESULTS)
+PREVIOUS_RESULTS ?= $(ECO_1V5_RESULTS)
 
-# The patched copy of the sources and its synthesis, set here ahead of every
-# rule that names them (see the ECO section below)
+# The patched copies of the sources and their synthesis, set here ahead of
+# every rule that names them (see the ECO sections below). Each release's
+# copy takes the patches of eco/ up to its own, in order.
 ECO_1V5_DIR := $(BUILD)/eco_1v5
 ECO_1V5_SRC := $(ECO_1V5_DIR)/src
-ECO_1V5_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_1V5_PATCHES := eco/last_error.patch
 ECO_1V5_SOURCES := $(RTL_FILES) $(BENCH_FILES) constraints/func.sdc constraints/shift.sdc
 ECO_1V5_RTL_FILES := $(addprefix $(ECO_1V5_SRC)/,$(RTL_FILES))
 ECO_1V5_DESIGN := $(ECO_1V5_SRC)/design.json
 ECO_1V5_SYNTH_DIR := $(ECO_1V5_DIR)/synth
 ECO_1V5_SYNTH := $(ECO_1V5_SYNTH_DIR)/srs_tracker.v
+ECO_1V6_DIR := $(BUILD)/eco_1v6
+ECO_1V6_SRC := $(ECO_1V6_DIR)/src
+ECO_1V6_PATCHES := eco/last_error.patch eco/abandoned_access.patch
+ECO_1V6_RTL_FILES := $(addprefix $(ECO_1V6_SRC)/,$(RTL_FILES))
+ECO_1V6_DESIGN := $(ECO_1V6_SRC)/design.json
+ECO_1V6_SYNTH_DIR := $(ECO_1V6_DIR)/synth
+ECO_1V6_SYNTH := $(ECO_1V6_SYNTH_DIR)/srs_tracker.v
 RELEASE_SDC_DIR ?= constraints
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/base
 LAYOUT_INPUTS = $(SYNTH_NETLIST) constraints/func.sdc constraints/shift.sdc flow/config.mk $(wildcard flow/*.tcl) tools/tools.mk
@@ -396,7 +410,8 @@ sim:
 TEST_LOGS = $(BUILD)/test
 TEST_BENCH_STEPS := bench
 TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check \
-    papr-collision-check scan-exit-check reset-select-proof last-error-rtl last-error-1v4-rtl model \
+    papr-collision-check scan-exit-check reset-select-proof last-error-rtl last-error-1v4-rtl \
+    fabric-reset-rtl fabric-reset-1v5-rtl model \
     place flow-check layout-check counter-saturation-synth
 TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
@@ -421,7 +436,7 @@ $(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_NEEDS.$(step) := place))
 TEST_PLACED_BUILT := $(foreach file,$(SYNTH_NETLIST) $(addprefix $(FLOW_RESULTS)/,3_place.odb 3_place.odb.def 3_place.odb.v),-o $(file))
 $(foreach step,$(TEST_AFTER_PLACE),$(eval TEST_ARGS.$(step) = $(TEST_PLACED_BUILT)))
 
-bench: $(ECO_1V5_DESIGN)
+bench: $(ECO_1V6_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_bench
 
 layout-check: $(FLOW_RESULTS)/3_place.odb.def
@@ -448,15 +463,15 @@ $(TEST_LOGS)/%.done:
 	fi; \
 	touch $@
 
-# The patched copy of release 1.5 is made once, ahead of the lanes, and the
-# steps that read it are told that it is up to date.
-TEST_ECO_STEPS := bench last-error-rtl last-error-1v4-rtl
-$(foreach step,$(TEST_ECO_STEPS),$(eval TEST_ARGS.$(step) += -o $$(ECO_1V5_DESIGN)))
+# The patched copies of releases 1.5 and 1.6 are made once, ahead of the
+# lanes, and the steps that read them are told that they are up to date.
+TEST_ECO_STEPS := bench last-error-rtl last-error-1v4-rtl fabric-reset-rtl fabric-reset-1v5-rtl
+$(foreach step,$(TEST_ECO_STEPS),$(eval TEST_ARGS.$(step) += -o $$(ECO_1V5_DESIGN) -o $$(ECO_1V6_DESIGN)))
 
 test:
 	@rm -rf $(TEST_LOGS)
 	@mkdir -p $(TEST_LOGS)
-	@$(MAKE) --no-print-directory eco-1v5-src > /dev/null
+	@$(MAKE) --no-print-directory eco-1v5-src eco-1v6-src > /dev/null
 	@$(MAKE) --no-print-directory -j $(words $(TEST_STEPS)) $(patsubst %,$(TEST_LOGS)/%.done,$(TEST_STEPS))
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -496,14 +511,14 @@ xcheck:
 OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-check liberty-check lef-route \
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
     clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
-    constraints-read-check eco-1v5-routed-equiv last-error-rtl last-error-synth last-error-routed last-error-1v4 \
-    leakage-report ready-outputs path-classes hold-report mask-compare views-compare
+    constraints-read-check eco-1v6-routed-equiv last-error-rtl last-error-synth last-error-routed last-error-1v4 \
+    fabric-reset-rtl fabric-reset-synth fabric-reset-routed fabric-reset-1v5 leakage-report ready-outputs path-classes hold-report mask-compare views-compare
 
 # The checks that run on RTL or a synthesized netlist take the patched copy of
-# release 1.5.
-OWN_CHECK_ARGS = XCHECK_RTL=$(ECO_1V5_SRC)/rtl COUNTER_RTL=$(ECO_1V5_SRC)/rtl COUNTER_SYNTH=$(ECO_1V5_SYNTH) \
-    CLOCK_GATE_RTL=$(ECO_1V5_SRC)/rtl POWER_GATE_RTL=$(ECO_1V5_SRC)/rtl SCAN_RESET_RTL=$(ECO_1V5_SRC)/rtl \
-    PAPR_COLLISION_RTL=$(ECO_1V5_SRC)/rtl SCAN_EXIT_RTL=$(ECO_1V5_SRC)/rtl RESET_SELECT_RTL=$(ECO_1V5_SRC)/rtl
+# release 1.6.
+OWN_CHECK_ARGS = XCHECK_RTL=$(ECO_1V6_SRC)/rtl COUNTER_RTL=$(ECO_1V6_SRC)/rtl COUNTER_SYNTH=$(ECO_1V6_SYNTH) \
+    CLOCK_GATE_RTL=$(ECO_1V6_SRC)/rtl POWER_GATE_RTL=$(ECO_1V6_SRC)/rtl SCAN_RESET_RTL=$(ECO_1V6_SRC)/rtl \
+    PAPR_COLLISION_RTL=$(ECO_1V6_SRC)/rtl SCAN_EXIT_RTL=$(ECO_1V6_SRC)/rtl RESET_SELECT_RTL=$(ECO_1V6_SRC)/rtl
 
 # A whole run takes over an hour and up to 36 GB at four jobs, so only one
 # runs at a time: the 1.2 GHz grade first, then the 1.0625 GHz grade on the
@@ -511,12 +526,12 @@ OWN_CHECK_ARGS = XCHECK_RTL=$(ECO_1V5_SRC)/rtl COUNTER_RTL=$(ECO_1V5_SRC)/rtl CO
 # checks compare pins and outline with the final DEF of release 1.3.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?= --record
-SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1v5_1200
-SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker_1v5
+SIGNOFF_OUT = $(BUILD)/signoff/srs_tracker_1v6_1200
+SIGNOFF_OUT_1062 = $(BUILD)/signoff/srs_tracker_1v6
 
-# The 1.4 configurations are not run here: their frozen start is the 1.3
-# layout, which make would rebuild first.
-signoff: eco-1v5-final views $(ECO_1V5_DESIGN) $(ECO_1V5_SYNTH)
+# The configurations of 1.5 and 1.4 are not run here, only those of the
+# release that main builds.
+signoff: eco-1v6-final views $(ECO_1V6_DESIGN) $(ECO_1V6_SYNTH)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || true
 	signoff run $(SIGNOFF_CONFIG_1062) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT_1062) $(SIGNOFF_ARGS) || true
 	@failed=0; for step in $(OWN_CHECKS); do \
@@ -670,37 +685,37 @@ $(RELEASE_1V1_DEF): $(RELEASE_1V1_DIR)/src/$(RELEASE_1V1_COMMIT)
 RELEASE_1V1_RESULTS := $(RELEASE_1V1_DIR)/build/flow/results/asap7/srs_tracker
 ASAP7_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# Leakage at SS, release 1.3 against this layout
+# Leakage at SS, the previous release against this layout
 # One script sums the Liberty leakage of every cell of each routed layout at
-# SS, in a session of its own. The spare cells add leakage, so the figure is
-# reported against 1.3 and bound by no limit.
+# SS, in a session of its own. The figure is reported against the previous
+# release and bound by no limit.
 LEAKAGE_DIR ?= $(BUILD)/leakage
 
 .PHONY: leakage-report
-leakage-report: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
+leakage-report: $(RELEASE_RESULTS)/6_final.gds $(PREVIOUS_RESULTS)/6_final.gds
 	rm -rf $(LEAKAGE_DIR)
 	mkdir -p $(LEAKAGE_DIR)
-	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
+	for layout in release_1v5:$(PREVIOUS_RESULTS) release_1v6:$(RELEASE_RESULTS); do \
 	    LEAKAGE_PLATFORM=$(ASAP7_PLATFORM) LEAKAGE_DB=$${layout#*:}/6_final.odb LEAKAGE_OUT=$(abspath $(LEAKAGE_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/leakage.tcl > $(LEAKAGE_DIR)/$${layout%%:*}.log 2>&1 \
 	        || { tail -5 $(LEAKAGE_DIR)/$${layout%%:*}.log; exit 1; }; \
 	done
 	python3 scripts/compare_figures.py --report leakage_total_mw \
-	    $(LEAKAGE_DIR)/release_1v5.txt $(LEAKAGE_DIR)/release_1v4.txt
+	    $(LEAKAGE_DIR)/release_1v6.txt $(LEAKAGE_DIR)/release_1v5.txt
 
-# Reset-gated ready outputs in release 1.3 and this layout
+# Reset-gated ready outputs in the previous release and this layout
 # s_axis_re_tready and cmd_ready are forced low by the core reset, which the
 # 1.1 ECO once loaded at the cost of their margin. Their setup slack at SS is
 # read on both layouts with the constraints of the 1.2 GHz grade, and this
-# layout may keep no less than 1.3.
+# layout may keep no less than the previous release.
 READY_DIR ?= $(BUILD)/ready_outputs
 READY_PORTS := s_axis_re_tready cmd_ready
 
 .PHONY: ready-outputs
-ready-outputs: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
+ready-outputs: $(RELEASE_RESULTS)/6_final.gds $(PREVIOUS_RESULTS)/6_final.gds
 	rm -rf $(READY_DIR)
 	mkdir -p $(READY_DIR)
-	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
+	for layout in release_1v5:$(PREVIOUS_RESULTS) release_1v6:$(RELEASE_RESULTS); do \
 	    READY_PLATFORM=$(ASAP7_PLATFORM) READY_DB=$${layout#*:}/6_final.odb READY_SPEF=$${layout#*:}/6_final.spef \
 	    READY_SDC=constraints/func.sdc READY_PORTS='$(READY_PORTS)' READY_OUT=$(abspath $(READY_DIR))/$${layout%%:*}.txt \
 	        $(PNR_RUN) scripts/ready_outputs.tcl > $(READY_DIR)/$${layout%%:*}.log 2>&1 \
@@ -708,19 +723,19 @@ ready-outputs: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
 	    sed "s/^/$${layout%%:*} /" $(READY_DIR)/$${layout%%:*}.txt; \
 	done
 	python3 scripts/compare_figures.py --at-least slack \
-	    $(READY_DIR)/release_1v5.txt $(READY_DIR)/release_1v4.txt
+	    $(READY_DIR)/release_1v6.txt $(READY_DIR)/release_1v5.txt
 
 # Setup endpoints by path class at SS
-# Each routed layout, 1.3 and this one, is timed with the constraints of the
+# Each routed layout, the previous release and this one, is timed with the constraints of the
 # 1.2 GHz grade on its extracted wires, and the endpoints within 50 ps of
 # failing are grouped by path class with the make-up of the worst paths.
 PATH_CLASSES_DIR ?= $(BUILD)/path_classes
 
 .PHONY: path-classes
-path-classes: $(RELEASE_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.gds
+path-classes: $(RELEASE_RESULTS)/6_final.gds $(PREVIOUS_RESULTS)/6_final.gds
 	rm -rf $(PATH_CLASSES_DIR)
 	mkdir -p $(PATH_CLASSES_DIR)
-	for layout in release_1v4:$(FLOW_RESULTS) release_1v5:$(RELEASE_RESULTS); do \
+	for layout in release_1v5:$(PREVIOUS_RESULTS) release_1v6:$(RELEASE_RESULTS); do \
 	    PATH_CLASSES_PLATFORM=$(ASAP7_PLATFORM) PATH_CLASSES_DB=$${layout#*:}/6_final.odb \
 	    PATH_CLASSES_SPEF=$${layout#*:}/6_final.spef PATH_CLASSES_SDC=$(CURDIR)/constraints/func.sdc \
 	    PATH_CLASSES_OUT=$(abspath $(PATH_CLASSES_DIR))/$${layout%%:*}.txt \
@@ -740,8 +755,8 @@ hold-report: $(RELEASE_RESULTS)/6_final.gds
 	rm -rf $(HOLD_REPORT_DIR)
 	mkdir -p $(HOLD_REPORT_DIR)
 	python3 scripts/hold_report.py $(SIGNOFF_OUT)/power/instances.tsv --netlist $(RELEASE_RESULTS)/6_final.v \
-	    -o $(HOLD_REPORT_DIR)/release_1v5.txt
-	cat $(HOLD_REPORT_DIR)/release_1v5.txt
+	    -o $(HOLD_REPORT_DIR)/release_1v6.txt
+	cat $(HOLD_REPORT_DIR)/release_1v6.txt
 
 # Speed changes against release 1.2
 # The synthesized netlist is proved equal to the synthesized netlist of the
@@ -942,7 +957,7 @@ eco-1v5-patch-equiv: $(ECO_1V5_PATCH_EQUIV_NETLIST) $(ECO_1V5_SYNTH)
 # is that of 1.4.
 ECO_1V5_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/eco_1v5
 ECO_1V5_FLOW_MAKE = ECO_CHANGES=$(abspath $(ECO_1V5_CHANGES)) ECO_PROCS=$(CURDIR)/flow/eco/eco_procs.tcl \
-    $(FLOW_MAKE) FLOW_VARIANT=eco_1v5
+    ECO_START=1_4_final $(FLOW_MAKE) FLOW_VARIANT=eco_1v5
 
 eco-1v5-layout: $(ECO_1V5_RESULTS)/6_1_fill.odb
 
@@ -971,11 +986,101 @@ ECO_1V5_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_1V5_DIR) && realpath $(ECO_1V5
 eco-1v5-routed-equiv: $(ECO_1V5_RESULTS)/6_final.gds $(ECO_1V5_SYNTH)
 	$(call netlist_equiv_job,$(ECO_1V5_ROUTED_EQUIV_DIR),$(abspath $(ECO_1V5_SYNTH)),$(ECO_1V5_RESULTS)/6_final.v)
 
+# Release 1.6: metal-only ECO on the 1.5 layout
+# An AHB-Lite reset that abandons an access held in the core no longer lets
+# that access's acknowledge answer the next one. The copy of 1.6 takes both
+# patches of eco/, the change on the layout is eco/abandoned_access.eco,
+# written on the spares that 1.5 left free, and the ECO stage of 1.5 runs
+# again on the routed 1.5 database.
+
+.PHONY: eco-1v6-src eco-1v6-synth eco-1v6-patch eco-1v6-patch-equiv eco-1v6-layout eco-1v6-final eco-1v6-routed-equiv
+eco-1v6-src: $(ECO_1V6_DESIGN)
+
+$(STAMPS)/eco_1v6_src.sha256: FORCE
+	$(call refresh_stamp,design.json designs/srs_tracker_1062.json scripts/eco_design.py $(ECO_1V5_SOURCES) $(ECO_1V6_PATCHES),true)
+
+$(ECO_1V6_DESIGN): $(STAMPS)/eco_1v6_src.sha256
+	rm -rf $(ECO_1V6_SRC)
+	mkdir -p $(ECO_1V6_SRC)
+	cp --parents $(ECO_1V5_SOURCES) $(ECO_1V6_SRC)/
+	for patch in $(ECO_1V6_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_1V6_SRC) < $$patch; done
+	python3 scripts/eco_design.py designs/srs_tracker_1062.json $(ECO_1V6_SRC) > $(ECO_1V6_SRC)/design_1062.json
+	python3 scripts/eco_design.py design.json $(ECO_1V6_SRC) > $@
+
+eco-1v6-synth: $(ECO_1V6_SYNTH)
+
+$(STAMPS)/eco_1v6_synth.sha256: $(ECO_1V6_DESIGN) FORCE
+	$(call refresh_stamp,$(ECO_1V6_RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION))
+
+$(ECO_1V6_SYNTH): $(STAMPS)/eco_1v6_synth.sha256
+	rm -rf $(ECO_1V6_SYNTH_DIR)
+	mkdir -p $(ECO_1V6_SYNTH_DIR)
+	$(SYNTH_RUN) $(ECO_1V6_SYNTH_DIR) constraints/func.sdc $(ECO_1V6_RTL_FILES) 2>&1 | tee $(ECO_1V6_SYNTH_DIR)/synth.log
+	if grep -E '$(SYNTH_LOG_FAULTS)' $(ECO_1V6_SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+
+# Change list on the free spares of the 1.5 layout
+ECO_1V6_PATCH_DIR := $(ECO_1V6_DIR)/patch
+ECO_1V6_CHANGES := $(ECO_1V6_PATCH_DIR)/spares.tcl
+ECO_1V6_PATCHED := $(ECO_1V6_PATCH_DIR)/patched.v
+
+eco-1v6-patch: $(ECO_1V6_CHANGES)
+
+$(STAMPS)/eco_1v6_patch.sha256: $(ECO_1V5_RESULTS)/6_final.gds FORCE
+	$(call refresh_stamp,eco/spare_patch.py eco/abandoned_access.eco $(ECO_1V5_RESULTS)/6_final.v $(ECO_1V5_RESULTS)/6_final.def,true)
+
+$(ECO_1V6_CHANGES) $(ECO_1V6_PATCHED) &: $(STAMPS)/eco_1v6_patch.sha256
+	rm -rf $(ECO_1V6_PATCH_DIR)
+	mkdir -p $(ECO_1V6_PATCH_DIR)
+	python3 eco/spare_patch.py eco/abandoned_access.eco --netlist $(ECO_1V5_RESULTS)/6_final.v --def $(ECO_1V5_RESULTS)/6_final.def \
+	    --tcl $(ECO_1V6_CHANGES) --verilog $(ECO_1V6_PATCHED) --report $(ECO_1V6_PATCH_DIR)/spares.txt
+
+# The 1.5 netlist with the change, before layout, against the patched synthesis
+ECO_1V6_PATCH_EQUIV_DIR = $(shell mkdir -p $(ECO_1V6_DIR) && realpath $(ECO_1V6_DIR))/patch_equiv
+ECO_1V6_PATCH_EQUIV_NETLIST ?= $(ECO_1V6_PATCHED)
+
+eco-1v6-patch-equiv: $(ECO_1V6_PATCH_EQUIV_NETLIST) $(ECO_1V6_SYNTH)
+	$(call netlist_equiv_job,$(ECO_1V6_PATCH_EQUIV_DIR),$(abspath $(ECO_1V6_SYNTH)),$(abspath $(ECO_1V6_PATCH_EQUIV_NETLIST)))
+
+# ECO layout
+# The variant eco_1v6 starts from a copy of the final 1.5 database, with the
+# SDC of 1.4, which 1.5 kept.
+ECO_1V6_LOGS := $(FLOW_WORK)/logs/asap7/srs_tracker/eco_1v6
+ECO_1V6_FLOW_MAKE = ECO_CHANGES=$(abspath $(ECO_1V6_CHANGES)) ECO_PROCS=$(CURDIR)/flow/eco/eco_procs.tcl \
+    ECO_START=1_5_final $(FLOW_MAKE) FLOW_VARIANT=eco_1v6
+
+eco-1v6-layout: $(ECO_1V6_RESULTS)/6_1_fill.odb
+
+$(STAMPS)/eco_1v6_layout.sha256: $(ECO_1V6_CHANGES) FORCE
+	$(call refresh_stamp,$(ECO_1V6_CHANGES) eco/metal_eco.tcl flow/eco/eco_procs.tcl flow/config.mk \
+	    $(ECO_1V5_RESULTS)/6_final.odb $(ECO_1V5_RESULTS)/6_final.sdc tools/tools.mk,$(PNR_VERSION))
+
+$(ECO_1V6_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_1v6_layout.sha256
+	rm -rf $(FLOW_WORK)/{results,logs,reports,objects}/asap7/srs_tracker/eco_1v6
+	mkdir -p $(ECO_1V6_RESULTS)
+	cp $(ECO_1V5_RESULTS)/6_final.odb $(ECO_1V6_RESULTS)/1_5_final.odb
+	cp $(ECO_1V5_RESULTS)/6_final.sdc $(ECO_1V6_RESULTS)/1_5_final.sdc
+	cp $(ECO_1V5_RESULTS)/6_final.sdc $(ECO_1V6_RESULTS)/5_route.sdc
+	cp $(ECO_1V5_RESULTS)/6_final.sdc $(ECO_1V6_RESULTS)/6_1_fill.sdc
+	$(ECO_1V6_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=6_1_metal_eco
+	grep -q 'FLW-0999' $(ECO_1V6_LOGS)/6_1_metal_eco.log
+
+eco-1v6-final: $(ECO_1V6_RESULTS)/6_final.gds
+
+$(ECO_1V6_RESULTS)/6_final.gds: $(ECO_1V6_RESULTS)/6_1_fill.odb
+	$(ECO_1V6_FLOW_MAKE) do-6_final.sdc do-6_report do-gds
+
+# The routed ECO netlist against the patched synthesis, register by register
+ECO_1V6_ROUTED_EQUIV_DIR = $(shell mkdir -p $(ECO_1V6_DIR) && realpath $(ECO_1V6_DIR))/routed_equiv
+
+eco-1v6-routed-equiv: $(ECO_1V6_RESULTS)/6_final.gds $(ECO_1V6_SYNTH)
+	$(call netlist_equiv_job,$(ECO_1V6_ROUTED_EQUIV_DIR),$(abspath $(ECO_1V6_SYNTH)),$(ECO_1V6_RESULTS)/6_final.v)
+
 # Masks of the change
-# Each GDS layer of 1.5 is compared with 1.4's, merged. The base layers and M1
-# must not differ; the table names the masks that do.
+# Each GDS layer of this release is compared with the previous release's,
+# merged. The base layers and M1 must not differ; the table names the masks
+# that do.
 MASK_DIR ?= $(BUILD)/mask_compare
-MASK_BEFORE ?= $(FLOW_RESULTS)/6_final.gds
+MASK_BEFORE ?= $(PREVIOUS_RESULTS)/6_final.gds
 MASK_AFTER ?= $(RELEASE_RESULTS)/6_final.gds
 MASK_HELD := well_drawing fin_drawing Gate_drawing GCut_drawing Active_drawing Nselect_drawing Pselect_drawing \
     LIG_drawing LISD_drawing V0_drawing M1_drawing SDT_drawing SLVT_drawing LVT_drawing
@@ -993,52 +1098,72 @@ mask-compare: $(MASK_BEFORE) $(MASK_AFTER)
 	done
 	echo "mask-compare: base layers and M1 unchanged"
 
-# LAST_ERROR test
-# It runs on the patched RTL, its synthesis and the routed ECO netlist, and
-# must fail on the RTL and the routed netlist of 1.4, with a failed case of
-# its own rather than a failed run.
-LAST_ERROR_DIR ?= $(BUILD)/last_error
-LAST_ERROR_RUN = PROJECT_DIR=$(CURDIR) BENCH_DIR=$(abspath $(ECO_1V5_SRC)) THREADS=$(THREADS) tools/last_error.sh
+# Case benches
+# Each runs on the patched RTL of 1.6, its synthesis and the routed ECO
+# netlist, and must fail on the release before the change that it tests,
+# with a failed case of its own rather than a failed run. The LAST_ERROR test
+# must fail on 1.4, and the fabric reset test on 1.5.
+CASE_DIR ?= $(BUILD)/cases
+case_run = PROJECT_DIR=$(CURDIR) BENCH_DIR=$(abspath $(ECO_1V6_SRC)) THREADS=$(THREADS) \
+    WORK_DIR=$(abspath $(CASE_DIR))/$(1)/$(2) tools/case_bench.sh $(1) $(3)
 
-.PHONY: last-error-rtl last-error-synth last-error-routed last-error-1v4 last-error-1v4-rtl last-error-1v4-routed
-last-error-rtl: $(ECO_1V5_DESIGN)
-	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/rtl $(LAST_ERROR_RUN) $(ECO_1V5_SRC)/rtl
-
-last-error-synth: $(ECO_1V5_DESIGN) $(ECO_1V5_SYNTH)
-	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/synth $(LAST_ERROR_RUN) $(ECO_1V5_SYNTH)
-
-last-error-routed: $(ECO_1V5_DESIGN) $(ECO_1V5_RESULTS)/6_final.gds
-	WORK_DIR=$(abspath $(LAST_ERROR_DIR))/routed $(LAST_ERROR_RUN) $(ECO_1V5_RESULTS)/6_final.v
-
-define last_error_must_fail
-	rm -f $(LAST_ERROR_DIR)/$(1).log
-	mkdir -p $(LAST_ERROR_DIR)
-	if WORK_DIR=$(abspath $(LAST_ERROR_DIR))/$(1) $(LAST_ERROR_RUN) $(2) > $(LAST_ERROR_DIR)/$(1).log 2>&1; then \
-	    cat $(LAST_ERROR_DIR)/$(1).log; echo "last error: passed on $(2), which has no LAST_ERROR"; exit 1; fi
-	grep -q 'BENCH FAIL cases failed' $(LAST_ERROR_DIR)/$(1)/sim.log \
-	    || { tail -5 $(LAST_ERROR_DIR)/$(1).log; echo "last error: the run on $(2) did not end on failed cases"; exit 1; }
-	grep 'BENCH FAIL cases failed' $(LAST_ERROR_DIR)/$(1)/sim.log
+define case_must_fail
+	rm -f $(CASE_DIR)/$(1)/$(2).log
+	mkdir -p $(CASE_DIR)/$(1)
+	if $(call case_run,$(1),$(2),$(3)) > $(CASE_DIR)/$(1)/$(2).log 2>&1; then \
+	    cat $(CASE_DIR)/$(1)/$(2).log; echo "$(1): passed on $(3), which lacks the change"; exit 1; fi
+	grep -q 'BENCH FAIL cases failed' $(CASE_DIR)/$(1)/$(2)/sim.log \
+	    || { tail -5 $(CASE_DIR)/$(1)/$(2).log; echo "$(1): the run on $(3) did not end on failed cases"; exit 1; }
+	grep 'BENCH FAIL cases failed' $(CASE_DIR)/$(1)/$(2)/sim.log
 endef
 
-last-error-1v4-rtl: $(ECO_1V5_DESIGN)
-	$(call last_error_must_fail,1v4_rtl,$(CURDIR)/rtl)
+.PHONY: last-error-rtl last-error-synth last-error-routed last-error-1v4 last-error-1v4-rtl last-error-1v4-routed
+last-error-rtl: $(ECO_1V6_DESIGN)
+	$(call case_run,last_error,rtl,$(ECO_1V6_SRC)/rtl)
 
-last-error-1v4-routed: $(ECO_1V5_DESIGN) $(FLOW_RESULTS)/6_final.gds
-	$(call last_error_must_fail,1v4_routed,$(FLOW_RESULTS)/6_final.v)
+last-error-synth: $(ECO_1V6_DESIGN) $(ECO_1V6_SYNTH)
+	$(call case_run,last_error,synth,$(ECO_1V6_SYNTH))
+
+last-error-routed: $(ECO_1V6_DESIGN) $(ECO_1V6_RESULTS)/6_final.gds
+	$(call case_run,last_error,routed,$(ECO_1V6_RESULTS)/6_final.v)
+
+last-error-1v4-rtl: $(ECO_1V6_DESIGN)
+	$(call case_must_fail,last_error,1v4_rtl,$(CURDIR)/rtl)
+
+last-error-1v4-routed: $(ECO_1V6_DESIGN) $(FLOW_RESULTS)/6_final.gds
+	$(call case_must_fail,last_error,1v4_routed,$(FLOW_RESULTS)/6_final.v)
 
 last-error-1v4: last-error-1v4-rtl last-error-1v4-routed
 
-# Views of 1.5 against those of 1.4
-# The 1.4 views are written again from the 1.4 layout in a folder of their
-# own. The LEF pins must be identical and the Liberty views must hold the same
-# arcs; the report gives the largest change of a table value.
-VIEWS_1V4 := $(BUILD)/views_1v4
+.PHONY: fabric-reset-rtl fabric-reset-synth fabric-reset-routed fabric-reset-1v5 fabric-reset-1v5-rtl fabric-reset-1v5-routed
+fabric-reset-rtl: $(ECO_1V6_DESIGN)
+	$(call case_run,fabric_reset,rtl,$(ECO_1V6_SRC)/rtl)
 
-.PHONY: views-1v4 views-compare
-views-1v4: $(FLOW_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views RELEASE_RESULTS=$(FLOW_RESULTS) VIEWS=$(VIEWS_1V4) VIEW_VARIANT=views_1v4 SPARE_LIST_ARGS=
+fabric-reset-synth: $(ECO_1V6_DESIGN) $(ECO_1V6_SYNTH)
+	$(call case_run,fabric_reset,synth,$(ECO_1V6_SYNTH))
 
-views-compare: views-1v4
-	python3 scripts/compare_views.py --lef $(VIEWS_1V4)/srs_tracker.lef $(VIEWS)/srs_tracker.lef \
-	    $(foreach corner,ss tt ff,--liberty $(corner) $(VIEWS_1V4)/srs_tracker_$(corner).lib $(VIEWS)/srs_tracker_$(corner).lib) \
+fabric-reset-routed: $(ECO_1V6_DESIGN) $(ECO_1V6_RESULTS)/6_final.gds
+	$(call case_run,fabric_reset,routed,$(ECO_1V6_RESULTS)/6_final.v)
+
+fabric-reset-1v5-rtl: $(ECO_1V5_DESIGN) $(ECO_1V6_DESIGN)
+	$(call case_must_fail,fabric_reset,1v5_rtl,$(ECO_1V5_SRC)/rtl)
+
+fabric-reset-1v5-routed: $(ECO_1V6_DESIGN) $(ECO_1V5_RESULTS)/6_final.gds
+	$(call case_must_fail,fabric_reset,1v5_routed,$(ECO_1V5_RESULTS)/6_final.v)
+
+fabric-reset-1v5: fabric-reset-1v5-rtl fabric-reset-1v5-routed
+
+# Views of this release against those of the previous one
+# The previous release's views are written again from its layout in a folder
+# of their own. The LEF pins must be identical and the Liberty views must hold
+# the same arcs; the report gives the largest change of a table value.
+VIEWS_PREVIOUS := $(BUILD)/views_previous
+
+.PHONY: views-previous views-compare
+views-previous: $(PREVIOUS_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views RELEASE_RESULTS=$(PREVIOUS_RESULTS) VIEWS=$(VIEWS_PREVIOUS) VIEW_VARIANT=views_previous
+
+views-compare: views-previous
+	python3 scripts/compare_views.py --lef $(VIEWS_PREVIOUS)/srs_tracker.lef $(VIEWS)/srs_tracker.lef \
+	    $(foreach corner,ss tt ff,--liberty $(corner) $(VIEWS_PREVIOUS)/srs_tracker_$(corner).lib $(VIEWS)/srs_tracker_$(corner).lib) \
 	    -o $(BUILD)/views_compare.txt

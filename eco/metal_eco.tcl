@@ -1,10 +1,12 @@
-# Metal-only ECO on the routed 1.4 database
+# Metal-only ECO on a released routed database
 
 set start_time [clock milliseconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_PROCS)
-load_design 1_4_final.odb 1_4_final.sdc
-utl::info FLW 990 "Metal-only ECO started on $::env(RESULTS_DIR)/1_4_final.odb."
+# ECO_START names the released database, copied into the results folder
+set start $::env(ECO_START)
+load_design $start.odb $start.sdc
+utl::info FLW 990 "Metal-only ECO started on $::env(RESULTS_DIR)/$start.odb."
 
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
@@ -116,7 +118,7 @@ write_db $::env(RESULTS_DIR)/6_1_fill.odb
 # Record
 set elapsed [expr {([clock milliseconds] - $start_time) / 1000.0}]
 set channel [open $reports/6_1_metal_eco.rpt w]
-puts $channel "Metal-only ECO on 1_4_final.odb, written as 6_1_fill.odb\n"
+puts $channel "Metal-only ECO on $start.odb, written as 6_1_fill.odb\n"
 puts $channel [format "  nets changed    %6d" [llength $touched]]
 puts $channel [format "  wires taken off %6d" $unwired]
 puts $channel [format "  router DRC      %6d" $drc_count]

@@ -93,9 +93,23 @@ def main():
         return position
 
     # Free spares by kind
+    # A spare that an earlier change has wired has an input off the tie cells.
+    def tied(pins):
+        for pin, net in pins.items():
+            if pin in OUTPUTS or not net:
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None or not netlist.cells[driver[0]][0].startswith('TIE'):
+                return False
+        return True
+
     free = defaultdict(list)
+    used = 0
     for name, (cell, pins) in netlist.cells.items():
         if not def_name(name).startswith(arguments.spare_prefix) or cell.startswith('TIE'):
+            continue
+        if not tied(pins):
+            used += 1
             continue
         kind = re.sub(r'_ASAP7_75t_\w+$', '', cell)
         free[kind].append(name)
@@ -406,7 +420,7 @@ def main():
         out.write(text)
 
     with open(arguments.report, 'w') as out:
-        out.write(f"spares used  {len(gates)}\n")
+        out.write(f"spares used  {len(gates)}, {used} in use before this patch\n")
         kinds = defaultdict(int)
         for _, kind, _, _, _ in report:
             kinds[kind] += 1
