@@ -411,7 +411,7 @@ TEST_LOGS = $(BUILD)/test
 TEST_BENCH_STEPS := bench
 TEST_FLOW_STEPS := xcheck counter-saturation-rtl clock-gate-check power-gate-check scan-reset-check \
     papr-collision-check scan-exit-check reset-select-proof last-error-rtl last-error-1v4-rtl \
-    fabric-reset-rtl fabric-reset-1v5-rtl model \
+    fabric-reset-rtl fabric-reset-1v5-rtl handshake-reset-rtl handshake-reset-1v5-rtl model \
     place flow-check layout-check counter-saturation-synth
 TEST_PLACED_STEPS := early equiv
 TEST_STEPS := $(TEST_BENCH_STEPS) $(TEST_FLOW_STEPS) $(TEST_PLACED_STEPS)
@@ -465,7 +465,8 @@ $(TEST_LOGS)/%.done:
 
 # The patched copies of releases 1.5 and 1.6 are made once, ahead of the
 # lanes, and the steps that read them are told that they are up to date.
-TEST_ECO_STEPS := bench last-error-rtl last-error-1v4-rtl fabric-reset-rtl fabric-reset-1v5-rtl
+TEST_ECO_STEPS := bench last-error-rtl last-error-1v4-rtl fabric-reset-rtl fabric-reset-1v5-rtl \
+    handshake-reset-rtl handshake-reset-1v5-rtl
 $(foreach step,$(TEST_ECO_STEPS),$(eval TEST_ARGS.$(step) += -o $$(ECO_1V5_DESIGN) -o $$(ECO_1V6_DESIGN)))
 
 test:
@@ -512,7 +513,8 @@ OWN_CHECKS := clock-report slvt-share layout-final-check scan-shift xcheck lef-c
     counter-saturation-rtl counter-saturation-synth counter-saturation-routed \
     clock-gate-check power-gate-check scan-reset-check papr-collision-check scan-exit-check reset-select-proof \
     constraints-read-check eco-1v6-routed-equiv last-error-rtl last-error-synth last-error-routed last-error-1v4 \
-    fabric-reset-rtl fabric-reset-synth fabric-reset-routed fabric-reset-1v5 leakage-report ready-outputs path-classes hold-report mask-compare views-compare
+    fabric-reset-rtl fabric-reset-synth fabric-reset-routed fabric-reset-1v5 handshake-reset-rtl handshake-reset-1v5-rtl \
+    leakage-report ready-outputs path-classes hold-report mask-compare views-compare
 
 # The checks that run on RTL or a synthesized netlist take the patched copy of
 # release 1.6.
@@ -1136,8 +1138,11 @@ last-error-1v4-routed: $(ECO_1V6_DESIGN) $(FLOW_RESULTS)/6_final.gds
 last-error-1v4: last-error-1v4-rtl last-error-1v4-routed
 
 .PHONY: fabric-reset-rtl fabric-reset-synth fabric-reset-routed fabric-reset-1v5 fabric-reset-1v5-rtl fabric-reset-1v5-routed
+# On the RTL it runs at both grades' periods, at 941 ps with hclk moved by
+# 0.8 ns against clk.
 fabric-reset-rtl: $(ECO_1V6_DESIGN)
 	$(call case_run,fabric_reset,rtl,$(ECO_1V6_SRC)/rtl)
+	$(call case_run,fabric_reset,rtl_941,$(ECO_1V6_SRC)/rtl +period_ns=0.941 +hclk_offset_ns=0.8)
 
 fabric-reset-synth: $(ECO_1V6_DESIGN) $(ECO_1V6_SYNTH)
 	$(call case_run,fabric_reset,synth,$(ECO_1V6_SYNTH))
@@ -1152,6 +1157,29 @@ fabric-reset-1v5-routed: $(ECO_1V6_DESIGN) $(ECO_1V5_RESULTS)/6_final.gds
 	$(call case_must_fail,fabric_reset,1v5_routed,$(ECO_1V5_RESULTS)/6_final.v)
 
 fabric-reset-1v5: fabric-reset-1v5-rtl fabric-reset-1v5-routed
+
+# Register handshake bench
+# It drives the AHB-Lite registers alone, with a model of the synchronizers
+# that takes or misses a change near a clock edge at random, and sweeps both
+# resets over the clock phases, at both grades' periods with three seeds each.
+# It must fail on the RTL of 1.5, with failed checks rather than a failed run.
+HANDSHAKE_DIR ?= $(BUILD)/handshake_reset
+HANDSHAKE_RUNS := 0.833:1 0.833:2 0.833:3 0.941:1 0.941:2 0.941:3
+
+.PHONY: handshake-reset-rtl handshake-reset-1v5-rtl
+handshake-reset-rtl: $(ECO_1V6_DESIGN)
+	for run in $(HANDSHAKE_RUNS); do \
+	    WORK_DIR=$(HANDSHAKE_DIR)/rtl_$${run/:/_} tools/handshake_reset.sh $(ECO_1V6_SRC)/rtl $(ECO_1V6_SRC) \
+	        +period_ns=$${run%%:*} +seed=$${run##*:}; \
+	done
+
+handshake-reset-1v5-rtl: $(ECO_1V5_DESIGN) $(ECO_1V6_DESIGN)
+	mkdir -p $(HANDSHAKE_DIR)
+	if WORK_DIR=$(HANDSHAKE_DIR)/1v5_rtl tools/handshake_reset.sh $(ECO_1V5_SRC)/rtl $(ECO_1V6_SRC) \
+	    > $(HANDSHAKE_DIR)/1v5_rtl.log 2>&1; then \
+	    cat $(HANDSHAKE_DIR)/1v5_rtl.log; echo "handshake reset: passed on the 1.5 RTL, which lacks the change"; exit 1; fi
+	grep -E '^handshake reset: period .* [1-9][0-9]* failed$$' $(HANDSHAKE_DIR)/1v5_rtl/sim.log \
+	    || { tail -5 $(HANDSHAKE_DIR)/1v5_rtl.log; echo "handshake reset: the run on 1.5 did not end on failed checks"; exit 1; }
 
 # Views of this release against those of the previous one
 # The previous release's views are written again from its layout in a folder

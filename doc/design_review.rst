@@ -488,3 +488,51 @@ end moved) and hold at FF on the new flops (at least 25.4 ps on D and
 15.8 ps on SI on the trial layout), and found them to hold. Not checked in
 that review: a simulation of the netlist, scan shift in simulation, and M1
 in the GDS, which ``make mask-compare`` covers.
+
+Metal-only change of version 1.6
+================================
+
+The change that ends an access abandoned by ``hresetn`` (the run record of
+1.6) was read with a fresh context against the specification's reset table,
+the interface document's "Where requests meet", the RTL patch, the change on
+the 1.5 netlist and the fabric reset test. The reader worked ``hresetn`` at
+its minimum length through every ``hclk`` cycle of an access and every core
+state, a request that rises just before the reset, ``rst_n`` alone and with
+``hresetn``, ``hresetn`` during an ERROR response and back-to-back fabric
+resets, at both grades' periods. A bench of the AHB-Lite registers alone, with
+a synchronizer model that takes or misses a change near a clock edge at
+random, swept 23 phases between the clocks in 1,952 trials per run and found
+no acknowledge that answered another request. The latest acknowledge of an
+abandoned access fell 4.2 ns (833 ps) and 4.7 ns (941 ps) after the first
+edge of the reset, at least 5.3 ns before the fabric side first looks for
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing case
+     - Fix
+     - Covered by
+   * - The header of ``core_regs`` said that an abandoned access ends
+       without its write.
+     - In the fabric reset test 20 of 32 writes abandoned by ``hresetn``
+       still took effect, since the core had made them before it saw the
+       request fall.
+     - The header says that a write not yet made is dropped.
+     - the specification's reset text, which states both outcomes
+   * - The fabric reset test ran at one phase between the clocks, and at
+       833 ps only.
+     - At 833 ps the clocks are nearly commensurate, so the phase hardly
+       moves within a run, and the phase and synchronizer-latency corners
+       were not reached.
+     - The test takes the ``hclk`` offset as a plusarg and runs at both
+       periods. The reader's bench joins the project as the register
+       handshake bench, at both periods with three seeds each.
+     - ``make fabric-reset-rtl``, ``make handshake-reset-rtl``
+
+The reader also found the minimum ``hresetn`` length of four cycles to hold
+with 5.3 ns to spare at 941 ps, and two cycles to be the least that would
+still hold. Not checked in that review: the timing of the new paths, a
+simulation with cell delays, and a master that starts a transfer while
+``hresetn`` is still low.

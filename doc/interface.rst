@@ -483,5 +483,7 @@ Where requests meet
        gets ERROR. A write handed to the core just before the core reset
        takes effect may or may not survive the reset
    * - ``hresetn`` during an access
-     - the access is abandoned; a write already handed to the core may still
-       take effect
+     - the access is abandoned. A write that the core has already made
+       stands, and one that it has not made yet, such as a held
+       ``CONTEXT_DATA`` write, is dropped. The first access after the reset
+       is not held by the abandoned one (see :doc:`spec`, Resets)

@@ -162,7 +162,8 @@ edges in functional mode. The synchronizer flops are not in a scan chain.
    * - ``hresetn`` alone
      - 4 cycles of ``hclk``
      - the AHB-Lite interface and the ``hclk`` side of the register
-       handshake; a transfer in its data phase is abandoned
+       handshake; a transfer in its data phase is abandoned, and the core
+       drops its write if it has not made it yet
      - the whole core, including configuration and a context operation in
        progress
    * - both
@@ -178,6 +179,14 @@ reset, the AHB-Lite side answers every access to a core register with an
 ERROR response (see :doc:`interface`), so no transfer is accepted by logic in
 reset. An access that was already handed to the core when ``rst_n`` fell
 completes after the core leaves reset.
+
+``hresetn`` drops the request of the access that it abandons. The core ends
+that access as soon as it sees the request fall. A write that it has not made
+by then, such as a ``CONTEXT_DATA`` write held by a busy context operation, is
+dropped, and the access's acknowledge rises and falls within six ``clk``
+cycles of the first ``hclk`` edge of the reset. The minimum length of
+``hresetn``, 10 ns, covers this, so the first access after the reset makes
+its own handshake and waits no longer than any other access.
 
 Number formats
 ==============
