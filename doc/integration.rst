@@ -28,6 +28,14 @@ twelve layers. The Liberty views hold the same arcs; the setup of the
 takes one more word. Clock insertion and skew are those of 1.4 within
 0.1 ps (``make clock-report``).
 
+Release 1.6 is a metal-only change of the 1.5 layout. An access that
+``hresetn`` abandons in the core ends within six ``clk`` cycles, without its
+write if the core has not made it yet, so the first access after a fabric
+reset gets its own answer (see :doc:`spec`, section "Resets"). The
+pins, LEF pins and Liberty arcs are those of 1.5 (``make views-compare``),
+and the masks that change are M2 to M6 and V1 to V5, ten layers; M1, M7, V6,
+V7 and every base layer are those of 1.5 (``make mask-compare``).
+
 Views
 =====
 
@@ -524,9 +532,10 @@ update and sequencer, and register groups with four flops and multiplexers
 stand by the fabric registers. Every spare and tie is named ``spare_``, and
 each spare's inputs sit on a tie-low cell of its own.
 
-A change is made on the final database of the release, as follows. Release
-1.5 (``LAST_ERROR``, see its run record) was made this way, and the steps
-below carry what it found.
+A change is made on the final database of the release, as follows. Releases
+1.5 (``LAST_ERROR``) and 1.6 (the abandoned access) were made this way, 1.6 on
+the database of 1.5, and the steps below carry what they found (see their
+run records).
 
 #. Synthesize the new RTL for the proofs, but write the change itself by
    hand on the release's netlist, in spare kinds. Synthesis does not keep
@@ -539,12 +548,15 @@ below carry what it found.
    registers has 72 ps at its output at 833 ps and 226 to 338 ps at some
    inputs. One spare level costs about 50 ps at SS in the dense units and
    up to about 83 ps elsewhere, and two spare cells in series 41 ps at 4 um
-   and 82 to 106 ps at 15 to 37 um.
+   and 82 to 106 ps at 15 to 37 um. In 1.6 the request went into the OR
+   inputs of the execute write's OA211 (over 140 ps of slack), not onto the
+   write flag at its third input, which lies on the block's worst path.
 #. A net that reaches several groups needs a buffer spare: a NAND2x1
    driving eight read terms in eight groups broke the 320 ps slew limit.
 #. In a session on ``6_final.odb``, clear ``dont_touch`` on each spare that
    is used and disconnect its inputs from the tie, keeping ``dont_touch`` on
-   the tie net. Connect the spare into the logic with ``odb`` (inputs that
+   the tie net. A spare with an input off its tie is in use by an earlier
+   change (59 after 1.5, 63 after 1.6), and ``eco/spare_patch.py`` skips it. Connect the spare into the logic with ``odb`` (inputs that
    stay unused keep the tie where they need a 0 and go to the group's
    tie-high spare where they need a 1).
 #. A spare flop's clock pin joins an ungated leaf where the new register has
@@ -560,7 +572,7 @@ below carry what it found.
    -end_incremental`` and ``detailed_route``. Write the result as
    ``6_1_fill.odb`` with its SDC in a new flow variant, and run the stock
    report and GDS steps on it. For 1.5 the router took 2 s for 169 nets and
-   moved no more than a few neighbours.
+   moved no more than a few neighbours, and for 1.6 2 s for 15 nets.
 #. Sign off with a configuration of its own whose ``[frozen]`` section
    starts from the release's final DEF and keeps ``base_layers``, ``ports``,
    ``pins``, ``pin_order`` and ``outline``, with ``cells_added``,

@@ -1521,10 +1521,10 @@ as a metal-only change of 1.4. Its test is ``last_error_tb`` in
 ``tests/last_error/``, which the ECO patch adds to the patched copy of the
 sources. It was written from the interface document alone, apart from the work
 on the change. It drives the ports alone, so it also runs as an extra
-bench of both 1.5 sign-off configurations, and ``tools/last_error.sh`` runs
-it in the four-state simulator on an RTL folder or a netlist. It prints
-``FIGURE last_error_cases 44`` when its 44 checks pass, which the 1.5
-configurations hold as a goal.
+bench of the 1.5 and 1.6 sign-off configurations, and
+``tools/case_bench.sh last_error`` runs it in the four-state simulator on an
+RTL folder or a netlist. It prints ``FIGURE last_error_cases 44`` when its 44
+checks pass, which the 1.5 and 1.6 configurations hold as a goal.
 
 .. list-table::
    :header-rows: 1
@@ -1568,8 +1568,88 @@ case e is printed, not checked, for the same reason.
      - Result of ``make last-error-*``
    * - 1.5 patched RTL, its synthesis, the routed ECO netlist
      - PASS, 44 checks
+   * - 1.6 patched RTL, its synthesis, the routed ECO netlist
+     - PASS, 44 checks
    * - 1.4 RTL and routed 1.4 netlist
      - FAIL in cases a to g (``make last-error-1v4`` requires that)
+
+Fabric reset tests
+==================
+
+Version 1.6 ends an access that ``hresetn`` abandons in the core (see
+:doc:`spec`, section "Resets"). Two benches cover it, both added to the
+patched copy by the ECO patch.
+
+``fabric_reset_tb`` in ``tests/fabric_reset/`` was written from the
+specification and the interface document alone, apart from the work on the
+change, and drives the ports of the whole block. ``tools/case_bench.sh
+fabric_reset`` runs it. Every access after a reset must complete OKAY within
+12 wait states, twice a normal handshake, and return or store its own data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``held_write_write``, ``held_write_read``
+     - a 544-cycle pass on context 9, a read operation on that context (busy
+       is checked), a ``CONTEXT_DATA`` write held with wait states, and 30
+       ``hclk`` cycles later ``hresetn`` for exactly 4 cycles. In the first
+       ``hclk`` cycle after it, a write of 0x4321 to ``GAIN_DELAY_P`` read
+       back three times, or two reads of ``GAIN_DELAY_I`` (0x2222)
+   * - ``sweep_write_p``, ``sweep_read_i``, ``sweep_write_f``
+     - ``hresetn`` of 4 cycles started in each ``hclk`` cycle of a write, a
+       read and another write, from the address phase to two cycles past the
+       access's normal end. After each, a fresh write and read-back and a
+       read of a known register, and the swept register holds its old or new
+       value
+   * - ``sweep_held``
+     - the held ``CONTEXT_DATA`` write with the reset 5, 10, 20, 40 and 80
+       cycles into the hold; the staging word is old or new, read back
+       through a write and a read operation on another context
+
+The register handshake bench ``handshake_reset_tb`` in
+``tests/handshake_reset/`` drives ``ahb_regs`` alone, with a model of
+``sync_bit`` whose first flop takes or misses at random a change within 25 ps
+of its edge, so that both latencies of each crossing occur. It stretches the
+low phase of ``clk`` between trials to move the clocks through 23 phases,
+sweeps ``hresetn`` and ``rst_n`` (alone, together, during an ERROR response,
+back to back) over each cycle of an access, and checks every access's data
+and that every acknowledge the fabric side takes comes from a core access
+that started after its request rose. It also measures how late the
+acknowledge of an abandoned access falls. It reads the fabric and core state
+registers by name for the pairing check, so it is tied to this RTL.
+``tools/handshake_reset.sh`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - 1.6 patched RTL, ``make fabric-reset-rtl``
+     - PASS, 199 checks at 833 ps, 214 at 941 ps with ``hclk`` moved by
+       0.8 ns; the first access after the reset took 6 or 7 wait states
+   * - 1.6 synthesis and routed ECO netlist, ``make fabric-reset-synth``,
+       ``-routed``
+     - PASS, 199 checks
+   * - 1.5 patched RTL and routed 1.5 netlist, ``make fabric-reset-1v5``
+     - FAIL in ``held_write_write``, ``held_write_read`` and ``sweep_held``
+       (16 checks): the first access waits 90 to 165 wait states and the
+       write is lost, or the read returns 0
+   * - 1.6 patched RTL, ``make handshake-reset-rtl``
+     - PASS, 1,952 trials at each of 833 and 941 ps with three seeds; the
+       latest stale acknowledge fell 5.27 ns (941 ps) before the cycle in
+       which the fabric side first looks at it
+   * - 1.5 patched RTL, ``make handshake-reset-1v5-rtl``
+     - FAIL, 432 checks
+
+Weaknesses of these tests: at 941 ps the fabric reset test reaches two bands
+of phase between the clocks (184 to 267 ps and 595 to 801 ps after a ``clk``
+edge) at every ``hclk`` offset tried, so the corners are left to the
+handshake bench, which runs on the RTL alone. Neither bench starts a transfer
+while ``hresetn`` is still low. All runs are without cell delays. Whether an
+abandoned write takes effect is not required either way, as the interface
+document allows both.
 
 Choices where the documents are silent
 ======================================
