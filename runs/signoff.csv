@@ -75,6 +75,44 @@ srs_tracker_1v5_1200,setup_slack_ns,0.025551
 srs_tracker_1v5_1200,synth_cells,91665
 srs_tracker_1v5_1200,timed_endpoints,102792
 srs_tracker_1v5_1200,wire_length_um,937094
+srs_tracker_1v6,bench_lanes,3
+srs_tracker_1v6,bench_pass_cycles,544
+srs_tracker_1v6,bench_symbol_cycles,8767
+srs_tracker_1v6,bench_update_latency_max,17
+srs_tracker_1v6,cell_area_um2,18295.1
+srs_tracker_1v6,core_area_um2,66019.6
+srs_tracker_1v6,die_area_um2,68290.8
+srs_tracker_1v6,die_aspect_ratio,1.4
+srs_tracker_1v6,excepted_endpoints,350
+srs_tracker_1v6,exceptions,14
+srs_tracker_1v6,hold_slack_ns,0.006046
+srs_tracker_1v6,max_delays_ns,10.941
+srs_tracker_1v6,pass_lane_cycles,1632
+srs_tracker_1v6,period_ns,0.941
+srs_tracker_1v6,power_mw,79.363
+srs_tracker_1v6,setup_slack_ns,0.124059
+srs_tracker_1v6,synth_cells,91965
+srs_tracker_1v6,timed_endpoints,102792
+srs_tracker_1v6,wire_length_um,937115
+srs_tracker_1v6_1200,bench_lanes,3
+srs_tracker_1v6_1200,bench_pass_cycles,544
+srs_tracker_1v6_1200,bench_symbol_cycles,8768
+srs_tracker_1v6_1200,bench_update_latency_max,17
+srs_tracker_1v6_1200,cell_area_um2,18295.1
+srs_tracker_1v6_1200,core_area_um2,66019.6
+srs_tracker_1v6_1200,die_area_um2,68290.8
+srs_tracker_1v6_1200,die_aspect_ratio,1.4
+srs_tracker_1v6_1200,excepted_endpoints,350
+srs_tracker_1v6_1200,exceptions,14
+srs_tracker_1v6_1200,hold_slack_ns,0.006046
+srs_tracker_1v6_1200,max_delays_ns,10.833
+srs_tracker_1v6_1200,pass_lane_cycles,1632
+srs_tracker_1v6_1200,period_ns,0.833
+srs_tracker_1v6_1200,power_mw,84.917
+srs_tracker_1v6_1200,setup_slack_ns,0.025551
+srs_tracker_1v6_1200,synth_cells,91965
+srs_tracker_1v6_1200,timed_endpoints,102792
+srs_tracker_1v6_1200,wire_length_um,937115
 srs_tracker_eco,bench_lanes,3
 srs_tracker_eco,bench_pass_cycles,544
 srs_tracker_eco,bench_symbol_cycles,8767
