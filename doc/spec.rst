@@ -183,7 +183,7 @@ completes after the core leaves reset.
 ``hresetn`` drops the request of the access that it abandons. The core ends
 that access as soon as it sees the request fall. A write that it has not made
 by then, such as a ``CONTEXT_DATA`` write held by a busy context operation, is
-dropped, and the access's acknowledge rises and falls within six ``clk``
+dropped, and any acknowledge of the access has fallen within six ``clk``
 cycles of the first ``hclk`` edge of the reset. The minimum length of
 ``hresetn``, 10 ns, covers this, so the first access after the reset makes
 its own handshake and waits no longer than any other access.

@@ -334,3 +334,24 @@ locked limits beside it, passed 18 of 18 in 589 s (9.8 minutes), with the
    === early passed: 399.54 s wall, 641.85 s user, 13.41 s sys
    === bench passed: 586.10 s wall, 2908.15 s user, 69.11 s sys
    18 passed, 0 failed
+
+Version 1.6
+===========
+
+CI makes the patched copies of 1.5 and 1.6 once, ahead of its lanes. The
+bench step runs the 1.6 configuration of the 1.2 GHz grade on the 1.6 copy,
+with both case benches as extra benches, and the flow lane adds the fabric
+reset test on the 1.6 RTL (at both periods) and its failing run on the 1.5
+RTL, and the register handshake bench on the 1.6 RTL (six runs) and its
+failing run on the 1.5 RTL.
+
+``.ci/run`` in a fresh clone of ``abff031``, with an empty HOME and the
+locked limits beside it, passed 22 of 22 in 667 s (11.1 minutes), with the
+first release run of 1.6 going on beside it for its first eight minutes::
+
+   === equiv passed: 102.69 s wall, 101.27 s user, 7.61 s sys
+   === early passed: 452.49 s wall, 705.35 s user, 13.84 s sys
+   === bench passed: 664.54 s wall, 3246.04 s user, 61.02 s sys
+   22 passed, 0 failed
+
+The four new steps take 1 to 4 s each. The bench ends last.
