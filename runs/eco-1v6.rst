@@ -162,4 +162,33 @@ fell.
 Sign-off
 ========
 
+A whole sign-off run of the 1.2 GHz grade with ``--record`` on the working
+build of ``abff031`` gave SIGNOFF OPEN: 27 checks passed, and only the frozen
+check's M1 item (14 new VIA12, each counted as an M1 change) and the goal on
+the LAST_ERROR test's FIGURE line failed, both on their 'tool:' rows. Setup
++25.6 ps at 833 ps, hold +6.0 ps, 84.917 mW, 1.07% drop, 15 nets rerouted and
+no cell added, removed, resized or moved. The 1.0625 GHz grade's figures were
+recorded with ``--only`` runs of the checks that give them (setup +124.1 ps
+at 941 ps, 79.363 mW).
+
+Of the own checks on that build, ``make ready-outputs`` failed:
+
+.. code-block:: text
+
+   release_1v5 cmd_ready slack 152.1 arrival 534.3 clock_pin 311.2 from u_reset_sync.stage2$_DFF_P_/QN
+   release_1v6 cmd_ready slack 147.7 arrival 534.3 clock_pin 311.2 from u_reset_sync.stage2$_DFF_P_/QN
+   FAIL cmd_ready: slack 147.7 against 152.1
+   FAIL s_axis_re_tready: slack 121.1 against 125.5
+
+The arrivals are the same. The constraints count the port delays from the
+register whose clock arrives nearest the mean of all registers. The new wires
+of the ECO moved 912 clock arrivals by 0.002 to 0.021 ps (the leaves of the
+core registers and the pass setup), so that register changed from
+``u_results.slot[1021]`` to ``u_sequencer.u_papr.table_row[382]``, whose
+clock arrives within 1 ps of the old one's. The clock path that the reset synchronizer shares with
+it is shorter, so the timer credits back 11.3 ps of reconvergence
+pessimism, not 16.5 ps, and the required time of both outputs falls by
+4.4 ps. The check compares the slack as sign-off's constraints give it, so it
+stays as it is and fails; the outputs' own paths did not change.
+
 The release run's figures are in the release record of 1.6.
