@@ -16,6 +16,9 @@ which the release run was made.
    * - Release
      - Release commit
      - Release run's commit
+   * - 1.6
+     - RELEASE_COMMIT
+     - ``1dbd0c8``
    * - 1.5
      - ``98e17d7``
      - ``fe12cd0``
@@ -34,6 +37,50 @@ which the release run was made.
    * - 1.0
      - ``a5f277f``
      - ``684cad3``
+
+Version 1.6
+===========
+
+Version 1.6 mends the first register access after a fabric reset. When
+``hresetn`` came while the core held a ``CONTEXT_DATA`` write on a busy
+context operation, 1.5 and earlier made the old write once the operation
+ended and answered the next access with its acknowledge, so that access's
+write was lost or its read returned 0. In 1.6 the core drops a write that it
+has not made when it sees the request fall, and the first access after the
+reset makes its own handshake. It is a metal-only change of the 1.5 layout:
+four spare cells and 11 rewired pins, with the masks of M2 to M6 and V1 to V5
+changed, so a chip that holds 1.5 takes 1.6 with new masks of those ten
+layers. Ports, pins, pin order, outline, supplies and clocks are those of
+1.5. The release run passed every check of both grades but the same two
+items as 1.5, listed with 'tool:' reasons, so its verdict at release is
+SIGNOFF FAIL, and the own check of the ready outputs misses by 4.4 ps
+through a move of the constraints' reference register; see the README.
+
+What changed
+------------
+
+* The core registers count the write flag only while the synchronized
+  request is up. A write abandoned by ``hresetn`` is made only if the core
+  made it before it saw the request fall, and the acknowledge of the
+  abandoned access has fallen within six ``clk`` cycles of the reset's
+  first edge.
+* The specification's reset table and text and the interface document's
+  "Where requests meet" state that outcome. Sixteen other sentences of the
+  specification, interface, model notes and integration notes were corrected
+  to match the design, among them the issue interval of short passes, the
+  delay of a restart pass, ``s_axis_re_tready`` during a busy-buffer wait,
+  antennas offset at a symbol boundary, and the bits that a register does not
+  hold (they read 0).
+* Two tests join the patched copy: the fabric reset test at the ports, which
+  fails on 1.5, and a bench of the register handshake over the clock phases.
+  Both run in CI.
+
+What did not change
+-------------------
+
+Main's RTL, constraints and flow are those of 1.4, and the changes of 1.5 and
+1.6 are patches in ``eco/`` that make applies to copies. No port, pin,
+outline, clock tree, scan chain, limit or cycle count changed.
 
 Version 1.5
 ===========

@@ -852,15 +852,18 @@ Release 1.6 draw
 ----------------
 
 Release 1.6 is drawn from the patched copy, with ``LAST_ERROR`` and the
-abandoned-access change. The whole sign-off run of the 1.2 GHz grade on the
-working build of ``abff031`` (``--record``) caught 26 of 30 (86.7%) and 15
-of 20 in control logic (75%), with 15 set aside by rule, on the locked bench
-alone, which is what binds at a release. The survivors are 7, 19, 24 and 28
-in the whole draw and 91, 92, 96, 99 and 100 in control logic, all of them
-survivors of the tables above; 99, the lost reset of ``read_delay``, was set
-aside by rule in the 1.3 run and stands as a survivor in this one. No mutant
-lies in the changed lines of ``core_regs``. Coverage was 99.5% of lines and
-97.6% of branches.
+abandoned-access change. The release run on ``1dbd0c8`` (1.2 GHz grade)
+caught 26 of 30 (86.7%) and 16 of 20 in control logic (80%) on the locked
+bench alone, which is what binds at a release, with 15 and 92 set aside by
+rule. The survivors are 7, 19, 24 and 28 in the whole draw and 91, 96, 99 and
+100 in control logic, all of them survivors of the tables above; 99, the lost
+reset of ``read_delay``, was set aside by rule in the 1.3 run and stands as a
+survivor here. The whole run with ``--record`` on the working build of
+``abff031`` drew the same mutants but left 92 a survivor (15 of 20, 75%),
+since the set-aside analysis is not decided in every run. No mutant lies in
+the changed lines of ``core_regs``. Coverage was 99.5% of lines and 97.4% of
+branches on the locked bench (97.6% with the extra benches, which do not
+count at a release).
 
 Proof against release 1.2
 -------------------------

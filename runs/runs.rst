@@ -317,3 +317,21 @@ give the cause and fix of each run that decided something.
      - 0 (sign-off drc passes)
      - 18,295
      - release-1v5
+   * - 1.6 ECO run, the abandoned-access change on 4 spares of 1.5
+     - GDS, whole sign-off of the 1.2 GHz grade (``--record``): SIGNOFF OPEN on the two 'tool:' items alone
+     - +25.6 ps at 833 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,295
+     - eco-1v6
+   * - 1.6 release run, fresh clone of ``1dbd0c8``, both grades
+     - GDS, sign-off with ``--release``: SIGNOFF FAIL for both on the two 'tool:' items alone; own checks pass but ``ready-outputs`` (4.4 ps, reference register)
+     - +25.6 ps at 833 ps, +124.1 ps at 941 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - not read
+     - 0 (sign-off drc passes)
+     - 18,295
+     - release-1v6

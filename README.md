@@ -9,26 +9,21 @@ ASAP7 hard macro of 309.204 x 220.860 um with nine SRAM macros. One layout
 serves two speed grades, 1.2 GHz and 1.0625 GHz, both closed at SS (0.63 V,
 100 C).
 
-![Routed layout: RE banks at the west and east edges, context RAM east of centre, spare groups in magenta, the spares used by 1.5 in cyan](doc/layout.png)
+![Routed layout: RE banks at the west and east edges, context RAM east of centre, spare groups in magenta, the spares used by 1.5 and 1.6 in cyan](doc/layout.png)
 
-The picture is the routed layout of version 1.5 (green flops, blue logic,
-orange buffers, dark grey SRAMs, red pins, spare groups in magenta, the 59
-spares that 1.5 uses in cyan), drawn by `scripts/layout_picture.py --mark
-spare_ --highlight` from its DEF and spare list.
+The picture is the routed layout of version 1.6 (green flops, blue logic,
+orange buffers, dark grey SRAMs, red pins, spare groups in magenta, the 63
+spares that 1.5 and 1.6 use in cyan), drawn by `scripts/layout_picture.py
+--mark spare_ --highlight` from its DEF and spare list.
 
-**Status: version 1.5 is made, and the sign-off command does not sign it
-off.** In the release run on `fe12cd0` every check of both configurations
-passed except two, each listed in `signoff/pending` with a reason that
-starts with 'tool:': the frozen check's M1 item, which counts each V1 via as
-an M1 change although the M1 drawing is unchanged, and the goal on the new
-test's FIGURE line, which sign-off does not take from an extra bench. With
-`--release` nothing may be open, so the verdict of both is SIGNOFF FAIL
-(`runs/release-1v5.rst`); the own checks that stand in for the two items
-passed. Version 1.5 adds the `LAST_ERROR` register as a metal-only change of
-the 1.4 layout: 59 spare cells and 13 rewired pins, every cell in its place,
-the masks of M2 to M7 and V1 to V6 changed (`doc/release-notes.rst`,
-`runs/eco-1v5.rst`). Main's RTL, constraints and flow are those of 1.4; the
-change is a patch in `eco/` that make applies to a copy.
+**Status: version 1.6 is made, and the sign-off command does not sign it
+off.** In the release run on `1dbd0c8` every check of both configurations passed except two, each listed in `signoff/pending` with a reason that starts with 'tool:' (the frozen check's M1 item and the goal on the LAST_ERROR test's FIGURE line), so with `--release` the verdict of both is SIGNOFF FAIL (`runs/release-1v6.rst`). Of the own checks, `make ready-outputs` fails by 4.4 ps, a move of the constraints' reference register and not of the outputs' paths; every other own check passed. Version 1.6 mends the first register access after a
+fabric reset: an access that `hresetn` abandons while the core holds its
+write no longer answers the next access. It is a metal-only change of the
+1.5 layout with 4 spare cells and 11 rewired pins, every cell in its place,
+and the masks of M2 to M6 and V1 to V5 changed (`doc/release-notes.rst`,
+`runs/eco-1v6.rst`). Main's RTL, constraints and flow are those of 1.4; the
+changes of 1.5 and 1.6 are patches in `eco/` that make applies to copies.
 
 ## Releases
 
@@ -39,6 +34,7 @@ signed it off.
 
 | Release | Release commit | Release run's commit | What it is |
 |---|---|---|---|
+| 1.6 | RELEASE_COMMIT | `1dbd0c8` | an access abandoned by `hresetn` ends without its unmade write, a metal-only change of 1.5, both grades |
 | 1.5 | `98e17d7` | `fe12cd0` | `LAST_ERROR` register, a metal-only change of 1.4 on its spares, both grades |
 | 1.4 | `679c84a` | `e81b2e8` | spare cells for metal-only changes, both grades, pin-compatible with 1.3 |
 | 1.3 | `2daa592` | `12159f4` | 1.2 GHz speed grade, also signed off at 1.0625 GHz, pin-compatible with 1.2 |
@@ -46,81 +42,93 @@ signed it off.
 | 1.1 | `53b9940` | `a324711` | saturating status counters, a functional ECO on 1.0 |
 | 1.0 | `a5f277f` | `684cad3` | first release |
 
-Release 1.4 is still built by main: its final DEF from `make final` is the
-1.4 record's (sha256 `24110db8...`), and the 1.5 ECO starts from it.
+Releases 1.4 and 1.5 are still built by main: the final DEF of `make final`
+is the 1.4 record's (sha256 `24110db8...`), the 1.5 ECO on it gives the 1.5
+record's (`0886e97b...`), and the 1.6 ECO starts from that. The sign-off
+configurations of 1.5 (`signoff/srs_tracker_1v5*.toml`) and 1.4 stay in the
+tree and are run from their release commits; main's `make signoff` runs
+those of 1.6.
 
 ## Targets and results
 
-Figures of 1.5 are from the release run on commit `fe12cd0` (`make signoff
+Figures of 1.6 are from the release run on commit `1dbd0c8` (`make signoff
 SIGNOFF_ARGS=--release` in a fresh clone, 8 threads, 6 jobs, record compared,
-`runs/release-1v5.rst`) and the own checks that `make signoff` ran after it,
-and the ECO figures from `runs/eco-1v5.rst`. Bench figures come from
-`+test=workload`. The 1.4 columns are its release run on `e81b2e8`.
+`runs/release-1v6.rst`) and the own checks that `make signoff` ran after it,
+and the ECO figures from `runs/eco-1v6.rst`. Bench figures come from
+`+test=workload`. The 1.5 columns are its release run on `fe12cd0`.
 
-| Target | Limit | 1.4 at 1.2 GHz | 1.4 at 1.0625 GHz | 1.5 at 1.2 GHz | 1.5 at 1.0625 GHz | Source |
+| Target | Limit | 1.5 at 1.2 GHz | 1.5 at 1.0625 GHz | 1.6 at 1.2 GHz | 1.6 at 1.0625 GHz | Source |
 |---|---|---|---|---|---|---|
-| setup slack, `func`, SS | at least 0 at the grade's period | +25.5 ps at 833 ps | +121.8 ps at 941 ps | +25.6 ps at 833 ps | +124.1 ps at 941 ps | sign-off slack |
-| hold slack, both modes, all corners | at least 0 | +6.1 ps at FF | +6.1 ps at FF | +6.0 ps at FF | +6.0 ps at FF | sign-off slack |
-| power at TT, `func`, workload | at most 95.0 mW (1.2 GHz), 103.0 mW (1.0625 GHz) | 84.90 mW | 79.35 mW | 84.92 mW | 79.36 mW | sign-off power |
+| setup slack, `func`, SS | at least 0 at the grade's period | +25.6 ps at 833 ps | +124.1 ps at 941 ps | +25.6 ps at 833 ps | +124.1 ps at 941 ps | sign-off slack |
+| hold slack, both modes, all corners | at least 0 | +6.0 ps at FF | +6.0 ps at FF | +6.0 ps at FF | +6.0 ps at FF | sign-off slack |
+| power at TT, `func`, workload | at most 95.0 mW (1.2 GHz), 103.0 mW (1.0625 GHz) | 84.92 mW | 79.36 mW | 84.92 mW | 79.36 mW | sign-off power |
 | static IR drop | at most 3% per rail | 1.07% | 0.95% | 1.07% | 0.95% | sign-off ir (estimate: SRAM power from the limits) |
-| cells changed against 1.4: added, removed, resized, moved | 0 | | | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen, goals |
-| nets rerouted against 1.4 | at most 200 | | | 172 | 172 | sign-off frozen |
-| base layers, ports, pins, pin order, outline | unchanged against 1.4 | | | 5 of 5 | 5 of 5 | sign-off frozen |
-| M1 unchanged | M1 held | | | M1 drawing 0 of 1,368,125 polygons differ; sign-off's item open (**tool:** row) | (one layout) | own, `make mask-compare` |
-| masks that change | metal and via only | | | M2 to M7, V1 to V6 | | own, `make mask-compare` |
-| LAST_ERROR test | passes on 1.5, fails on 1.4 | | | 44 of 44 on the patched RTL, its synthesis and the routed netlist; fails a to g on 1.4; sign-off's FIGURE goal open (**tool:** row) | | own, `make last-error-*` |
-| same function as the patched RTL | registers paired | | | EQUIVALENT before and after layout | | own, `make eco-1v5-patch-equiv`, `eco-1v5-routed-equiv`; sign-off equiv and rtl |
+| cells changed against the previous release: added, removed, resized, moved | 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off frozen, goals |
+| nets rerouted against the previous release | at most 200 (1.5), 30 (1.6) | 172 | 172 | 15 | 15 | sign-off frozen |
+| base layers, ports, pins, pin order, outline | unchanged against the previous release | 5 of 5 | 5 of 5 | 5 of 5 | 5 of 5 | sign-off frozen |
+| M1 unchanged | M1 held | M1 drawing 0 of 1,368,125 polygons differ; sign-off's item open (**tool:** row) | (one layout) | the same against 1.5; sign-off's item open (**tool:** row) | (one layout) | own, `make mask-compare` |
+| masks that change | metal and via only | M2 to M7, V1 to V6 | | M2 to M6, V1 to V5 | | own, `make mask-compare` |
+| first access after a fabric reset | its own answer | fails (held write: write lost, read gives 0) | | fabric reset test 199 checks (833 ps) and 214 (941 ps) on the RTL, 199 on its synthesis and the routed netlist; register handshake bench 1,952 trials in each of six runs | | own, `make fabric-reset-*`, `make handshake-reset-*` |
+| LAST_ERROR test | passes, fails on 1.4 | 44 of 44; fails a to g on 1.4 | | 44 of 44 on the patched RTL, its synthesis and the routed netlist; sign-off's FIGURE goal open (**tool:** row) | | own, `make last-error-*` |
+| same function as the patched RTL | registers paired | EQUIVALENT before and after layout | | EQUIVALENT before and after layout | | own, `make eco-1v6-patch-equiv`, `eco-1v6-routed-equiv`; sign-off equiv and rtl |
 | clocks: built tree, clock pin slew, port registers near the mean | sign-off's bars | 16 of 16 | 16 of 16 | 16 of 16 | 16 of 16 | sign-off clocks |
-| clock insertion delay, `clk` | at most 350 ps | SS 243.9 to 300.2, FF 160.4 to 193.3 ps | (one layout) | SS 243.8 to 300.2, FF 160.4 to 193.3 ps | (one layout) | own, `make clock-report` |
-| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 56.3, TT 39.6, FF 32.9 ps | | SS 56.4, TT 39.6, FF 32.9 ps; 120 unused spare flops are no sinks | | own, `make clock-report` |
-| ready outputs' setup slack at SS, 833 ps (`cmd_ready`, `s_axis_re_tready`) | at least the previous release's | 148.2, 121.7 ps (miss against 1.3) | | 152.1, 125.5 ps | | own, `make ready-outputs` against 1.4 |
+| clock insertion delay, `clk` | at most 350 ps | SS 243.8 to 300.2, FF 160.4 to 193.3 ps | (one layout) | SS 243.8 to 300.2, FF 160.4 to 193.3 ps | (one layout) | own, `make clock-report` |
+| clock skew, every sink with the SRAM clock pins | at most 80 ps | SS 56.4, TT 39.6, FF 32.9 ps | | SS 56.4, TT 39.6, FF 32.9 ps; 120 unused spare flops are no sinks | | own, `make clock-report` |
+| ready outputs' setup slack at SS, 833 ps (`cmd_ready`, `s_axis_re_tready`) | at least the previous release's | 152.1, 125.5 ps | | **miss**: 147.7, 121.1 ps; same arrival, the SDC's reference register moved (see below) | | own, `make ready-outputs` against 1.5 |
 | SLVT share of routed cells | at most 32% | 6.57% | | 6.57% | | own, `make slvt-share` |
-| SS leakage of the routed layout | reported against 1.4 | 2.489 mW | | 2.488 mW | | own, `make leakage-report` |
+| SS leakage of the routed layout | reported against the previous release | 2.488 mW | | 2.488 mW | | own, `make leakage-report` |
 | slew, capacitance | Liberty and SDC limits | 13 of 13 | 13 of 13 | 13 of 13 | 13 of 13 | sign-off electrical |
 | pass lane cycles, symbol cycles, update latency | 1,637, 9,000, 20 | 1,632, 8,768, 17 | 1,632, 8,767, 17 | 1,632, 8,768, 17 | 1,632, 8,767, 17 | sign-off goals, bench |
 | utilization | at most 46% | 44.27% without spares, 44.73% with them | | 44.27%, 44.73% | | own, `make layout-final-check` |
-| standard cells | at most 212,000 | 91,733 synthesized | | 91,665 synthesized (patched RTL), 111,333 placed | | sign-off size |
+| standard cells | at most 212,000 | 91,665 synthesized (patched RTL), 111,333 placed | | 91,965 synthesized (patched RTL), 111,333 placed | | sign-off size |
 | DRC, LVS, routing | no marker beyond a stock block's | pass | pass | pass | pass | sign-off drc, lvs, routing |
-| scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,545 and 85 | | 3,544 to 3,547 and 85, the 8 new flops spliced, shift passes | | own, `make scan-shift`, `make layout-final-check` |
-| line and branch coverage | at least 90% | 99.5%, 97.4% | | 99.5%, 97.4% (locked bench alone; the extra bench does not count at a release) | | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | | 26 of 30, 16 of 20 | | sign-off mutants |
-| LEF pins, Liberty arcs | as 1.4 | | | pins identical, same 637 arcs; `ahb_haddr` setup changes by -128 to +12 ps at SS | | own, `make views-compare` |
-| clock gates' closing rules, table write against setup, scan-mode reset and change, reset select proof, four-state run | as the specification | pass | | pass, on the patched RTL | | own checks |
+| scan chains | 8, 7 on `clk` and 1 on `hclk` | 3,544 to 3,547 and 85 | | as 1.5, shift passes | | own, `make scan-shift`, `make layout-final-check` |
+| line and branch coverage | at least 90% | 99.5%, 97.4% | | 99.5%, 97.4% (locked bench alone; 97.6% of branches with the extra benches) | | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | | 26 of 30, 16 of 20 (15 of 20 in the working run, where mutant 92 was not set aside) | | sign-off mutants |
+| LEF pins, Liberty arcs | as the previous release | pins identical, same 637 arcs | | pins identical to 1.5's, same 637 arcs, no table value moved by more than 0.01 | | own, `make views-compare` |
+| clock gates' closing rules, table write against setup, scan-mode reset and change, reset select proof, four-state run | as the specification | pass, on the patched RTL | | pass, on the patched RTL | | own checks |
 | LEF abstract, route trial, Liberty views | as before | pass | | pass | | own checks |
 
 ## What is closed and what is open
 
-Closed: the RTL change and its test in `eco/last_error.patch`, the interface
-document's register and rules; the ECO plan with its fresh review and fixes
-(`runs/eco-1v5.rst`, `doc/design_review.rst`); the change on the spares
-(`eco/last_error.eco`), proved equal to the patched synthesis before and
-after layout; the metal-only ECO stage (`eco/metal_eco.tcl`, 8 s, 169 nets);
-both sign-off configurations; the mask comparison; the views and their
-comparison with 1.4; the integration notes; the release run; CI
-`.ci/run` in a fresh clone of `37c73a0` with an empty HOME passed 18 of 18 in 589 s, `runs/ci-time.rst`.
+Closed: the change in `eco/abandoned_access.patch` with the fabric reset test
+and the register handshake bench, and the specification's and interface
+document's reset rules; a fresh review of the change, whose two faults were
+fixed (`doc/design_review.rst`); the change on the spares
+(`eco/abandoned_access.eco`), proved equal to the patched synthesis before
+and after layout; the metal-only ECO stage on the 1.5 database (8 s, 15
+nets); both sign-off configurations; the mask comparison; the views and
+their comparison with 1.5; sixteen corrections of the documents where they
+differed from the design; the release run; CI `.ci/run` in a fresh clone of
+`abff031` with an empty HOME passed 22 of 22 in 667 s (`runs/ci-time.rst`).
 
 Open, in `signoff/pending` with reasons that start with 'tool:': the frozen
 check's M1 item, which counts each V1 via as an M1 change although the M1
 drawing is unchanged (`make mask-compare` stands in), and the goal on the
-test's FIGURE line, which sign-off does not take from an extra bench (`make
-last-error-*` stands in; sign-off reports that goal as an error, which the
-pending row does not mark). The requirement was SIGNOFF PASS in full in both
-grades; the release run's verdict is SIGNOFF FAIL in both, on these two
-items alone, and `make signoff` exits non-zero on that verdict
-(`scripts/signoff_verdict.py` accepts PASS, or OPEN on 'tool:' rows alone).
+LAST_ERROR test's FIGURE line, which sign-off does not take from an extra
+bench (`make last-error-*` stands in). Both were tried again with signoff
+1.6d and failed as before. The requirement was SIGNOFF PASS in full in both
+grades; the release run's verdict is SIGNOFF FAIL in both, on these two items alone, and `make signoff` exits non-zero on that verdict (`scripts/signoff_verdict.py` accepts PASS, or OPEN on 'tool:' rows alone).
 
-Known and listed: the clear leg (128 um) and the eight read legs (104 to
-157 um) are longer than the 52 um that the specification gives a buffer
-spare, with over 200 ps of slack; the chains on `clk` are 3,544 to 3,547
-flops long and four changed their parity; the OAI21 spares by the core
-registers are nearly used up (5 left within 31 um); the LAST_ERROR test pins
-its clear-meets-record switch at the counters' offset, since the interface
-document gives no access cycle; the ready-outputs loss of 1.4 against 1.3
-stays a miss of 1.4 and 1.5 is compared with 1.4. From 1.4: 5% of the logic
-cells lie beyond one spare level's reach; 493 endpoints in the dense units
-cannot take a spare level in series at 833 ps; 2,625 hold buffers serve the
-SRAM inputs; SRAM timing, power and IR drop rest on typical-only views and
-the requirements' power figures (estimates).
+Miss: `make ready-outputs` gives `cmd_ready` and `s_axis_re_tready` 147.7 and
+121.1 ps against 1.5's 152.1 and 125.5 ps. Their paths and arrivals are
+unchanged; the port delays count from the register whose clock arrives
+nearest the mean, and the ECO's new wires moved 912 clock arrivals by at most
+0.021 ps, so that register changed, and with it the common clock path that
+the timer credits back (16.5 ps against 11.3 ps). The check is unchanged and
+fails, so `make signoff` exits non-zero on it too.
+
+Known and listed: the fabric reset test reaches two bands of phase between
+the clocks at 941 ps (the register handshake bench covers the phases, on the
+RTL alone); no test starts a transfer while `hresetn` is still low; the
+mutant survivor 99 of 1.6 (a lost reset that no test within the interface can see) was set aside in earlier runs and is a survivor again; from 1.5, the long
+legs of `LAST_ERROR` (128 and 104 to 157 um, over 200 ps of slack), chains of
+3,544 to 3,547 flops, the nearly used-up OAI21 spares by the core registers,
+and the LAST_ERROR test's switch pinned at the counters' offset; from 1.4,
+5% of the logic cells beyond one spare level's reach, 493 dense-unit
+endpoints that cannot take a spare level at 833 ps, 2,625 SRAM-input hold
+buffers, and SRAM timing, power and IR drop on typical-only views and the
+requirements' power figures (estimates).
 
 ## Building and testing
 
@@ -131,26 +139,29 @@ the vectors), `patch` and `git`, and the four tools described in
 which tool runs each step. Yosys and SymbiYosys run the reset select proof.
 
 ```
-make test              # what CI runs: the bench of the 1.5 configuration (1.2 GHz) on the patched copy, with
-                       # coverage and mutants and the LAST_ERROR test as an extra bench, beside the flow to
+make test              # what CI runs: the bench of the 1.6 configuration (1.2 GHz) on the patched copy, with
+                       # coverage and mutants and both case benches as extra benches, beside the flow to
                        # placement with its checks, equivalence, early sign-off and own cases
 make final             # release 1.4: synthesis to GDS at 833 ps with the spare groups and the post-route stage
-make eco-1v5-src       # the sources copied to build/eco_1v5/src with the patches of eco/ applied
-make eco-1v5-patch     # the change of eco/last_error.eco on the spares of 1.4, as a change list
-make eco-1v5-patch-equiv   # the 1.4 netlist with the change against the patched synthesis
-make eco-1v5-final     # release 1.5: the metal-only ECO stage on the 1.4 database, report and GDS
-make eco-1v5-routed-equiv  # the routed 1.5 netlist against the patched synthesis, registers paired
+make eco-1v5-final     # release 1.5: eco/last_error.patch on a copy, its change on the 1.4 database
+make eco-1v6-src       # the sources copied to build/eco_1v6/src with both patches of eco/ applied
+make eco-1v6-patch     # the change of eco/abandoned_access.eco on the free spares of 1.5, as a change list
+make eco-1v6-patch-equiv   # the 1.5 netlist with the change against the patched synthesis
+make eco-1v6-final     # release 1.6: the metal-only ECO stage on the 1.5 database, report and GDS
+make eco-1v6-routed-equiv  # the routed 1.6 netlist against the patched synthesis, registers paired
+make fabric-reset-rtl  # the fabric reset test; also -synth, -routed, and -1v5, which must fail on 1.5
+make handshake-reset-rtl   # the register handshake bench, six runs; -1v5-rtl must fail on 1.5
 make last-error-rtl    # the LAST_ERROR test; also -synth, -routed, and -1v4, which must fail on 1.4
-make mask-compare      # the GDS of 1.4 and 1.5 layer by layer; fails if a base layer or M1 differs
-make views             # hand-off views of 1.5 in build/views: GDS, LEF, Liberty at SS, TT and FF,
+make mask-compare      # the GDS of 1.5 and 1.6 layer by layer; fails if a base layer or M1 differs
+make views             # hand-off views of 1.6 in build/views: GDS, LEF, Liberty at SS, TT and FF,
                        # netlist, SPEF, SDC, spare list with the used spares marked
-make views-compare     # the 1.4 views rebuilt in build/views_1v4, LEF pins and Liberty arcs compared
-make signoff           # everything from a clean checkout: 1.4 layout, the ECO, views, sign-off of both
-                       # grades of 1.5, own checks; the 1.4 configurations are not run
+make views-compare     # the 1.5 views rebuilt in build/views_previous, LEF pins and Liberty arcs compared
+make signoff           # everything from a clean checkout: 1.4 layout, both ECOs, views, sign-off of both
+                       # grades of 1.6, own checks; the configurations of 1.5 and 1.4 are not run
 make model             # the reference model's own checks
 ```
 
-`make signoff` took 138 minutes for the 1.5 release run in a fresh clone
+`make signoff` took 144 minutes for the 1.6 release run in a fresh clone
 (`THREADS=8`, `SIGNOFF_JOBS=6`). `SIGNOFF_JOBS` is 4 by default, and
 `SIGNOFF_ARGS` is `--record` by default and `--release` for a release run.
 Stages rerun only when the content of their inputs changes. Results go to
@@ -162,7 +173,7 @@ runs the bench lane beside the flow lane (`runs/ci-time.rst`).
 | Path | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, verification plan, model notes, integration notes, release notes |
-| `eco/` | the 1.5 change: RTL patch with its test (`last_error.patch`), the change on the spares (`last_error.eco`), the spare assignment (`spare_patch.py`), the ECO stage (`metal_eco.tcl`) and the netlist comparison of the 1.1 ECO (`cone_copy.py`) |
+| `eco/` | the changes of 1.5 and 1.6: RTL patches with their tests (`last_error.patch`, `abandoned_access.patch`), the changes on the spares (`last_error.eco`, `abandoned_access.eco`), the spare assignment (`spare_patch.py`), the ECO stage (`metal_eco.tcl`) and the netlist comparison of the 1.1 ECO (`cone_copy.py`) |
 | `rtl/` | SystemVerilog, one module per file; `srs_pkg.sv` holds sizes and layouts |
 | `models/` | simulation models of the SRAM macros and the kit cells that the RTL instantiates |
 | `model/` | bit-exact reference model, vector generator and model checks |
