@@ -17,7 +17,7 @@ which the release run was made.
      - Release commit
      - Release run's commit
    * - 1.6
-     - RELEASE_COMMIT
+     - ``c83ce15``
      - ``1dbd0c8``
    * - 1.5
      - ``98e17d7``

@@ -34,7 +34,7 @@ signed it off.
 
 | Release | Release commit | Release run's commit | What it is |
 |---|---|---|---|
-| 1.6 | RELEASE_COMMIT | `1dbd0c8` | an access abandoned by `hresetn` ends without its unmade write, a metal-only change of 1.5, both grades |
+| 1.6 | `c83ce15` | `1dbd0c8` | an access abandoned by `hresetn` ends without its unmade write, a metal-only change of 1.5, both grades |
 | 1.5 | `98e17d7` | `fe12cd0` | `LAST_ERROR` register, a metal-only change of 1.4 on its spares, both grades |
 | 1.4 | `679c84a` | `e81b2e8` | spare cells for metal-only changes, both grades, pin-compatible with 1.3 |
 | 1.3 | `2daa592` | `12159f4` | 1.2 GHz speed grade, also signed off at 1.0625 GHz, pin-compatible with 1.2 |
