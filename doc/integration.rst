@@ -493,12 +493,12 @@ Processing latency
 
 A pass at three lanes takes 544 ``clk`` cycles for a comb-2 pass over 272
 resource blocks. With the output ready, the record of a lone pass is complete
-55 to 63 cycles after the symbol's last RE plus the pass's issue cycles, which
+54 to 65 cycles after the symbol's last RE plus the pass's issue cycles, which
 covers the pass setup, lanes, lane sum and taps, hand-off, update and result
-FIFO. That is 607 cycles for a 544-cycle pass and 63 for an 8-cycle pass. The
-sustained workload (16 such passes per symbol) takes 8,767 cycles, 8.25 us,
-from a symbol's last RE to its last record, within the 9,000 allowed
-(``+test=workload``).
+FIFO. That is 607 or 608 cycles for a 544-cycle pass and 62 or 63 for an
+8-cycle pass. The sustained workload (16 such passes per symbol) takes 8,767
+cycles, 8.25 us, from a symbol's last RE to its last record, within the 9,000
+allowed (``+test=workload``).
 
 SRAM models
 ===========

@@ -453,8 +453,9 @@ Where requests meet
      - reads take even cycles and write-backs odd cycles, so they never meet
    * - capture of a new symbol and passes over the old one
      - the new symbol waits until the last pass has read its last word.
-       ``s_axis_re_tready`` is low meanwhile, apart from single cycles in
-       which a beat enters the ingress pipeline
+       ``s_axis_re_tready`` is low meanwhile, apart from single cycles,
+       every second cycle, until the ingress pipeline has taken one more
+       beat
    * - a command and the first beat of its symbol in the same cycle
      - the command is late
    * - a low-PAPR table write and a pass setup that reads the same row

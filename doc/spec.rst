@@ -473,10 +473,10 @@ and has not been rejected is tied to it. The capture target is the symbol
 named by the oldest queued command that is neither rejected nor tied. At the
 first beat of the target (either antenna), capture starts if the buffer is
 free. Otherwise the capture waits until the last pass has read its last word.
-``s_axis_re_tready`` is low during the wait, apart from single cycles in which
-a beat enters the ingress pipeline after a pause of the source, and each cycle
-in which it is low is counted. The buffer is free when no queued command is
-tied to it and no pass is reading.
+``s_axis_re_tready`` is low during the wait, apart from single cycles, every
+second cycle, until the ingress pipeline has taken one more beat, and each
+cycle in which it is low is counted. The buffer is free when no queued
+command is tied to it and no pass is reading.
 
 A queued command that is not tied becomes late as soon as the first beat of a
 symbol passes against which its own symbol is no longer in the future, for
